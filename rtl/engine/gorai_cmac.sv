@@ -1,0 +1,146 @@
+// Lane complex multiply-add
+module gorai_cmac (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               issue,
+  input  logic signed [15:0] a_i,
+  input  logic signed [15:0] a_q,
+  input  logic signed [15:0] b_i,
+  input  logic signed [15:0] b_q,
+  input  logic signed [15:0] c_i,
+  input  logic signed [15:0] c_q,
+  input  logic               neg_j,
+  input  logic               subtract,
+  input  logic               halve,
+  input  logic               c_forward,
+  input  logic               c_zero,
+  output logic               result_valid,
+  output logic signed [35:0] result_i,
+  output logic signed [35:0] result_q
+);
+
+  // Negate A.i with saturation for the -j modifier
+  logic signed [15:0] negated_a_i;
+  logic signed [15:0] operand_a_i;
+  logic signed [15:0] operand_a_q;
+
+  assign negated_a_i = (a_i == 16'sh8000) ? 16'sh7fff : -a_i;
+  assign operand_a_i = neg_j ? a_q : a_i;
+  assign operand_a_q = neg_j ? negated_a_i : a_q;
+
+  // Stage M1: partial products
+  logic               m1_valid;
+  logic               m1_subtract;
+  logic               m1_halve;
+  logic               m1_forward;
+  logic               m1_zero;
+  logic signed [15:0] m1_c_i;
+  logic signed [15:0] m1_c_q;
+  logic signed [31:0] m1_product_ii;
+  logic signed [31:0] m1_product_qq;
+  logic signed [31:0] m1_product_iq;
+  logic signed [31:0] m1_product_qi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m1_valid <= 1'b0;
+    end else begin
+      m1_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m1_subtract <= subtract;
+    m1_halve <= halve;
+    m1_forward <= c_forward;
+    m1_zero <= c_zero;
+    m1_c_i <= c_i;
+    m1_c_q <= c_q;
+    m1_product_ii <= operand_a_i * b_i;
+    m1_product_qq <= operand_a_q * b_q;
+    m1_product_iq <= operand_a_i * b_q;
+    m1_product_qi <= operand_a_q * b_i;
+  end
+
+  // Merge into real and imaginary products
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+  logic signed [32:0] signed_product_i;
+  logic signed [32:0] signed_product_q;
+
+  assign product_i = m1_product_ii - m1_product_qq;
+  assign product_q = m1_product_iq + m1_product_qi;
+  assign signed_product_i = m1_subtract ? -product_i : product_i;
+  assign signed_product_q = m1_subtract ? -product_q : product_q;
+
+  // Stage M2: operands of the accumulate
+  // A bubble is replayed as result + 0 without halving, so the result
+  // register needs no load enable inside the forwarding loop.
+  logic               m2_valid;
+  logic               m2_halve;
+  logic               m2_forward;
+  logic signed [15:0] m2_c_i;
+  logic signed [15:0] m2_c_q;
+  logic signed [32:0] m2_product_i;
+  logic signed [32:0] m2_product_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m2_valid <= 1'b0;
+    end else begin
+      m2_valid <= m1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m1_valid) begin
+      m2_halve <= m1_halve;
+      m2_forward <= m1_forward & ~m1_zero;
+      m2_product_i <= signed_product_i;
+      m2_product_q <= signed_product_q;
+    end else begin
+      m2_halve <= 1'b0;
+      m2_forward <= 1'b1;
+      m2_product_i <= '0;
+      m2_product_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m1_zero) begin
+      m2_c_i <= '0;
+      m2_c_q <= '0;
+    end else begin
+      m2_c_i <= m1_c_i;
+      m2_c_q <= m1_c_q;
+    end
+  end
+
+  // Select C, shifted operand or forwarded result
+  logic signed [35:0] addend_i;
+  logic signed [35:0] addend_q;
+
+  assign addend_i = m2_forward ? result_i : {{5{m2_c_i[15]}}, m2_c_i, 15'd0};
+  assign addend_q = m2_forward ? result_q : {{5{m2_c_q[15]}}, m2_c_q, 15'd0};
+
+  // Stage A: accumulate and halve
+  logic signed [35:0] sum_i;
+  logic signed [35:0] sum_q;
+
+  assign sum_i = addend_i + {{3{m2_product_i[32]}}, m2_product_i};
+  assign sum_q = addend_q + {{3{m2_product_q[32]}}, m2_product_q};
+
+  always_ff @(posedge clk) begin
+    result_i <= m2_halve ? (sum_i >>> 1) : sum_i;
+    result_q <= m2_halve ? (sum_q >>> 1) : sum_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= m2_valid;
+    end
+  end
+
+endmodule
