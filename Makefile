@@ -1,0 +1,130 @@
+# Gorai-FFTC build
+
+SHELL := /bin/bash
+THREADS ?= 8
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# Kit views: LVT and RVT at the slow corner for synthesis, the SRAMs' own views last
+VTS := LVT RVT
+cell_libs = $(foreach vt,$(VTS),\
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+MACROS := fakeregfile_128x64 fakeram_256x64 fakeram7_64x28
+MACRO_LIBS := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# Flops without a scan twin, latches and the scan flops themselves stay out of
+# synthesis; the reset synchronizers keep the one flop with an asynchronous clear
+DONT_USE := DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+CLOCK_GATE := ICGx1_ASAP7_75t_R
+
+# Sources
+COMMON_RTL := rtl/gorai_pkg.sv $(wildcard rtl/cells/*.sv) $(wildcard rtl/mem/gorai_*.sv)
+ENGINE_RTL := $(COMMON_RTL) $(wildcard rtl/engine/*.sv)
+TOP_RTL := $(ENGINE_RTL) $(wildcard rtl/top/*.sv)
+
+include tools/tools.mk
+
+ENGINE := $(BUILD)/gorai_engine
+TOP := $(BUILD)/gorai_fftc
+ENGINE_VIEWS := $(ENGINE)/views
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+
+.PHONY: synth-engine place-engine views-engine synth-top place-top ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
+
+# Synthesis
+synth-engine: $(ENGINE)/synth.v
+synth-top: $(TOP)/synth.v
+
+$(ENGINE)/synth.v: $(ENGINE_RTL) flow/gorai_engine.sdc $(SYNTH_SCRIPT)
+	@mkdir -p $(@D)
+	CELL_LIBS="$(call cell_libs,SS)" DONT_USE_CELLS="$(DONT_USE)" CLOCK_GATE=$(CLOCK_GATE) \
+	BLACKBOXES="" RTL_FILES="$(ENGINE_RTL)" SDC=flow/gorai_engine.sdc \
+	$(SYNTH_RUN) gorai_engine $(@D) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+$(TOP)/synth.v: $(TOP_RTL) flow/gorai_fftc.sdc $(SYNTH_SCRIPT) $(ENGINE_VIEWS)/gorai_engine_SS.lib
+	@mkdir -p $(@D)
+	CELL_LIBS="$(call cell_libs,SS)" DONT_USE_CELLS="$(DONT_USE)" CLOCK_GATE=$(CLOCK_GATE) \
+	MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
+	BLACKBOXES="gorai_engine" RTL_FILES="$(TOP_RTL)" SDC=flow/gorai_fftc.sdc \
+	$(SYNTH_RUN) gorai_fftc $(@D) 2>&1 | tee $(@D)/synth.log
+	@test -s $@
+
+# Layout stages, one checkpoint each
+layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=flow/$(1).sdc CELL_LIBS="$(call cell_libs,SS)" \
+    $(LAYOUT) $(2) 2>&1 | tee $(BUILD)/$(1)/$(basename $(notdir $(2))).log
+
+place-engine: $(ENGINE)/3_place.odb
+
+$(ENGINE)/1_floorplan.odb: $(ENGINE)/synth.v flow/floorplan.tcl flow/gorai_engine_floorplan.tcl flow/gorai_engine_settings.tcl flow/scan_swap.tcl
+	$(call layout,gorai_engine,flow/floorplan.tcl)
+	@test -s $@
+
+$(ENGINE)/2_pdn.odb: $(ENGINE)/1_floorplan.odb flow/pdn.tcl flow/gorai_engine_pdn.tcl
+	$(call layout,gorai_engine,flow/pdn.tcl)
+	@test -s $@
+
+$(ENGINE)/3_place.odb: $(ENGINE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/gorai_engine.sdc
+	$(call layout,gorai_engine,flow/place.tcl)
+	@test -s $@
+
+# Engine timing views and abstract for the top, one corner a session
+views-engine: $(ENGINE_VIEWS)/gorai_engine_SS.lib
+
+$(ENGINE_VIEWS)/gorai_engine_SS.lib: $(ENGINE)/3_place.odb flow/views.tcl
+	@mkdir -p $(@D)
+	for corner in SS TT FF; do \
+	    LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CORNER=$$corner \
+	    CELL_LIBS="$(call cell_libs,$$corner)" GORAI_VIEWS=1 $(LAYOUT) flow/views.tcl || exit 1; \
+	done 2>&1 | tee $(ENGINE)/views.log
+
+place-top: $(TOP)/3_place.odb
+
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(ENGINE_VIEWS)/gorai_engine_SS.lib flow/floorplan.tcl flow/gorai_fftc_floorplan.tcl flow/gorai_fftc_settings.tcl flow/scan_swap.tcl
+	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
+	$(call layout,gorai_fftc,flow/floorplan.tcl)
+	@test -s $@
+
+$(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/pdn.tcl flow/gorai_fftc_pdn.tcl
+	MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
+	$(call layout,gorai_fftc,flow/pdn.tcl)
+	@test -s $@
+
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/gorai_fftc.sdc
+	MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
+	$(call layout,gorai_fftc,flow/place.tcl)
+	@test -s $@
+
+# The engine through global placement with the checks of every landing
+ci-flow: $(ENGINE)/3_place.odb
+	LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CELL_LIBS="$(call cell_libs,SS)" \
+	$(LAYOUT) flow/ci_checks.tcl 2>&1 | tee $(ENGINE)/ci_checks.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the engine's netlists with its RTL
+eqcheck-engine: $(ENGINE)/3_place.odb
+	$(MAKE) -f tools/eqcheck.mk ENGINE=$(ENGINE) RTL="$(ENGINE_RTL)" CELL_LIBS="$(call cell_libs,SS)" eqcheck
+
+# Constraints and taps of every level before routing
+early: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
+	signoff run signoff/gorai_engine.toml --early $(ENGINE)/3_place.def --out $(BUILD)/signoff/gorai_engine.early
+	signoff run signoff/gorai_fftc.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/gorai_fftc.early
+
+# Floorplan and scan targets
+check-floorplan: $(ENGINE)/3_place.odb
+	openroad -exit -no_init scripts/check_floorplan.tcl -- gorai_engine flow/gorai_engine_settings.tcl
+
+clean-engine:
+	rm -rf $(ENGINE)
+
+clean-top:
+	rm -rf $(TOP)

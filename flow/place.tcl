@@ -1,0 +1,47 @@
+# Placement
+
+set level $::env(LEVEL)
+set out $::env(BUILD_DIR)
+source flow/${level}_settings.tcl
+set_thread_count $::env(THREADS)
+
+# Open the grid
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $out/2_pdn.odb
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer every port, so that the outside sees one known cell
+buffer_ports
+
+# Place once to learn where the flops sit
+global_placement -timing_driven -density $place_density -skip_io
+
+# Stitch the chains by location and place again with them
+source flow/scan_stitch.tcl
+global_placement -timing_driven -incremental -density $place_density -skip_io
+
+# Buffer long and heavy nets, scan_en among them, then repair setup on ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $out/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $out/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/3_place_drv.rpt
+
+# Save the placed design and its netlist
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_verilog $out/3_place.v
