@@ -28,7 +28,21 @@ module gorai_cmac (
   assign operand_a_i = neg_j ? a_q : a_i;
   assign operand_a_q = neg_j ? negated_a_i : a_q;
 
-  // Stage M1: partial products
+  // Split B into a signed high byte and an unsigned low byte
+  // Each 16x16 product is registered as two byte products, which shortens
+  // M1 and leaves room for the lane's operand selection ahead of it. M2
+  // merges them.
+  logic signed [8:0] b_i_low;
+  logic signed [8:0] b_q_low;
+  logic signed [7:0] b_i_high;
+  logic signed [7:0] b_q_high;
+
+  assign b_i_low = {1'b0, b_i[7:0]};
+  assign b_q_low = {1'b0, b_q[7:0]};
+  assign b_i_high = b_i[15:8];
+  assign b_q_high = b_q[15:8];
+
+  // Stage M1: byte products
   logic               m1_valid;
   logic               m1_subtract;
   logic               m1_halve;
@@ -36,10 +50,14 @@ module gorai_cmac (
   logic               m1_zero;
   logic signed [15:0] m1_c_i;
   logic signed [15:0] m1_c_q;
-  logic signed [31:0] m1_product_ii;
-  logic signed [31:0] m1_product_qq;
-  logic signed [31:0] m1_product_iq;
-  logic signed [31:0] m1_product_qi;
+  logic signed [24:0] m1_ii_low;
+  logic signed [24:0] m1_qq_low;
+  logic signed [24:0] m1_iq_low;
+  logic signed [24:0] m1_qi_low;
+  logic signed [23:0] m1_ii_high;
+  logic signed [23:0] m1_qq_high;
+  logic signed [23:0] m1_iq_high;
+  logic signed [23:0] m1_qi_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,10 +74,14 @@ module gorai_cmac (
     m1_zero <= c_zero;
     m1_c_i <= c_i;
     m1_c_q <= c_q;
-    m1_product_ii <= operand_a_i * b_i;
-    m1_product_qq <= operand_a_q * b_q;
-    m1_product_iq <= operand_a_i * b_q;
-    m1_product_qi <= operand_a_q * b_i;
+    m1_ii_low <= operand_a_i * b_i_low;
+    m1_qq_low <= operand_a_q * b_q_low;
+    m1_iq_low <= operand_a_i * b_q_low;
+    m1_qi_low <= operand_a_q * b_i_low;
+    m1_ii_high <= operand_a_i * b_i_high;
+    m1_qq_high <= operand_a_q * b_q_high;
+    m1_iq_high <= operand_a_i * b_q_high;
+    m1_qi_high <= operand_a_q * b_i_high;
   end
 
   // Merge into real and imaginary products
@@ -68,8 +90,10 @@ module gorai_cmac (
   logic signed [32:0] signed_product_i;
   logic signed [32:0] signed_product_q;
 
-  assign product_i = m1_product_ii - m1_product_qq;
-  assign product_q = m1_product_iq + m1_product_qi;
+  assign product_i = {m1_ii_high[23], m1_ii_high, 8'd0} + {{8{m1_ii_low[24]}}, m1_ii_low}
+                   - {m1_qq_high[23], m1_qq_high, 8'd0} - {{8{m1_qq_low[24]}}, m1_qq_low};
+  assign product_q = {m1_iq_high[23], m1_iq_high, 8'd0} + {{8{m1_iq_low[24]}}, m1_iq_low}
+                   + {m1_qi_high[23], m1_qi_high, 8'd0} + {{8{m1_qi_low[24]}}, m1_qi_low};
   assign signed_product_i = m1_subtract ? -product_i : product_i;
   assign signed_product_q = m1_subtract ? -product_q : product_q;
 
