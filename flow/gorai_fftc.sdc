@@ -54,10 +54,16 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Leave scan_mode untimed in the flow's own mode: it is held for a whole test
+# session, and each sign-off mode fixes it by case analysis above
+if {$mode eq "flow"} {
+    set_false_path -from [get_ports scan_mode]
+}
+
 # Close every engine output clamp in func_off, where the engines are off and
 # isolation is asserted; the clamped engine outputs then time nothing.
 if {$mode eq "func_off"} {
-    set clamps [get_cells -hierarchical -filter "ref_name == AND2x2_ASAP7_75t_R" *u_clamp*]
+    set clamps [get_cells *u_clamp.u_and]
     set_case_analysis 0 [get_pins -of_objects $clamps -filter "lib_pin_name == B"]
 }
 
