@@ -77,15 +77,14 @@ $(ENGINE)/3_place.odb: $(ENGINE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl f
 	$(call layout,gorai_engine,flow/place.tcl)
 	@test -s $@
 
-# Engine timing views and abstract for the top, one corner a session
-views-engine: $(ENGINE_VIEWS)/gorai_engine_SS.lib
+# Engine timing views for the top, one corner a session, and its abstract
+views-engine: $(ENGINE_VIEWS)/gorai_engine_SS.lib $(ENGINE_VIEWS)/gorai_engine_TT.lib $(ENGINE_VIEWS)/gorai_engine_FF.lib
 
-$(ENGINE_VIEWS)/gorai_engine_SS.lib: $(ENGINE)/3_place.odb flow/views.tcl
+$(ENGINE_VIEWS)/gorai_engine_%.lib: $(ENGINE)/3_place.odb flow/views.tcl
 	@mkdir -p $(@D)
-	for corner in SS TT FF; do \
-	    LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CORNER=$$corner \
-	    CELL_LIBS="$(call cell_libs,$$corner)" GORAI_VIEWS=1 $(LAYOUT) flow/views.tcl || exit 1; \
-	done 2>&1 | tee $(ENGINE)/views.log
+	LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CORNER=$* CELL_LIBS="$(call cell_libs,$*)" \
+	GORAI_VIEWS=1 $(LAYOUT) flow/views.tcl 2>&1 | tee $(ENGINE)/views_$*.log
+	@test -s $@
 
 place-top: $(TOP)/3_place.odb
 

@@ -104,9 +104,10 @@ set program_x [expr {($core_left + $core_right) / 2}]
 place_macro -macro_name $program \
     -location [snap $program_x [expr {$core_top - $program_height}]] -orientation R0
 
-# Keep a strip at low density on the pin side of every macro for hold
-# buffers; it starts beyond the halo and the end caps of the cut rows, and
-# stops short of the next macro's
+# Keep a strip on the pin side of every macro free of placed logic, for the
+# hold buffers that repair puts there later (a soft blockage binds global
+# placement only); it starts beyond the halo and the end caps of the cut
+# rows, and stops short of the next macro's
 set tap_width [expr {double([[[ord::get_db] findMaster $tap_cell] getWidth]) / $dbu}]
 set gap [expr {$macro_halo + $tap_width + $site_width}]
 set boxes {}
@@ -139,7 +140,7 @@ foreach macro $boxes {
         }
     }
     if {$high > $low} {
-        create_blockage -region [list $low $y0 $high $y1] -max_density $pin_strip_density
+        create_blockage -region [list $low $y0 $high $y1] -soft
     }
     $inst setPlacementStatus FIRM
 }

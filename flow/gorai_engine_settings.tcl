@@ -11,10 +11,9 @@ set clock_layers M4-M5
 set supply_layer M6
 
 # Macro keep-outs: rows stay this far from every macro edge, and the pin side
-# keeps a strip at low density for the hold buffers at the SRAM inputs
+# keeps a strip for the hold buffers at the SRAM inputs
 set macro_halo 1.08
 set pin_strip 4.32
-set pin_strip_density 30
 
 # Rows between the spine edge and the bank for its port registers
 set bank_channel 10.8

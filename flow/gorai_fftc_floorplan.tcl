@@ -1,0 +1,66 @@
+# Cluster outline, engines and pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.27
+set site_width 0.054
+
+# Size the die from the engine outline: four engines and three channels
+# across, two engines and the spine high
+set engine_master [[ord::get_db] findMaster gorai_engine]
+set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
+set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
+set core_width [expr {4 * $engine_width + 3 * $channel}]
+set core_height [expr {2 * $engine_height + $spine_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $edge_margin}]
+set die_height [expr {$core_height + 2 * $edge_margin}]
+puts [format "Outline: engine %.2f x %.2f um, die %.2f x %.2f um" \
+    $engine_width $engine_height $die_width $die_height]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $edge_margin $edge_margin [expr {$edge_margin + $core_width}] [expr {$edge_margin + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set core_left $edge_margin
+set core_bottom $edge_margin
+set core_top [expr {$edge_margin + $core_height}]
+
+# Place the engines by their number: the north row faces the spine with its
+# pin edge, and the south row is mirrored so that its pin edge does too
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gorai_engine"} {
+        continue
+    }
+    if {![regexp {(?:u_engine_|g_engine\\?\[)([0-9]+)} [$inst getName] -> number]} {
+        error "Floorplan: no engine number in [$inst getName]"
+    }
+    foreach row {0 1} {
+        set column [lsearch [lindex $engine_rows $row] $number]
+        if {$column >= 0} {
+            break
+        }
+    }
+    set x [expr {$core_left + $column * ($engine_width + $channel)}]
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
+    if {$row == 0} {
+        set y [expr {$core_top - $engine_height}]
+        set orientation R0
+    } else {
+        set y $core_bottom
+        set orientation MX
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Put the ports on their sides: the sample input west and the results east,
+# both within the spine; clocks, resets, ring and rail south; scan north
+set spine_bottom [expr {$core_bottom + $engine_height}]
+set spine_top [expr {$core_top - $engine_height}]
+set spine [format "%.3f-%.3f" $spine_bottom $spine_top]
+set_io_pin_constraint -pin_names [lmap port [get_ports {s_in_*}] {get_full_name $port}] -region left:$spine
+set_io_pin_constraint -pin_names [lmap port [get_ports {r_out_*}] {get_full_name $port}] -region right:$spine
+set_io_pin_constraint -pin_names [lmap port [get_ports {core_clk ring_clk core_rst_n ring_rst_n ring_* pwr_*}] {get_full_name $port}] -region bottom:*
+set_io_pin_constraint -pin_names [lmap port [get_ports {scan_*}] {get_full_name $port}] -region top:*
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

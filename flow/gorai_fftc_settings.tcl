@@ -1,0 +1,45 @@
+# Cluster top layout settings
+
+# Floorplan: two rows of four engines around the spine
+set site asap7sc7p5t
+set engine_rows {{0 1 2 3} {4 5 6 7}}
+set channel 8.64
+set spine_height 60.48
+set edge_margin 4.32
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M7}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set macro_halo 1.08
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_spacing 0.4
+set m8_pitch 12.5
+set m9_width 1.6
+set m9_spacing 0.4
+set m9_pitch 12.5
+set bump_pitch 50
+
+# Placement
+set place_density 0.55
+
+# Scan: four chains on the core clock and two on the ring clock, numbered as
+# the scan ports
+set scan_chains {core_clk {32 33 34 35} ring_clk {36 37}}
+set sync_first_stage {*stage1*}
