@@ -42,7 +42,7 @@ module gorai_cmac (
   assign b_i_high = b_i[15:8];
   assign b_q_high = b_q[15:8];
 
-  // Stage M1: byte products
+  // Register byte products in M1
   logic               m1_valid;
   logic               m1_subtract;
   logic               m1_halve;
@@ -97,7 +97,7 @@ module gorai_cmac (
   assign signed_product_i = m1_subtract ? -product_i : product_i;
   assign signed_product_q = m1_subtract ? -product_q : product_q;
 
-  // Stage M2: operands of the accumulate
+  // Register accumulate operands in M2
   // A bubble is replayed as result + 0 without halving, so the result
   // register needs no load enable inside the forwarding loop.
   logic               m2_valid;
@@ -147,7 +147,7 @@ module gorai_cmac (
   assign addend_i = m2_forward ? result_i : {{5{m2_c_i[15]}}, m2_c_i, 15'd0};
   assign addend_q = m2_forward ? result_q : {{5{m2_c_q[15]}}, m2_c_q, 15'd0};
 
-  // Stage A: accumulate and halve
+  // Accumulate and halve in stage A
   logic signed [35:0] sum_i;
   logic signed [35:0] sum_q;
 

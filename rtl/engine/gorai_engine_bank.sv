@@ -13,7 +13,7 @@ module gorai_engine_bank (
   input  logic        exchange_consume
 );
 
-  // Bank memory
+  // Connect the bank memory
   logic [63:0] read_data;
 
   gorai_bank_ram u_bank_ram (

@@ -52,10 +52,10 @@ module gorai_engine_chain (
     end
   end
 
-  // Accept a beat the sender sent while its registered copy of ready was 1
+  // Accept a beat sent while the sender's copy of ready was 1
   assign push = capture_valid & ready_granted;
 
-  // Skid buffer
+  // Buffer incoming beats
   logic [65:0] entries [DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
@@ -89,7 +89,7 @@ module gorai_engine_chain (
   assign head_valid = (count != '0);
   assign {head_result, head_last, head_data} = entries[read_pointer];
 
-  // Raise ready only with room for the two beats already granted and the next
+  // Raise ready only with room for two granted beats and one more
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_in_ready <= 1'b0;
