@@ -9,14 +9,14 @@ module gorai_cmac_tb;
 
   always #5 clk = ~clk;
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     repeat (100000) @(posedge clk);
     $display("gorai_cmac_tb FAIL: watchdog");
     $fatal(1, "watchdog expired");
   end
 
-  // Units under test
+  // Instance the units under test
   logic               issue = 1'b0;
   logic signed [15:0] a_i = '0;
   logic signed [15:0] a_q = '0;
@@ -79,7 +79,7 @@ module gorai_cmac_tb;
     cycle <= cycle + 1;
   end
 
-  // Expected results in issue order
+  // Keep expected results in issue order
   logic [35:0] vectors [0:VECTOR_WORDS-1];
   int          expected_cycle [$];
   logic [35:0] expected_result_i [$];
@@ -228,7 +228,7 @@ module gorai_cmac_tb;
                      results_checked, outs_checked, operations));
     end
 
-    // Reset with an operation in flight drops it
+    // Reset with an operation in flight
     issue = 1'b1;
     c_forward = 1'b0;
     step();

@@ -9,7 +9,7 @@ module gorai_engine_bank_tb;
 
   always #5 clk = ~clk;
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     repeat (20000) @(posedge clk);
     $display("gorai_engine_bank_tb FAIL: watchdog");
@@ -23,7 +23,7 @@ module gorai_engine_bank_tb;
     cycle <= cycle + 1;
   end
 
-  // Unit under test
+  // Instance the unit under test
   logic        smb_req_valid = 1'b0;
   logic        smb_req_write = 1'b0;
   logic        smb_req_exchange = 1'b0;
@@ -59,7 +59,7 @@ module gorai_engine_bank_tb;
     end
   endtask
 
-  // Reference model
+  // Model the bank
   logic [63:0] memory [256];
   logic [255:0] written = '0;
   int          response_cycle [$];
@@ -195,7 +195,7 @@ module gorai_engine_bank_tb;
     expect_landed(1'b0, "after consume");
     $display("gorai_engine_bank_tb: landed after exactly 128 exchange writes");
 
-    // Run two rounds ahead, consume while a write lands
+    // Count two rounds ahead and consume while a write lands
     exchange_writes(259);
     step();
     expect_landed(1'b1, "259 writes");
@@ -219,7 +219,7 @@ module gorai_engine_bank_tb;
     consume();
     $display("gorai_engine_bank_tb: counted across rounds and simultaneous consume");
 
-    // Random traffic with consumes whenever a round has landed
+    // Run random traffic and consumes
     for (int n = 0; n < RANDOM_CYCLES; n++) begin
       smb_req_valid = ($urandom_range(99) < 70);
       smb_req_write = $urandom_range(1);
@@ -234,7 +234,7 @@ module gorai_engine_bank_tb;
     repeat (4) step();
     $display("gorai_engine_bank_tb: %0d random cycles", RANDOM_CYCLES);
 
-    // Reset in mid-traffic drops the read and clears the count
+    // Reset in mid-traffic
     exchange_writes(130);
     request(1'b0, 1'b0, 8'd10);
     rst_n = 1'b0;

@@ -13,7 +13,7 @@ module gorai_engine_chain_tb;
 
   always #5 clk = ~clk;
 
-  // Watchdog
+  // Stop a hung run
   initial begin
     repeat (40000) @(posedge clk);
     $display("gorai_engine_chain_tb FAIL: watchdog");
@@ -27,21 +27,21 @@ module gorai_engine_chain_tb;
     cycle <= cycle + 1;
   end
 
-  // Test phase and back-pressure settings
+  // Set back-pressure per phase
   logic full_rate = 1'b1;
   int   take_percent = 100;
   int   result_percent = 0;
   int   sink_percent = 100;
   int   source_percent = 100;
 
-  // Links between the units, link k feeds position k
+  // Connect the links, link k feeding position k
   logic        link_valid [POSITIONS+1];
   logic [63:0] link_data [POSITIONS+1];
   logic        link_result [POSITIONS+1];
   logic        link_last [POSITIONS+1];
   logic        link_ready [POSITIONS+1];
 
-  // Engine side of each unit
+  // Declare the engine side of each unit
   logic        take_valid [POSITIONS];
   logic [63:0] take_data [POSITIONS];
   logic        take_last [POSITIONS];
@@ -92,7 +92,7 @@ module gorai_engine_chain_tb;
     return ($urandom_range(99) < percent);
   endfunction
 
-  // Build the input stream and the expected traffic
+  // Build the input stream and expected traffic
   // Input word: 0 in bits 63:56, transform, row, word index, serial.
   // Result beat: 8'h80 + position, transform, group, random payload.
   logic [64:0] source_words [$];
@@ -186,7 +186,7 @@ module gorai_engine_chain_tb;
     end
   end
 
-  // Engine models: take input words, offer own result beats
+  // Model the engines
   int last_take_cycle = 0;
   int taken [POSITIONS];
 
@@ -260,7 +260,7 @@ module gorai_engine_chain_tb;
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
 
-    // Input words at full rate with no back-pressure
+    // Pass input words at full rate
     for (int row = 0; row < RATE_ROWS; row++) begin
       add_row(0, row, POSITIONS, row == RATE_ROWS - 1);
     end
@@ -273,7 +273,7 @@ module gorai_engine_chain_tb;
       fail($sformatf("full-rate stream took %0d cycles", span));
     end
 
-    // Input words and result beats with random back-pressure everywhere
+    // Mix input words and result beats under random back-pressure
     take_percent = 70;
     result_percent = 40;
     sink_percent = 50;
