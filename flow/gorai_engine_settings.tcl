@@ -37,4 +37,4 @@ set place_density 0.62
 
 # Scan: four chains on the core clock, numbered as the scan ports
 set scan_chains {core_clk {0 1 2 3}}
-set sync_first_stage {*stage1*}
+set sync_first_stage {*.stage1$*}

@@ -29,10 +29,10 @@ set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 10.8
 set m8_width 1.6
-set m8_spacing 0.4
+set m8_spacing 1.0
 set m8_pitch 12.5
 set m9_width 1.6
-set m9_spacing 0.4
+set m9_spacing 1.0
 set m9_pitch 12.5
 set bump_pitch 50
 
@@ -42,4 +42,4 @@ set place_density 0.55
 # Scan: four chains on the core clock and two on the ring clock, numbered as
 # the scan ports
 set scan_chains {core_clk {32 33 34 35} ring_clk {36 37}}
-set sync_first_stage {*stage1*}
+set sync_first_stage {*.stage1$*}

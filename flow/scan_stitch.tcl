@@ -35,20 +35,20 @@ foreach {clock ports} $scan_chains {
 
     # Keep each synchronizer's second stage right behind its first, so that
     # the first stage feeds nothing else and no chain ends on it
+    set by_name {}
+    foreach inst $ordered {
+        dict set by_name [lindex [split [$inst getName] \$] 0] $inst
+    }
     set order $ordered
     foreach inst $ordered {
         if {![string match $sync_first_stage [$inst getName]]} {
             continue
         }
-        set next {}
-        foreach load [[[$inst findITerm QN] getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "D" && [string match SDF* [[[$load getInst] getMaster] getName]]} {
-                set next [$load getInst]
-            }
-        }
-        if {$next eq ""} {
+        set second [regsub {stage1$} [lindex [split [$inst getName] \$] 0] stage2]
+        if {![dict exists $by_name $second]} {
             error "Scan: no second stage behind [$inst getName]"
         }
+        set next [dict get $by_name $second]
         set order [lsearch -all -inline -not -exact $order $next]
         set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $next]
     }
