@@ -103,11 +103,16 @@ $(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/go
 	$(call layout,gorai_fftc,flow/place.tcl)
 	@test -s $@
 
-# The engine through global placement with the checks of every landing
+# The engine through global placement with the checks of every landing, in
+# the flow's own mode and each sign-off mode
 ci-flow: $(ENGINE)/3_place.odb
-	LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CELL_LIBS="$(call cell_libs,SS)" \
-	$(LAYOUT) flow/ci_checks.tcl 2>&1 | tee $(ENGINE)/ci_checks.log; \
-	test $${PIPESTATUS[0]} -eq 0
+	for mode in flow func shift; do \
+	    if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	    LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CELL_LIBS="$(call cell_libs,SS)" \
+	    $(LAYOUT) flow/ci_checks.tcl > $(ENGINE)/ci_checks_$$mode.log 2>&1; status=$$?; \
+	    tail -20 $(ENGINE)/ci_checks_$$mode.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
 
 # Equivalence of the engine's netlists with its RTL
 eqcheck-engine: $(ENGINE)/3_place.odb

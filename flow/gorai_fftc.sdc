@@ -75,13 +75,6 @@ set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Derate the SRAMs by 10%, because they have a typical view only
-set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_64x28}]
-if {[llength $memories]} {
-    set_timing_derate -early -cell_delay 0.90 $memories
-    set_timing_derate -late -cell_delay 1.10 $memories
-}
-
 # Sample input, west
 set outside [at_mean_arrival $core]
 set inputs [get_ports {s_in_data* s_in_valid}]
