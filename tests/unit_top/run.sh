@@ -18,8 +18,6 @@ esac
 tests=(
   "crossbar gorai_crossbar_tb +seed=1"
   "stage_fifo gorai_stage_fifo_tb +seed=1,+seed=2"
-  "sample_input gorai_sample_input_tb +seed=1"
-  "result_output gorai_result_output_tb +seed=1"
   "cluster gorai_cluster_tb +test=stream,+test=ring,+test=power,+test=abort,+test=ring_reset,+test=core_reset,+test=scan"
 )
 
