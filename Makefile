@@ -23,6 +23,7 @@ MACRO_LEFS := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 # Flops without a scan twin, latches and the scan flops themselves stay out of
 # synthesis; the reset synchronizers keep the one flop with an asynchronous clear
 DONT_USE := DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+LAYOUT_DONT_USE := DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 
 # Sources
@@ -36,7 +37,7 @@ ENGINE := $(BUILD)/gorai_engine
 TOP := $(BUILD)/gorai_fftc
 ENGINE_VIEWS := $(ENGINE)/views
 
-export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS
+export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
 .PHONY: synth-engine place-engine views-engine synth-top place-top ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
 
@@ -123,9 +124,13 @@ early: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
 	signoff run signoff/gorai_engine.toml --early $(ENGINE)/3_place.def --out $(BUILD)/signoff/gorai_engine.early
 	signoff run signoff/gorai_fftc.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/gorai_fftc.early
 
-# Floorplan and scan targets
-check-floorplan: $(ENGINE)/3_place.odb
-	openroad -exit -no_init scripts/check_floorplan.tcl -- gorai_engine flow/gorai_engine_settings.tcl
+# Floorplan and scan targets of both levels
+check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SETTINGS=$(2) LIMITS=signoff/$(1).limits.toml \
+    openroad -exit -no_init scripts/check_floorplan.tcl
+
+check-floorplan: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
+	$(call check_floorplan,gorai_engine,flow/gorai_engine_settings.tcl)
+	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" $(call check_floorplan,gorai_fftc,flow/gorai_fftc_settings.tcl)
 
 clean-engine:
 	rm -rf $(ENGINE)

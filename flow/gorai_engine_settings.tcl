@@ -9,6 +9,8 @@ set pin_layers {M3 M5}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set supply_layer M6
+set pin_sides {* bottom}
+set macro_orientations {fakeram_256x64 R0 fakeregfile_128x64 {R0 MY} fakeram7_64x28 R0}
 
 # Macro keep-outs: rows stay this far from every macro edge, and the pin side
 # keeps a strip for the hold buffers at the SRAM inputs

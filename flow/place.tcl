@@ -12,6 +12,7 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 read_db $out/2_pdn.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer every port, so that the outside sees one known cell
