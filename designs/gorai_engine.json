@@ -1,0 +1,103 @@
+{
+ "top": "gorai_engine",
+ "files": [
+  "rtl/gorai_pkg.sv",
+  "rtl/cells/gorai_clock_gate.sv",
+  "rtl/mem/gorai_bank_ram.sv",
+  "rtl/mem/gorai_dm_ram.sv",
+  "rtl/mem/gorai_prog_ram.sv",
+  "rtl/engine/gorai_address.sv",
+  "rtl/engine/gorai_cfg.sv",
+  "rtl/engine/gorai_cmac.sv",
+  "rtl/engine/gorai_drainer.sv",
+  "rtl/engine/gorai_engine.sv",
+  "rtl/engine/gorai_engine_bank.sv",
+  "rtl/engine/gorai_engine_chain.sv",
+  "rtl/engine/gorai_lane.sv",
+  "rtl/engine/gorai_mover.sv",
+  "rtl/engine/gorai_queue.sv",
+  "rtl/engine/gorai_regfile.sv",
+  "rtl/engine/gorai_sequencer.sv",
+  "rtl/engine/gorai_smm.sv",
+  "rtl/engine/gorai_writeback.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "gorai_fftc_tb",
+  "files": [
+   "rtl/cells/gorai_clamp.sv",
+   "rtl/cells/gorai_reset_sync.sv",
+   "rtl/cells/gorai_sync.sv",
+   "rtl/top/gorai_bank_port.sv",
+   "rtl/top/gorai_clamp_bank.sv",
+   "rtl/top/gorai_cluster_regs.sv",
+   "rtl/top/gorai_credit_fifo.sv",
+   "rtl/top/gorai_crossbar.sv",
+   "rtl/top/gorai_fftc.sv",
+   "rtl/top/gorai_flop_fifo.sv",
+   "rtl/top/gorai_power_handshake.sv",
+   "rtl/top/gorai_power_sequencer.sv",
+   "rtl/top/gorai_request_queue.sv",
+   "rtl/top/gorai_result_output.sv",
+   "rtl/top/gorai_ring_input.sv",
+   "rtl/top/gorai_ring_station.sv",
+   "rtl/top/gorai_sample_input.sv",
+   "rtl/top/gorai_stage_fifo.sv",
+   "rtl/top/gorai_station_core.sv",
+   "tb/board_regulator.sv",
+   "tb/gorai_fftc_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases/transform_dc_nyquist_in.hex",
+   "tests/cases/transform_dc_nyquist_out.hex",
+   "tests/cases/transform_impulse_tone_in.hex",
+   "tests/cases/transform_impulse_tone_out.hex",
+   "tests/cases/transform_random_full_in.hex",
+   "tests/cases/transform_random_full_out.hex",
+   "tests/cases/transform_random_quarter_in.hex",
+   "tests/cases/transform_random_quarter_out.hex",
+   "tests/cases/program.hex",
+   "tests/cases/twiddles.hex"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ],
+  "instance": "dut.g_engine[0].u_engine"
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/transform.py",
+ "macros": [
+  "fakeregfile_128x64",
+  "fakeram_256x64",
+  "fakeram7_64x28"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/gorai_engine_settings.tcl",
+  "sdc": [
+   "flow/gorai_engine.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "core_area_um2",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
