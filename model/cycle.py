@@ -12,6 +12,7 @@ import program  # noqa: E402
 
 POSITIONS = 8
 PERIOD_LIMIT = 1650
+EXCHANGE_LIMIT = 130
 RING_WORDS = 128
 AREA_WORDS = 128
 DATA_SLOTS = 128
@@ -231,6 +232,7 @@ class Engine:
         self.issued = 0
         self.issue_log = []
         self.phase_log = []
+        self.reason_log = []
 
         # Data-memory data area, one state per sample slot
         self.slots = [False] * DATA_SLOTS
@@ -278,20 +280,22 @@ class Engine:
         if self.index is None:
             if self.mover_returned.get(self.transform, 0) == RING_WORDS:
                 self.index = 0
-                self.started[self.transform] = cycle
-            self.issue_log.append(False)
-            return
-        kind = self.items[self.index][0]
-        if kind == "bubble":
-            self.index += 1
-        elif kind == "sync":
-            issued = False
-            if not self.step_sync(cycle, self.items[self.index][1]):
-                self.issue_log.append(False)
-                return
+            self.count("input")
         else:
-            issued = self.step_op(cycle, self.items[self.index][1])
+            kind, detail = self.items[self.index][0], self.items[self.index][-1]
+            if kind == "bubble":
+                self.index += 1
+                self.count("control")
+            elif kind == "sync":
+                self.count("control" if self.step_sync(cycle, detail) else detail)
+            else:
+                reason = self.step_op(cycle, detail)
+                issued = reason == "issue" and detail["arithmetic"]
+                self.count("control" if reason == "issue" and not issued else reason)
         self.issue_log.append(issued)
+
+    def count(self, reason):
+        self.reason_log.append(reason)
 
     def in_phase1(self):
         return self.index is not None and 1 <= self.index <= self.last_exchange + 1
@@ -322,13 +326,13 @@ class Engine:
     def step_op(self, cycle, op):
         # Hold for operands still in the pipeline
         if op["read_word"] is not None and self.dm_ready.get(op["read_word"], 0) > cycle:
-            return False
+            return "hazard"
         if any(self.rf_ready[register] > cycle for register in op["registers"]):
-            return False
+            return "hazard"
         if op["shared"] and self.operand_returned - self.operand_used < 2:
-            return False
+            return "operand"
         if op["sm_write"] is not None and len(self.write_buffer) + self.writes_in_flight >= WRITE_BUFFER:
-            return False
+            return "write buffer"
 
         # Check and retire the data area
         if op["read_data"]:
@@ -354,8 +358,9 @@ class Engine:
             self.cluster.mark(f"start {self.position}", self.transform, cycle)
         if self.index == self.last_exchange:
             self.mover_enabled = True
+            self.cluster.mark(f"exchange end {self.position}", self.transform, cycle)
         self.index += 1
-        return op["arithmetic"]
+        return "issue"
 
     def enter_write_buffer(self, cycle, write, transform):
         self.writes_in_flight -= 1
@@ -467,7 +472,8 @@ class Engine:
         free = link_out.can_send()
         passing = head is not None and not head_take
         if position == 0:
-            insert = free and bool(self.drain_buffer) and not passing
+            greedy = self.cluster.fault == "greedy-insert"
+            insert = free and bool(self.drain_buffer) and (greedy or not passing)
         else:
             insert = free and owe and bool(self.drain_buffer)
         forward = passing and free and not owe and not insert
@@ -490,8 +496,12 @@ class Engine:
             self.forward_count = 0
 
     def end_cycle(self):
-        waiting = self.index is not None and self.items[self.index] == ("sync", "drained")
-        self.drained = waiting and self.results_total == self.drain_returned
+        clear = self.results_total == self.drain_returned
+        if self.cluster.fault == "no-barrier":
+            self.drained = clear and not self.phase2
+        else:
+            waiting = self.index is not None and self.items[self.index] == ("sync", "drained")
+            self.drained = clear and waiting
 
 
 # Cluster
@@ -707,6 +717,17 @@ def report(cluster, cycles, label):
     print(f"  period at the east port  {period_out:8.1f} cycles (transforms {steady[0]} to {steady[-1]})")
     print(f"  period of phase-1 starts {period_start:8.1f} cycles")
 
+    # Split the period of every engine by what its sequencer did
+    previous = None
+    for engine in cluster.engines:
+        split = {}
+        for reason in engine.reason_log[first:last]:
+            split[reason] = split.get(reason, 0) + 1
+        if engine.position == 0 or split != previous:
+            text = ", ".join(f"{name} {count / len(steady):.1f}" for name, count in sorted(split.items()))
+            print(f"  engine {engine.position} cycles a transform: {text}")
+        previous = split
+
     # Bank use over the steady transforms
     grants = [sum(log[first:last]) for log in cluster.bank_grant_log]
     print(f"  bank use                 {sum(grants) / (POSITIONS * (last - first)):8.1%} mean, "
@@ -731,19 +752,27 @@ def report(cluster, cycles, label):
           f"{beats[-1] - beats[0] + 1} cycles for 1,024 beats")
     print(f"    next exchange stage    {spread('exchange', n + 1)}")
 
+    # Time the exchange stage of every steady transform
+    exchange = max(cluster.marks[f"exchange end {p}"][m] - cluster.marks[f"exchange {p}"][m]
+                   for p in range(POSITIONS) for m in steady)
+    print(f"  exchange stage           {exchange:8d} cycles at most, from the interlock to the last write")
+
     # Full-issue window, and the phase-1 overlap with the drain
     length, window = full_issue_window(cluster, first, last, strict=True)
     owner = max(m for m in starts if starts[m] <= window)
     print(f"  full-issue window        {length:8d} cycles from {window - starts[owner]:+d} "
           f"after the phase-1 start of transform {owner} (cycles {window} to {window + length - 1})")
     length, window = full_issue_window(cluster, first, last, strict=False)
+    if length == 0:
+        print("  phase 1 with the drain   none")
+        return period, exchange
     owner = max(m for m in starts if starts[m] <= window)
     issue = sum(all(engine.issue_log[c] for engine in cluster.engines) for c in range(window, window + length))
     accesses = sum(sum(log[window:window + length]) for log in cluster.bank_grant_log)
     print(f"  phase 1 with the drain   {length:8d} cycles from {window - starts[owner]:+d} "
           f"after the phase-1 start of transform {owner}, all lanes issue in {issue / length:.1%}, "
           f"{accesses / length / POSITIONS:.1%} bank use")
-    return period
+    return period, exchange
 
 
 def report_tables(cluster):
@@ -775,7 +804,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the cluster schedule cycle by cycle.")
     parser.add_argument("--transforms", type=int, default=12, help="back-to-back transforms a run")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random r_out_ready run")
-    parser.add_argument("--fault", choices=["no-rotation", "no-drain-interlock"],
+    parser.add_argument("--fault", choices=["no-rotation", "no-barrier", "greedy-insert", "no-drain-interlock"],
                         help="run a broken schedule, to see the checks fail")
     args = parser.parse_args()
     failures = []
@@ -790,7 +819,7 @@ def main():
             print(f"  FAIL: {error}")
             failures.append(str(error))
             continue
-        period = report(cluster, cycles, label)
+        period, exchange = report(cluster, cycles, label)
         overflow = report_tables(cluster)
         misses = check_order(cluster)
         print(f"  result beats out of order, lost or repeated: {misses}")
@@ -804,6 +833,8 @@ def main():
             failures.append(f"{misses} result beats out of order")
         if probability == 1.0 and period > PERIOD_LIMIT:
             failures.append(f"period {period:.1f} exceeds {PERIOD_LIMIT}")
+        if exchange > EXCHANGE_LIMIT:
+            failures.append(f"exchange stage of {exchange} cycles exceeds {EXCHANGE_LIMIT}")
 
     if failures:
         print("CYCLE MODEL FAIL: " + "; ".join(failures))
