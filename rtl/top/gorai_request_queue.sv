@@ -26,19 +26,24 @@ module gorai_request_queue #(
   logic        queue_empty;
   logic        push;
   logic        pop;
-  logic [$clog2(CREDITS+1)-1:0] queue_count;
+  logic [$clog2(CREDITS)-1:0] queue_count;
+  logic        queue_full;
 
   // Register the request at the master side
+  // The register holds its request while the queue is full. The master then
+  // has no credit left, so no new request can arrive.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else begin
-      held_valid <= req_valid;
+      held_valid <= req_valid || (held_valid && !push && !(queue_empty && grant));
     end
   end
 
   always_ff @(posedge clk) begin
-    held <= {req_write, req_exchange, req_bank, req_addr, req_wdata};
+    if (req_valid) begin
+      held <= {req_write, req_exchange, req_bank, req_addr, req_wdata};
+    end
   end
 
   // Bypass the queue while it is empty
@@ -46,12 +51,13 @@ module gorai_request_queue #(
   // an uncontended read costs no extra cycle.
   assign head_valid = queue_empty ? held_valid : 1'b1;
   assign {head_write, head_exchange, head_bank, head_addr, head_wdata} = queue_empty ? held : queue_head;
-  assign push = held_valid && !(queue_empty && grant);
+  assign push = held_valid && !(queue_empty && grant) && (!queue_full || pop);
+  assign queue_full = (queue_count == $bits(queue_count)'(CREDITS - 1));
   assign pop = !queue_empty && grant;
 
   gorai_flop_fifo #(
     .WIDTH (77),
-    .DEPTH (CREDITS)
+    .DEPTH (CREDITS - 1)
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),

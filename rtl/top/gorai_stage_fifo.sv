@@ -18,8 +18,6 @@ module gorai_stage_fifo (
   logic        empty;
   logic        accept;
   logic        out_ready_registered;
-  logic        out_free;
-  logic        pop;
 
   gorai_credit_fifo #(
     .WIDTH (66),
@@ -31,38 +29,21 @@ module gorai_stage_fifo (
     .accept    (accept),
     .push      (in_valid && accept),
     .push_data ({in_last, in_result, in_data}),
-    .pop       (pop),
+    .pop       (out_valid && out_ready_registered),
     .head_data (head),
     .empty     (empty)
   );
 
-  // Send the head once the engine has taken the last word
-  assign out_free = !out_valid || out_ready_registered;
-  assign pop = out_free && !empty;
-
+  // Offer the head until a cycle in which the engine's registered ready is 1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_ready_registered <= 1'b0;
-      out_valid <= 1'b0;
-      out_result <= 1'b0;
-      out_last <= 1'b0;
     end else begin
       out_ready_registered <= out_ready;
-      if (out_free) begin
-        out_valid <= !empty;
-      end
-      if (pop) begin
-        out_result <= head[64];
-        out_last <= head[65];
-      end
     end
   end
 
-  // Hold the output word
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      out_data <= head[63:0];
-    end
-  end
+  assign out_valid = !empty;
+  assign {out_last, out_result, out_data} = head;
 
 endmodule
