@@ -678,6 +678,61 @@ module gorai_cluster_tb;
     scan_en <= 1'b0;
   endtask
 
+  // Real engines: program memory and status through the ring, across a power cycle
+  task automatic test_engine();
+    logic [31:0] data;
+    logic [1:0]  status;
+    $display("cluster: ring accesses to the real engines");
+    start_cluster();
+    write_ok(8, 16'h0000, 32'h0);
+    for (int e = 0; e < 8; e++) begin
+      write_ok(e, 16'h0003, 32'h0A00_0000 + 32'(e));
+      reg_read(e, 16'h0800, data, status);
+      if (status != 2'd0 || data[2:0] != POSITIONS[3 * e +: 3]) begin
+        $display("ERROR engine %0d status register %h, status %0d", e, data, status);
+        errors++;
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      expect_read(e, 16'h0003, 32'h0A00_0000 + 32'(e));
+    end
+    reg_write(15, 16'h0011, 32'h0123_4567, status);
+    if (status != 2'd0) begin
+      $display("ERROR broadcast program write: status %0d", status);
+      errors++;
+    end
+    for (int e = 0; e < 8; e++) begin
+      expect_read(e, 16'h0011, 32'h0123_4567);
+      write_ok(e, 16'h0402, 32'hFACE_0000 + 32'(e));
+      expect_read(e, 16'h0402, 32'hFACE_0000 + 32'(e));
+    end
+
+    // Power cycle, then the engines answer again
+    rail_may_drop = 1'b1;
+    write_ok(8, 16'h0000, 32'h2);
+    wait_power_state(STATE_OFF, 20000);
+    reg_read(4, 16'h0800, data, status);
+    if (status != 2'd1) begin
+      $display("ERROR engine read while off: status %0d", status);
+      errors++;
+    end
+    reg_write(15, 16'h0011, 32'h1, status);
+    if (status != 2'd1) begin
+      $display("ERROR broadcast while off: status %0d", status);
+      errors++;
+    end
+    rail_may_drop = 1'b0;
+    write_ok(8, 16'h0000, 32'h4);
+    wait_power_state(STATE_ON, 20000);
+    for (int e = 0; e < 8; e++) begin
+      reg_read(e, 16'h0800, data, status);
+      if (status != 2'd0 || data[2:0] != POSITIONS[3 * e +: 3]) begin
+        $display("ERROR engine %0d after power-on: status register %h, status %0d", e, data, status);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     s_in_valid = 1'b0;
     s_in_data = '0;
@@ -697,6 +752,7 @@ module gorai_cluster_tb;
       "ring_reset": test_ring_reset();
       "core_reset": test_core_reset();
       "scan": test_scan();
+      "engine": test_engine();
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;

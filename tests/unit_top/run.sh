@@ -14,11 +14,12 @@ case "${1:-}" in
     ;;
 esac
 
-# Tests: name, bench top, runs (plusargs separated by commas)
+# Tests: name, bench top, file list, runs (plusargs separated by commas)
 tests=(
-  "crossbar gorai_crossbar_tb +seed=1"
-  "stage_fifo gorai_stage_fifo_tb +seed=1,+seed=2"
-  "cluster gorai_cluster_tb +test=stream,+test=ring,+test=power,+test=abort,+test=ring_reset,+test=core_reset,+test=scan"
+  "crossbar gorai_crossbar_tb gorai_crossbar_tb.f +seed=1"
+  "stage_fifo gorai_stage_fifo_tb gorai_stage_fifo_tb.f +seed=1,+seed=2"
+  "cluster gorai_cluster_tb gorai_cluster_tb.f +test=stream,+test=ring,+test=power,+test=abort,+test=ring_reset,+test=core_reset,+test=scan"
+  "cluster_engine gorai_cluster_tb gorai_cluster_engine_tb.f +test=engine"
 )
 
 wanted=("$@")
@@ -49,9 +50,9 @@ judge() {
 }
 
 for entry in "${tests[@]}"; do
-  read -r name top runs <<<"$entry"
+  read -r name top list runs <<<"$entry"
   selected "$name" || continue
-  list=tests/unit_top/$top.f
+  list=tests/unit_top/$list
   if [ ! -f "$list" ]; then
     echo "unit_top: $name FAIL (missing $list)"
     failed+=("$name")
