@@ -760,8 +760,11 @@ def report(cluster, cycles, label):
     # Full-issue window, and the phase-1 overlap with the drain
     length, window = full_issue_window(cluster, first, last, strict=True)
     owner = max(m for m in starts if starts[m] <= window)
+    anchor = min(cycle for cycle, tag in cluster.delivered if tag[0] == owner - 1)
     print(f"  full-issue window        {length:8d} cycles from {window - starts[owner]:+d} "
           f"after the phase-1 start of transform {owner} (cycles {window} to {window + length - 1})")
+    print(f"                           {window - anchor:8d} cycles after the first result beat of transform "
+          f"{owner - 1} at the east port")
     length, window = full_issue_window(cluster, first, last, strict=False)
     if length == 0:
         print("  phase 1 with the drain   none")
@@ -804,13 +807,14 @@ def main():
     parser = argparse.ArgumentParser(description="Run the cluster schedule cycle by cycle.")
     parser.add_argument("--transforms", type=int, default=12, help="back-to-back transforms a run")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random r_out_ready run")
+    parser.add_argument("--ready", type=float, default=0.5, help="r_out_ready probability of the random run")
     parser.add_argument("--fault", choices=["no-rotation", "no-barrier", "greedy-insert", "no-drain-interlock"],
                         help="run a broken schedule, to see the checks fail")
     args = parser.parse_args()
     failures = []
 
     # Run with the east port always ready, then with random back-pressure
-    for label, probability in (("r_out_ready held at 1", 1.0), ("r_out_ready random, 50%", 0.5)):
+    for label, probability in (("r_out_ready held at 1", 1.0), (f"r_out_ready random, {args.ready:.0%}", args.ready)):
         print(f"running {args.transforms} transforms, {label}", flush=True)
         cluster = Cluster(args.transforms, probability, args.seed, args.fault)
         try:
