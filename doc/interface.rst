@@ -331,17 +331,23 @@ then turns the frame into the response with the status it carries, so a
 broadcast response with status 0 means that all eight engines took the write.
 Station 8 answers a broadcast read with status 2.
 
-A station reaches its engine through a four-phase request and acknowledge
-handshake with two-flop synchronizers on both sides. The frame register holds
-the address and data stable while the request is raised. A read of an engine
-or cluster register takes, from the cycle the frame reaches its station, 2
-``ring_clk`` cycles plus the engine's access time plus 3 ``ring_clk`` cycles,
-roughly 7 to 9 ``ring_clk`` cycles in all. The station cannot start its next
-access until the handshake has returned to zero, about 3 more cycles.
+A station reaches its engine or the cluster registers through a four-phase
+request and acknowledge handshake with two-flop synchronizers on both sides.
+The frame register holds the address and data stable while the request is
+raised, and the core side samples them once it has seen the request. The core
+side holds read data and status stable while its acknowledge is raised.
 
 ``ring_in_ready`` comes from a flop ANDed with the ring domain's synchronized
-reset. With nothing owned, a frame needs 10 ``ring_clk`` cycles from the edge
-that takes it at ``ring_in`` to the first cycle it shows at ``ring_out``.
+reset. A frame that no station owns leaves ``ring_out`` 10 ``ring_clk`` edges
+after the edge that took it at ``ring_in``, when ``ring_out_ready`` is held at
+1. An access to the cluster registers, or to an engine that answers within a
+few core cycles, adds about 4 ``ring_clk`` cycles, so a read response leaves
+about 14 edges after its request entered. The exact figure moves by a cycle
+with the phase of the two clocks. A station starts its next access only after
+the handshake of the previous one has returned to zero, about 3
+``ring_clk`` cycles after the response left it. A frame that meets a busy
+station waits in that station's frame register and stalls the frames behind
+it.
 
 Blocked stations
 ~~~~~~~~~~~~~~~~
@@ -401,15 +407,16 @@ CTRL
    * - 0
      - RUN
      - 1 lets the input accept beats and lets the engines start transforms.
-       Reset value 0. A write of 1 takes effect only in power state ON,
-       otherwise RUN stays 0. The power-off sequence clears RUN when its drain
-       ends.
+       Reset value 0. A write of 1 sets RUN only in power state ON, and
+       elsewhere leaves a RUN of 0 unchanged. A write of 0 clears it in any
+       state. The power-off sequence clears RUN when its drain ends.
    * - 1
      - POWER_OFF
      - Write 1 to request power-off. Reads 1 until power state OFF is reached.
    * - 2
      - POWER_ON
-     - Write 1 to request power-on. Reads 1 until power state ON is reached.
+     - Write 1 to request power-on. Reads 1 until power state ON is reached,
+       and also after a core domain reset, which starts a power-on.
    * - 3
      - ABORT
      - Write 1 to abort a partial transform. Reads 1 until the abort is done.
@@ -417,10 +424,12 @@ CTRL
      -
      - read 0, writes ignored
 
-Writing 0 to bits 3:1 has no effect. A power-on request written while the
-cluster is on, or a power-off request written while it is off, is held and runs
-after the sequence in progress ends, so a request is never lost. A request for
-the state the cluster is already in and will stay in clears itself at once.
+Writing 0 to bits 3:1 has no effect. A power-on request written during the
+power-off sequence (states DRAIN to RAIL_DOWN) is held and runs once the state
+is OFF. A power-off request written during the power-on sequence (states
+RAIL_UP to UNBLOCK) is held and runs once the state is ON. A power-on request
+in state ON and a power-off request in state OFF clear themselves in the next
+cycle.
 
 STATUS
 ~~~~~~
@@ -562,24 +571,30 @@ the cluster are lost. If the source stopped in the middle of a transform, write
 CTRL.ABORT = 1 as well, or the drain waits for the missing beats.
 
 When DRAIN ends, RUN is cleared and BLOCK raises the eight block flags. Each
-station finishes an access in progress and acknowledges. After all eight
-acknowledges, isolation is asserted, engine reset follows one cycle later and
-the rail request one cycle after that. ``pwr_req`` falls three ``ring_clk``
-edges after the sequencer drops its request. The sequencer enters OFF once it
-sees ``pwr_ack`` low, two or three ``core_clk`` edges after ``pwr_ack`` has
-been sampled low at a ``ring_clk`` edge.
+station finishes an access in progress and acknowledges. With no access in
+progress BLOCK lasts about three ``ring_clk`` cycles (23 core cycles in the unit
+test). After all eight acknowledges, isolation is asserted (ISOLATE), engine
+reset follows one cycle later and the rail request one cycle after that.
+``pwr_req`` falls at the third ``ring_clk`` edge after the sequencer drops its
+request. The sequencer enters OFF once it sees ``pwr_ack`` low, two
+``ring_clk`` edges and two ``core_clk`` edges after ``pwr_ack`` falls.
 
 Power-on
 ~~~~~~~~
 
-Write CTRL.POWER_ON = 1 in state OFF. ``pwr_req`` rises three ``ring_clk``
-edges after the sequencer raises its request. Once ``pwr_ack`` is seen high,
-the engines stay in reset for 16 more cycles with the clock running. The
-sequencer then releases engine reset (the engines' ``core_rst_n`` rises one
-cycle later), releases isolation two cycles after that, clears the block flags
-and waits until every station has dropped its acknowledge. The state is then
-ON with RUN at 0. Program memory, twiddles and data were lost while the engines
-were off, so you must reload them over the ring before you set RUN.
+Write CTRL.POWER_ON = 1 in state OFF. ``pwr_req`` rises at the third
+``ring_clk`` edge after the sequencer raises its request. ``pwr_ack`` passes a
+two-flop synchronizer on ``ring_clk`` at the south edge and another on
+``core_clk``, so the sequencer sees it two ``ring_clk`` edges and two
+``core_clk`` edges after it rises. The engines then stay in reset for 16 more
+cycles with the clock running (ENGINE_RESET). The sequencer releases engine
+reset, and the engines' ``core_rst_n`` rises one cycle later. Isolation is
+released two cycles after the sequencer released reset (RELEASE), and the block
+flags are cleared in the next cycle. UNBLOCK lasts until every station has
+dropped its acknowledge, about three ``ring_clk`` cycles (24 core cycles in
+the unit test). The state is then ON with RUN at 0. Program memory, twiddles
+and data were lost while the engines were off, so you must reload them over the
+ring before you set RUN.
 
 Resets
 ------
@@ -589,11 +604,13 @@ engines in reset, keeps the rail requested and clears RUN, the pending
 requests, the counters and the sticky errors. Everything in flight in the
 core domain is lost: beats in the input buffer, the stage FIFOs and the result
 output. When the reset is released the sequencer starts in RAIL_UP and runs the
-power-on sequence, so the cluster ends in ON with RUN at 0. ``s_in_ready`` stays
-0 until software sets RUN, and rises at the second ``core_clk`` edge after the
-cluster station performs that write. An engine access already in progress at
-the reset is answered with status 1. A cluster station access in progress at
-the reset is performed after the reset ends.
+power-on sequence. The handshake flops at the south edge were reset with the
+core domain, so the sequencer sees ``pwr_ack`` about four ``ring_clk`` cycles
+after the release, and reaches ON with RUN at 0 about 45 ``core_clk`` cycles
+later. ``s_in_ready`` stays 0 until software sets RUN, and rises one
+``core_clk`` cycle after RUN becomes 1. An engine access in progress at the
+reset is answered with status 1. A cluster station access in progress at the
+reset is performed after the reset ends.
 
 A reset of the ring domain alone (``ring_rst_n``) clears the input buffer, the
 stations and every frame in them. Frames inside the ring are lost. An engine
@@ -811,28 +828,35 @@ Register port
 ~~~~~~~~~~~~~
 
 The station raises ``cfg_req_valid`` with the access and holds all ``cfg_req_``
-signals until the engine answers with a one-cycle ``cfg_rsp_valid``. The next
-access starts no earlier than the cycle after that. Only one access is ever
-outstanding per engine. The top keeps ``cfg_req_valid`` at 0 while the engine is
-in reset or isolated.
+signals until the engine answers with a one-cycle ``cfg_rsp_valid``.
+``cfg_req_valid`` falls at the edge after the pulse, so it is still 1 in the
+cycle of the pulse, and it stays 0 for at least one cycle before the next access.
+The engine must answer each access exactly once, so it takes a new access only
+after it has seen ``cfg_req_valid`` at 0. Only one access is outstanding per
+engine. The top raises ``cfg_req_valid`` only while the engine is out of reset
+and not isolated. The engine's register map, and which accesses it refuses
+while a transform runs, are given in ``doc/engine.rst``.
 
 Chain links
 ~~~~~~~~~~~
 
-The stage FIFOs and the engines pass chain words on every link with the same
-flow control. A word moves in every cycle in which the sender's valid flop is 1,
-and the receiver must take it. The receiver's ready is a flop, and the sender
-registers it before use. A sender may set its valid for cycle *c* + 1 only if
-the ready it registered at edge *c* was 1, so after ready falls, at most two
-more words arrive. The receiver therefore keeps ready at 1 only while it has
-room for the words already allowed and one more.
+Every chain link, from a stage FIFO to an engine and from an engine to the
+next stage FIFO or the result output, uses the same flow control. The
+receiver's ready is a flop, and the sender registers it before use. A word
+moves in a cycle in which the sender's valid is 1 and the receiver's ready was
+1 in the cycle before, which is the value the sender holds in its own ready
+register. The sender keeps the word and valid until such a cycle. The receiver
+sees valid through its own input flop and takes the word only if its ready two
+edges earlier was 1. It raises ready only while it has room for every word that
+can still arrive before the sender sees ready fall.
 
 The top's stage FIFO *k* takes chain words from the engine at position *k* - 1
 (from the sample input for *k* = 0) and feeds the engine at position *k*. Each
-holds four 66-bit entries (data, result tag, last) in flops and drives the
-engine's ``fifo_in_`` signals from an output register. With both neighbours
-free, a link carries one word per cycle. The result output behind position 7
-follows the same rule with its own four-entry FIFO.
+holds four 66-bit entries (data, result tag, last) in flops. Its head drives the
+engine's ``fifo_in_`` signals, and ``fifo_in_valid`` is 1 whenever the FIFO is
+not empty. With both neighbours free, a link carries one word per cycle. The
+result output behind position 7 takes words by the same rule into its own
+four-entry FIFO.
 
 Shared memory
 -------------
@@ -841,10 +865,11 @@ The crossbar connects the eight ``smm_`` master ports to the eight ``smb_`` bank
 ports. Master *p* and bank *p* both belong to the engine at chain position *p*.
 
 An engine starts with 4 credits and spends one on every request. The top keeps,
-for each master, a request register and an in-order queue of 4 entries, and
-returns the credit with a one-cycle ``smm_req_credit`` pulse in the cycle
-after the request leaves the queue for its bank. A master that sends a request
-without a credit breaks the queue.
+for each master, a request register and an in-order queue behind it, which
+together hold the 4 requests that the credits allow. It returns the credit
+with a one-cycle ``smm_req_credit`` pulse in the cycle after the request has
+been granted its bank. A master that sends a request without a credit
+overwrites a queued request.
 
 Every bank serves at most one request per cycle. Each master offers only the
 oldest request it holds, so a master's requests reach the banks in its own
@@ -880,8 +905,9 @@ single master to one word take effect in its own order.
 
 The power sequencer powers the engines off only after their traffic has
 stopped, and all engines share one switched domain, so in functional operation
-a request can never target an engine that is off. The crossbar and the stage
-FIFOs are reset with the engines.
+a request can never target an engine that is off. The sample input, the stage
+FIFOs, the crossbar and the result output (except its counters) are reset with
+the engines, so that both sides start empty after every power-on.
 
 Where requests meet
 -------------------

@@ -186,9 +186,20 @@ module gorai_cluster_tb;
     end
   end
 
+  // Note the ring cycle at which each tag enters and leaves
+  int ring_entered [256];
+  int ring_left [256];
+
+  always @(posedge ring_clk) begin
+    if (ring_in_valid && ring_in_ready) begin
+      ring_entered[ring_in_data[55:48]] <= ring_cycle;
+    end
+  end
+
   always @(posedge ring_clk) begin
     if (ring_out_valid && ring_out_ready) begin
       ring_received.push_back(ring_out_data);
+      ring_left[ring_out_data[55:48]] <= ring_cycle;
     end
     ring_out_ready <= ($urandom_range(99) < ring_ready_percent);
   end
@@ -429,6 +440,16 @@ module gorai_cluster_tb;
       errors++;
     end
 
+    // Time a frame through, a cluster read and an engine read
+    ring_frame(2'd0, 13, 16'h0001, 32'h0, answer);
+    $display("cluster: frame through the ring in %0d ring cycles", ring_left[answer[55:48]] - ring_entered[answer[55:48]]);
+    ring_frame(2'd0, 8, 16'h0001, 32'h0, answer);
+    $display("cluster: cluster read in %0d ring cycles", ring_left[answer[55:48]] - ring_entered[answer[55:48]]);
+    ring_frame(2'd0, 0, 16'h0001, 32'h0, answer);
+    $display("cluster: engine 0 read in %0d ring cycles", ring_left[answer[55:48]] - ring_entered[answer[55:48]]);
+    ring_frame(2'd0, 8, 16'h0001, 32'h0, answer);
+    $display("cluster: cluster read in %0d ring cycles", ring_left[answer[55:48]] - ring_entered[answer[55:48]]);
+
     // Back-to-back traffic with a stalling receiver
     ring_ready_percent = 40;
     for (int i = 0; i < 40; i++) begin
@@ -534,6 +555,8 @@ module gorai_cluster_tb;
   task automatic test_abort();
     $display("cluster: abort of a partial transform");
     start_cluster();
+    write_ok(8, 16'h0000, 32'h9);
+    expect_read(8, 16'h0000, 32'h1);
     send_transform(1, 300, 1'b0);
     wait (source_queue.size() == 0);
     repeat (50) @(posedge core_clk);
@@ -639,6 +662,15 @@ module gorai_cluster_tb;
     end
 
     // RUN opens the input
+    fork
+      begin
+        int run_cycle;
+        wait (dut.run);
+        run_cycle = core_cycle;
+        wait (s_in_ready);
+        $display("cluster: s_in_ready rose %0d cycles after RUN was set", core_cycle - run_cycle);
+      end
+    join_none
     write_ok(8, 16'h0000, 32'h1);
     send_transform(5, BEATS, 1'b1);
     wait_results_out();
