@@ -1,0 +1,598 @@
+Gorai-FFTC plan
+===============
+
+Gorai-FFTC computes 2,048-point complex transforms on a 64-bit sample stream
+for a 5G baseband, at 850 MHz in ASAP7. Eight engines, each with two lanes that
+run one shared operation stream, do the arithmetic. The top feeds them through
+a chain of stage FIFOs, exchanges data between them through a shared memory of
+eight banks, collects the results and controls power. The engines sit on a
+switched rail (VDD_SW) that the board regulator drops in low-traffic hours, and
+the top stays on the always-on rail (VDD).
+
+This plan makes the specification concrete. What you see at the ports and
+registers is given in Gorai-FFTC interfaces, and the review findings and their
+checks in Design review. The engine follows the reference paper on a softcore
+FFT stream processor: the operand model of its Section 3.1, the complex
+multiply-add with merged halving of Section 3.2, and the stage-by-stage mapping
+with one shared FIFO per engine of Section 4.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - top level, module and sign-off configuration
+     - ``gorai_fftc``, ``signoff/gorai_fftc.toml``
+   * - hardened partition, module and configuration
+     - ``gorai_engine``, ``signoff/gorai_engine.toml``
+   * - engine instances
+     - ``u_engine_0`` to ``u_engine_7``, 0 to 3 in the north row and 4 to 7
+       in the south row, west to east
+   * - chain position of engine *e*
+     - *p* = 0, 2, 4, 6, 1, 3, 5, 7 for *e* = 0 to 7
+   * - functional clocks
+     - ``core_clk`` (1,176 ps), ``ring_clk`` (10 ns, asynchronous)
+   * - shift clock
+     - ``scan_clk`` (10 ns), one clock on the ports ``core_clk`` and
+       ``ring_clk`` in mode ``shift``
+   * - modes
+     - ``func``, ``func_off`` (top only, engines off and isolated),
+       ``shift`` (both rails up)
+   * - supplies
+     - ``VDD`` always-on, ``VDD_SW`` switched, ``VSS`` common. The engine's
+       own pins are ``VDD`` and ``VSS``.
+   * - sizing parameter
+     - ``LANES`` = 2 in ``rtl/gorai_pkg.sv``
+   * - test-mode input
+     - ``scan_mode``, 1 for a whole test session, 0 in ``func`` and
+       ``func_off``
+
+Engines are known by their number *e* (instance, ring station, place) and by
+their chain position *p* (order along the stage chain). The chain runs through
+the engines 0, 4, 1, 5, 2, 6, 3, 7, so that every hop crosses the spine once and
+the chain runs west to east. The transform mapping, the crossbar's bank index
+and the stage FIFO index all use *p*.
+
+Engine
+------
+
+Each engine has two lanes, a sequencer and four SRAMs, about 27,000 cells
+(estimate). A lane contains:
+
+- a complex multiply-add C ± A×B on 16-bit I/Q operands with optional
+  halving, in three stages. The first two form and compress the partial
+  products. The third adds C in 36 bits, halves, and registers the result,
+  which is the forwarding source, so a dependent accumulate can issue on the
+  next cycle. Rounding and saturation to 16 bits follow in the write-back
+  stage, outside the loop.
+- a 16-entry register file with three read ports, in flops.
+- an operand network that selects A, B and C from the register file, the data
+  memory's read register, shared-memory read data or the forwarded result. A
+  −j modifier on A swaps and negates I and Q, so that only a quarter of each
+  twiddle table is stored.
+- a 128x64 two-port data memory (``fakeregfile_128x64``) for samples and
+  twiddles, two complex samples a word.
+
+The arithmetic is exactly that of the reference model (``model/arith.py``). The
+sequencer fetches 28-bit operation words from a 64x28 program SRAM
+(``fakeram7_64x28``), runs two nested loops, and drives the address patterns
+of the data memories, the shared-memory port and the chain port. Both lanes
+execute the same operation with lane-specific data. The transform program
+(``model/program.py``) is 24 words long.
+
+The sequencer holds an operation while any of its A, B or C operands is still
+in the pipeline, except when C is the result of the operation just before,
+which comes from the forward path. A loop or sync word takes one issue cycle.
+
+The engine's 256x64 single-port SRAM (``fakeram_256x64``) is one bank of the
+shared memory. The top's crossbar reaches it through the engine's bank port.
+Every engine output comes from a flop and every input goes to a flop or a
+macro pin, so that the clamps and the spine's wires have the rest of the cycle.
+
+The engine's shared-memory port sends at most one request a cycle, in this
+order of priority: lane writes (exchange and results), phase-2 operand reads,
+result drain reads, input ring writes, input mover reads. It needs these
+buffers, which the cycle model assumes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Buffer
+     - Words
+     - Use
+   * - operand prefetch
+     - 16
+     - phase-2 operands of one column pair, read ahead from the own bank
+   * - lane write buffer
+     - 8
+     - shared-memory writes, counted from issue, so 5 are in the pipeline
+   * - drain buffer
+     - 4
+     - result words read from the bank and not yet inserted into the chain
+   * - chain input buffer
+     - 4
+     - chain words, with a registered ready
+   * - take register
+     - 1
+     - the engine's own input word, until its ring write is sent
+
+Transform mapping
+-----------------
+
+A 2,048-point radix-2 transform has 11 stages of 1,024 butterflies, and each
+butterfly is two operations (C + A×B and C − A×B, halved), so a transform is
+22,528 operations. The transform is split as 2,048 = 16 × 128, with
+*n* = 16 *m* + *L* and *k* = *k1* + 128 *k2*. The exact definition, including
+the twiddles, is in ``model/transform.py``.
+
+Phase 1 (stages 1 to 7) gives lane *L* the 128-point transform of the samples
+*x[16m + L]*. Lane 0 of the engine at position *p* takes *L* = *p* and lane 1
+takes *L* = *p* + 8. Each lane holds its 128 samples in bit-reversed order in
+its data memory and runs 896 operations on them. The program keeps both
+samples of every butterfly in one data-memory word in every stage, and writes
+the results in the next stage's layout, so no stage waits for the write of the
+one before.
+
+Stage 7 is the exchange. Both lanes produce *y_p[k]* and *y_p+8[k]* for the
+same *k* in the same cycle, and write-back sends the word (*y_p[k]*,
+*y_p+8[k]*) straight to the bank of the engine that reads it in phase 2, at
+one word a cycle, which is the rate of the engine's shared-memory port. Bank
+(*k* div 2) mod 8 takes word 128 + 16 (*k* div 16) + 2 *p* + (*k* mod 2). The
+engine at position *p* starts its stage-7 order *p* banks ahead, so that in a
+cycle the eight engines write eight different banks.
+
+Phase 2 (stages 8 to 11) gives each engine eight column pairs. Lane 0 of the
+engine at position *p* computes column *c* = 16 *j* + 2 *p* and lane 1 column
+*c* + 1, for *j* = 0 to 7, as 16-point transforms of 512 operations a lane in
+all. The inter-phase twiddle W2048^(L c) is folded into the column twiddles, so
+phase 2 costs no extra operations. Every exchange word is one stage-8
+butterfly pair of a column, so each butterfly of stage 8 takes one word per
+lane from the own bank, two reads per pair of cycles. Stages 9 to 11 run in the
+register file, and stage 11 writes the two lanes' results as one word over the
+column pair's inputs.
+
+Output is column-major. Beat *r* = 128 *j* + 8 *k2* + *p* carries
+*X[16j + 2p + 128k2]* and *X[16j + 2p + 1 + 128k2]*. Each engine drains its
+own bank (word 128 + 16 *j* + *k2*, in order *j*, *k2*) from the moment column
+pair *j* is written, and inserts the beats into the chain.
+
+Input enters in natural order. The sample input unit re-pairs every row of 16
+samples into 8 chain words, word *p* = (*x[16m + p]*, *x[16m + p + 8]*), sent
+in order *p* = 0 to 7. The engine at position *p* takes the first of every
+8 − *p* input words it sees, writes it to its bank's input ring at word *m*,
+and passes the rest on. During phase 2 its input mover reads the 128 ring words
+of the next transform and writes sample *m* of each lane at data-memory slot
+bitrev7(*m*).
+
+Interlocks
+~~~~~~~~~~
+
+Four interlocks keep the shared areas safe. Each has a test or a model check in
+Design review.
+
+- Exchange barrier. An engine raises ``ctl_drained`` only while it waits at the
+  start of stage 7 and every result it has written has been read back from its
+  bank. It starts stage 7 when ``ctl_drained_all``, the registered AND of all
+  eight, is 1. So stage 7 never overwrites results that have not been drained,
+  and all eight engines start stage 7 in the same cycle, which the rotation
+  needs.
+- Exchange landed. Each engine counts the exchange writes that land in its
+  bank, and phase 2 starts only when all 128 have landed.
+- Input ring. An engine writes ring word *m* only after the mover has read
+  the previous transform's word *m*, and holds the chain while it cannot.
+- Run. Transforms start, and ``s_in_ready`` rises, only while CTRL.RUN is 1,
+  which reset and power-off clear.
+
+The barrier cannot deadlock. An engine reaches stage 7 of a transform after its
+own phase 1, which needs only its input, and it drains its results without
+waiting for any other engine's stage 7.
+
+The drain runs whenever results are in the bank and never waits for the next
+transform, so the last transform before a pause or a power-off leaves too.
+
+Changes to the first mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mapping differs from the plan as it was first reviewed in these points.
+Design review gives the failing case behind each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Reason
+   * - Lanes by chain position, *L* = *p* and *p* + 8, instead of *L* = 2 *e*
+       + lane
+     - An exchange word is then a stage-8 butterfly pair, so phase 2 reads
+       one word a lane per butterfly and needs no shuffle.
+   * - Input re-paired in the sample input unit
+     - Each engine takes one word a row that holds both of its lanes'
+       samples, so the input ring and the mover move one word per row.
+   * - Column-major output order
+     - A column pair's results can leave as soon as it is finished, which
+       opens the drain 131 cycles into phase 2 instead of at its end.
+   * - Overwrite interlock and exchange barrier on ``ctl_drained``
+     - Stage 7 of one transform writes the area that holds the results of the
+       one before. The same signal also starts stage 7 in every engine in one
+       cycle. Without the barrier, the input reaches position *p* about 4
+       cycles after position *p* − 1, which shifts each engine by one bank
+       step and cancels the rotation.
+   * - Exchange-landed counter
+     - A late engine's exchange words could be read before they land.
+   * - C interlock
+     - The forward path holds only the last result, so a C made two
+       operations earlier must come from the register file after write-back.
+   * - Position 0 passes a waiting input word before it inserts a result
+     - Otherwise position 0 fills every free chain slot with results, input
+       and drain run one after the other, and the period is 2,173 cycles.
+   * - Inter-phase twiddles folded into the column butterflies
+     - A separate twiddle multiply would cost 128 more operations a lane.
+   * - Run bit
+     - Power-on and reset leave the program and twiddle memories empty.
+
+Memory tables
+-------------
+
+Data memory, each lane (128 words, 256 sample slots):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Slots
+     - Words
+     - Contents
+   * - 0 to 127
+     - 0 to 63
+     - phase-1 data
+   * - 128 to 159
+     - 64 to 79
+     - phase-1 twiddles W128^0 to W128^31
+   * - 160 to 223
+     - 80 to 111
+     - phase-2 twiddles, 8 a column pair at 160 + 8 *j*: g^8, g^4,
+       g^2 W8^0, g^2 W8^1, g W16^0 to g W16^3, with g = W2048^c
+   * - 224 to 255
+     - 112 to 127
+     - free
+
+Bank, each engine (256 words):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Contents
+   * - 0 to 127
+     - input ring, word *m* = row *m* of the next transform
+   * - 128 to 255
+     - exchange words, then results over them, 16 a column pair at
+       128 + 16 *j*
+
+Program memory holds 24 of its 64 words.
+
+Cycle budget
+------------
+
+At full issue the 16 lanes need 22,528 / 16 = 1,408 cycles a transform, and
+the specification's period of 1,650 cycles at two lanes leaves 242 cycles for
+program control, waits and bubbles.
+
+The cycle model (``model/cycle.py``) runs the committed transform program on
+all eight engines, with the crossbar, the chain with registered ready, the
+input ring and mover, the drain, the east output, and every bank and
+data-memory word checked for overwrites and stale reads. The figures below come
+from ``python3 model/cycle.py``, which runs 12 back-to-back transforms and
+measures transforms 6 to 9. They rest on the engine buffers above and on
+one-cycle SRAM access, so they are estimates until the RTL runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - period, ``r_out_ready`` held at 1
+     - 1,460 cycles, 190 under the target
+   * - of which operations
+     - 1,408 cycles
+   * - of which loop and sync words and twiddle loads
+     - 38 cycles
+   * - of which waits
+     - 14 cycles: 7 for landed exchange words, 5 for phase-2 operands, 1 at
+       the barrier, 1 for the mover
+   * - stage 7, from the barrier to the last write
+     - 130 cycles
+   * - phase 2 start, program end
+     - 915 and 1,458 cycles after the phase-1 start
+   * - bank use
+     - 52.6%, 768 accesses a bank per transform
+   * - drain window at the east port
+     - 1,046 to 2,223 cycles after the transform's phase-1 start, 1,178
+       cycles for 1,024 beats
+   * - next stage 7
+     - 2,237 cycles after the transform's phase-1 start
+   * - full-issue window
+     - 128 cycles, from 3 cycles after a phase-1 start, which is 417 cycles
+       after the first result beat of the previous transform at the east
+       port
+   * - phase 1 with the drain
+     - 697 cycles from the phase-1 start, all lanes issue in 98.9% of them,
+       25.5% bank use
+   * - period, ``r_out_ready`` random at 80%
+     - 1,611 cycles (``--ready 0.8``)
+   * - period, ``r_out_ready`` random at 50%
+     - 2,277 cycles, set by the port (2,048 cycles for 1,024 beats)
+
+The 768 bank accesses are 128 each of ring writes, mover reads, exchange
+writes, phase-2 operand reads, result writes and drain reads. The full-issue
+window is one phase-1 stage, because each stage starts with its loop word. The
+drain ends 14 cycles before the next stage 7 at full rate. A slower receiver
+holds the engines at the barrier, and the period grows with it.
+
+Peak occupancy against capacity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Table
+     - Peak
+     - Capacity
+   * - data memory, each lane (data, twiddles)
+     - 224
+     - 256
+   * - bank input ring
+     - 128
+     - 128
+   * - bank exchange and results
+     - 128
+     - 128
+   * - operand prefetch
+     - 16
+     - 16
+   * - lane write buffer
+     - 5
+     - 8
+   * - drain buffer
+     - 4
+     - 4
+   * - crossbar queue of a master
+     - 2
+     - 4
+   * - stage FIFO
+     - 4
+     - 4
+
+The model fails when the period exceeds 1,650 cycles, when stage 7 takes more
+than 130 cycles, when a table overflows, when a word is overwritten or read
+stale, or when a result beat is lost, repeated or out of order. Add
+``--fault no-rotation``, ``--fault no-barrier``, ``--fault greedy-insert`` or
+``--fault no-drain-interlock`` to see it fail on a broken schedule.
+
+Shared memory
+-------------
+
+The crossbar connects the eight masters (the engines' ``smm_`` ports) to the
+eight banks (``smb_``). A master holds 4 credits, one for each entry of its
+in-order request queue in the top. Each bank grants one request a cycle, round
+robin from the master after its last grant. A read without contention returns
+in exactly 7 cycles, one for each register on its path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Leg
+     - Ends at
+     - Reach
+   * - 1
+     - the top's request register
+     - from the engine's pin edge into the spine, under 60 µm
+   * - 2
+     - the bank-side register that drives ``smb_req_``
+     - along the spine, up to three engine pitches (348 µm)
+   * - 3
+     - the bank SRAM's input
+     - from the spine to the bank beside the pin edge
+   * - 4
+     - the engine's bank output flop (``smb_rsp_``)
+     - inside the engine
+   * - 5
+     - the top's return register, after the clamp
+     - into the spine, under 60 µm
+   * - 6
+     - the master-side register that drives ``smm_rsp_``
+     - along the spine, up to 348 µm
+   * - 7
+     - the engine's input flop
+     - from the spine to the engine, under 60 µm
+
+Only legs 2 and 6 cross the spine's length, so they set the spine's wiring. A
+cycle that a request waits in its queue adds one cycle.
+
+Chain
+-----
+
+Each stage FIFO holds four 66-bit entries (data, result tag, last) in flops,
+and so does each engine's chain input buffer. Every link uses a registered
+ready: the receiver keeps ready at 1 only while it has room for the two words
+that can still arrive, so no path is combinational and a link carries a word
+a cycle. Position 7 feeds a four-entry result FIFO and a two-entry register at
+the east edge.
+
+Each link carries 1,024 words a transform, input words for the positions
+downstream and result beats from the positions upstream. That is 70% of a link
+at 1,460 cycles. Position *p* > 0 inserts its beat of a group right after it
+passes the beat of position *p* − 1, and holds the chain while it owes a beat
+that is not ready. Position 0 inserts a beat whenever it has one and no input
+word is waiting.
+
+Floorplan
+---------
+
+Two rows of four engines face a central spine that runs west to east. The
+south row is mirrored (MX), so every engine's pin edge faces the spine. The
+engine outline comes from its area at 52% utilization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Area
+   * - cells, 27,000 × 0.13 µm² × 1.25 for scan, clock tree and repair
+     - 4,388 µm²
+   * - two ``fakeregfile_128x64``, 8.36 × 33.6 µm
+     - 562 µm²
+   * - one ``fakeram_256x64``, 16.72 × 42.0 µm
+     - 702 µm²
+   * - one ``fakeram7_64x28``, 14.63 × 6.0 µm
+     - 88 µm²
+   * - core at 52%, (4,388 + 1,352) / 0.52
+     - 11,037 µm², 105.1 µm square
+
+With a 1.08 µm margin on every side the engine is about 107 µm square. The
+outline is fixed at RTL freeze from the synthesized cell count, and the macro
+sizes come from abstract views, so these figures are estimates.
+
+The bank sits next to the pin edge because the spine reaches it, each data
+memory beside its lane, and the program SRAM beside the sequencer. Macro pins
+face the logic that uses them, with a halo for the hold buffers at their
+inputs.
+
+The spine is sized by its wiring. The request and response buses of a master
+and a bank are 283 wires an engine, and with the chain and the ring about
+1,270 wires cross the spine beside its middle. M4 and M6 give 36.5 horizontal
+tracks a µm, and at 60% use of the tracks those wires need 58 µm, so the spine
+is 60.48 µm (224 rows). The top's own 17,000 cells (2,760 µm² with growth) fill
+about 10% of it.
+
+The channels between engines are 8.64 µm, within the specification's 12 µm.
+The die is then 4 × 107.2 + 3 × 8.64 + 2 × 4.32 = 463 µm wide and
+2 × 107.2 + 60.48 + 2 × 4.32 = 284 µm high (estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Side
+     - Ports
+   * - west
+     - sample input (``s_in_*``), within the spine's height
+   * - east
+     - result output (``r_out_*``), within the spine's height
+   * - south
+     - ``core_clk``, ``ring_clk``, resets, ring and power handshake
+   * - north
+     - scan (``scan_*``)
+
+Engines route signals on M2 to M5 and their grid on M6. The top routes on M2
+to M7 and crosses the engines on M7. M8 and M9 carry VDD, VDD_SW and VSS.
+
+Power
+-----
+
+The engines form one domain on VDD_SW and the top stays on VDD, with VSS
+common. Every engine output passes an AND clamp in the top, enabled from
+always-on logic. Bumps at 50 µm pitch feed M9: VDD_SW and VSS over the engines
+(two rows over each engine row) and VDD and VSS over the spine (one row).
+M8 and M9 carry VDD across the engines as well, so each rail gets only part of
+that metal over them, and the engine's own grid on M6 must spread its current
+across the outline.
+
+The specification allows 3% static drop at 1.25 times the peak workload, which
+is 2.4% at the peak itself. That is shared as 0.5% inside the engine and 1.9%
+in the top, for each rail and for VSS. The peak is the full-issue window above,
+not the run's average, and the power analysis takes its activity from that
+window of the testbench's workload run. Each SRAM is taken at 2.5 mW, 80 mW for
+the 32 (estimate).
+
+Clocking
+--------
+
+``core_clk`` drives the engines and every top unit except the ring. ``ring_clk``
+is asynchronous to it and drives the register ring and the power handshake
+flops. Only two-flop synchronizers cross between them. In ``shift``,
+``scan_clk`` is applied on both clock ports. Clock gates are integrated gates
+whose test enable is ``scan_en``. The SRAMs' clock pins hang on the register
+tree, not on a tree of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Interface
+     - Budget
+     - Note
+   * - sample input
+     - 765 ps input delay, 765 ps output delay
+     - 411 ps left inside, from the mean clock arrival
+   * - result output
+     - 45% of ``core_clk``
+     -
+   * - ring and power handshake
+     - 50% of ``ring_clk``
+     - ``ring_clk`` flops at the south edge
+   * - scan
+     - 50% of ``scan_clk``
+     - ``shift`` only
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, with 5% OCV, at SS
+(0.63 V, 100 °C) and FF.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and release through a
+reset synchronizer in their own domain. Every other flop has a synchronous
+reset. ``s_in_ready`` and ``ring_in_ready`` are their ready flops ANDed with the
+synchronized reset, so no port takes a transfer while the logic behind it is in
+reset.
+
+A core reset alone asserts isolation, holds the engines in reset, keeps the
+rail requested and runs the power-on sequence, which ends with RUN at 0. A
+ring reset alone never drops the rail, because the ``pwr_req`` flop is reset
+only by the core reset's synchronized copy in the ring domain.
+
+Scan
+----
+
+Full scan with clock gating. Each engine has four balanced chains, brought to
+top ports. The top has four chains on ``core_clk`` and two on ``ring_clk``,
+so ``scan_in`` and ``scan_out`` are 38 bits. No chain ends on a
+synchronizer's first stage. While ``scan_mode`` is 1 the clamps are held open
+and ``pwr_req`` high, so shift and capture keep both rails up.
+
+Power sequence
+--------------
+
+Power-off takes effect at a transform boundary. The input accepts the rest of
+the current transform, the results leave the east port, the stations block,
+isolation and then engine reset assert, and the rail request drops. Power-on
+raises the rail request, holds engine reset for at least 16 cycles with the
+clock running once the rail is up, releases isolation and unblocks the
+stations. RUN stays 0, and you must reload programs and twiddles before you
+set it. Gorai-FFTC interfaces (Power control) gives the states and their
+order.
+
+Known risks
+-----------
+
+- The forwarding loop (result register, forward select, 36-bit add, halving
+  select) must close in one cycle at the slow corner.
+- Legs 2 and 6 of a shared-memory read cross up to 348 µm of spine through
+  narrow channels and a clamp, and must each fit one cycle.
+- The sample input leaves 411 ps, 35% of the period.
+- The drain ends 14 cycles before the next stage 7, so any slowdown of the
+  result path shows at once in the period, up to the 190 spare cycles.
+- Split M8 and M9 thin the power metal over every engine.
+- The SRAMs have only abstract and typical views, so the outline, the one-cycle
+  SRAM access and the 2.5 mW per SRAM are estimates.
