@@ -39,7 +39,7 @@ ENGINE_VIEWS := $(ENGINE)/views
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
-.PHONY: synth-engine place-engine views-engine synth-top place-top ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
+.PHONY: synth-engine place-engine views-engine synth-top place-top report-place ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
 
 # Synthesis
 synth-engine: $(ENGINE)/synth.v
@@ -113,6 +113,19 @@ ci-flow: $(ENGINE)/3_place.odb
 	    $(LAYOUT) flow/ci_checks.tcl > $(ENGINE)/ci_checks_$$mode.log 2>&1; status=$$?; \
 	    tail -20 $(ENGINE)/ci_checks_$$mode.log; \
 	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Placed timing of both levels in every mode
+report-place: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
+	for mode in flow func shift; do \
+	    if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	    LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CELL_LIBS="$(call cell_libs,SS)" \
+	    $(LAYOUT) flow/report_timing.tcl 2>&1 | grep -A8 "^Timing of" || exit 1; \
+	done
+	for mode in flow func func_off shift; do \
+	    if [ $$mode = flow ]; then unset SIGNOFF_MODE; else export SIGNOFF_MODE=$$mode; fi; \
+	    LEVEL=gorai_fftc BUILD_DIR=$(TOP) SDC=flow/gorai_fftc.sdc CELL_LIBS="$(call cell_libs,SS)" \
+	    MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" $(LAYOUT) flow/report_timing.tcl 2>&1 | grep -A8 "^Timing of" || exit 1; \
 	done
 
 # Equivalence of the engine's netlists with its RTL

@@ -29,6 +29,13 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 }
 
+# Give scan_en eight core cycles in the flow's own mode: it changes only
+# between shift and capture, on the 10 ns shift clock
+if {$mode eq "flow"} {
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+
 # Drive and load every port as the top does
 if {![info exists ::env(GORAI_VIEWS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

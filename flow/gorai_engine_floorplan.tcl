@@ -71,7 +71,7 @@ foreach {name patterns} $groups {
         -region [format "%s:%.3f-%.3f" $pin_edge $begin $end]
     set begin $end
 }
-place_pins -hor_layers M4 -ver_layers $pin_layers \
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -exclude left:* -exclude right:* -exclude top:*
 
 # Place the bank above its port, pins facing west into the port logic, with

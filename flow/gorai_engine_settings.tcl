@@ -5,7 +5,8 @@ set utilization 0.52
 set core_margin 1.08
 set site asap7sc7p5t
 set pin_edge bottom
-set pin_layers {M3 M5}
+set pin_layers_horizontal M4
+set pin_layers_vertical {M3 M5}
 set signal_layers M2-M5
 set clock_layers M4-M5
 set supply_layer M6

@@ -60,6 +60,13 @@ if {$mode eq "flow"} {
     set_false_path -from [get_ports scan_mode]
 }
 
+# Give scan_en eight core cycles in the flow's own mode: it changes only
+# between shift and capture, on the 10 ns shift clock
+if {$mode eq "flow"} {
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+
 # Close every engine output clamp in func_off, where the engines are off and
 # isolation is asserted; the clamped engine outputs then time nothing.
 if {$mode eq "func_off"} {

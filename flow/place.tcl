@@ -21,8 +21,10 @@ buffer_ports
 # Place once to learn where the flops sit
 global_placement -timing_driven -density $place_density -skip_io
 
-# Stitch the chains by location and place again with them
+# Stitch the chains by location, bring the scan ports to their chains' ends
+# within their edges, and place again with them
 source flow/scan_stitch.tcl
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 global_placement -timing_driven -incremental -density $place_density -skip_io
 
 # Buffer long and heavy nets, scan_en among them, then repair setup on ideal clocks
