@@ -20,20 +20,21 @@ TWIDDLE_SLOTS = 96
 FREE_SLOTS = 32
 DM_CAPACITY = 256
 
-# Crossbar and chain
+# Size the crossbar and chain
 CREDITS = 4
 LINK_DEPTH = 4
 RESULT_FIFO_DEPTH = 4
 EAST_REGISTER_DEPTH = 2
 INPUT_BUFFER_BEATS = 16
 
-# Request to grant, grant to bank, grant to data in the engine's input flop
+# Count cycles from a grant to the bank access, the credit, the landed count
+# and the data in the engine's input flop
 GRANT_TO_BANK = 1
 GRANT_TO_CREDIT = 2
 GRANT_TO_LANDED = 2
 GRANT_TO_DATA = 6
 
-# Engine buffers
+# Size the engine buffers
 OPERAND_BUFFER = 16
 WRITE_BUFFER = 8
 DRAIN_BUFFER = 4
@@ -224,32 +225,29 @@ class Engine:
         self.items = flatten(words, position, rotate)
         self.index = None
         self.transform = 0
-        self.started = {}
         self.dm_ready = {}
         self.rf_ready = [0] * isa.REGISTERS
         self.last_exchange = max(i for i, item in enumerate(self.items)
                                  if item[0] == "op" and item[1]["pattern"] == isa.EXCHANGE)
-        self.issued = 0
         self.issue_log = []
         self.phase_log = []
         self.reason_log = []
 
-        # Data-memory data area, one state per sample slot
+        # Track the data area per sample slot
         self.slots = [False] * DATA_SLOTS
 
-        # Shared-memory port
+        # Set up the shared-memory port
         self.credits = CREDITS
         self.write_buffer = deque()
         self.writes_in_flight = 0
 
-        # Phase-2 operands
+        # Count phase-2 operands
         self.phase2 = False
         self.operand_issued = 0
         self.operand_returned = 0
         self.operand_used = 0
-        self.operand_transform = None
 
-        # Results and drain
+        # Track results and the drain
         self.results_written = {}
         self.results_total = 0
         self.drain_queue = deque()
@@ -258,18 +256,16 @@ class Engine:
         self.drain_buffer = deque()
         self.drain_returned = 0
         self.drained = True
-        self.drain_done = {}
 
-        # Input ring and mover
+        # Track the input ring and the mover
         self.take = None
         self.ring_written = 0
         self.mover_enabled = True
-        self.mover_transform = 0
         self.mover_requested = 0
         self.mover_returned = {}
         self.landed = 0
 
-        # Chain port
+        # Count chain words
         self.word_count = 0
         self.forward_count = 0
 
@@ -303,7 +299,7 @@ class Engine:
     def step_sync(self, cycle, event):
         cluster = self.cluster
         if event == "drained":
-            if not (cluster.drained_all_seen(cycle) or cluster.fault == "no-drain-interlock"):
+            if not (cluster.drained_all_seen() or cluster.fault == "no-drain-interlock"):
                 return False
             cluster.mark(f"exchange {self.position}", self.transform, cycle)
         elif event == "landed":
@@ -311,7 +307,6 @@ class Engine:
                 return False
             self.landed = max(0, self.landed - AREA_WORDS)
             self.phase2 = True
-            self.operand_transform = self.transform
             self.operand_issued = self.operand_returned = self.operand_used = 0
             self.results_written[self.transform] = [0] * 8
             cluster.mark(f"phase2 {self.position}", self.transform, cycle)
@@ -342,7 +337,7 @@ class Engine:
             if op["pattern"] == isa.EXCHANGE:
                 self.slots[2 * word] = self.slots[2 * word + 1] = False
 
-        # Issue
+        # Issue and book the writes
         if op["load"] is not None:
             self.rf_ready[op["load"]] = max(self.rf_ready[op["load"]], cycle + 1)
         if op["shared"]:
@@ -430,9 +425,6 @@ class Engine:
         self.drain_returned += 1
         self.drain_buffer.append(request["tag"])
         self.cluster.stats.peak("engine drain buffer", len(self.drain_buffer) + self.drain_outstanding)
-        transform, pair, k2 = request["tag"]
-        if pair == 7 and k2 == 15:
-            self.drain_done[transform] = cycle
 
     def next_ring_write(self):
         if self.take is None or self.ring_written - self.mover_requested >= RING_WORDS:
@@ -522,18 +514,18 @@ class Cluster:
         self.drained_history = deque([True] * CONTROL_DELAY)
         self.marks = {}
 
-        # Chain: input, then a stage FIFO and an engine skid buffer per position
+        # Build the chain, a stage FIFO and an engine input buffer a position
         self.stage_fifos = [Link(f"stage FIFO {p}", LINK_DEPTH, 1) for p in range(POSITIONS)]
         self.skids = [Link(f"engine {p} input", LINK_DEPTH, 2) for p in range(POSITIONS)]
         self.result_fifo = Link("result FIFO", RESULT_FIFO_DEPTH, 1)
         self.east = deque()
 
-        # Sample input
+        # Count input beats and words
         self.beats_taken = 0
         self.words_sent = 0
         self.input_times = {}
 
-        # East port
+        # Log the east port and the banks
         self.delivered = []
         self.bank_grant_log = [[] for _ in range(POSITIONS)]
         self.drain_active_log = []
@@ -544,7 +536,7 @@ class Cluster:
     def mark(self, name, transform, cycle):
         self.marks.setdefault(name, {}).setdefault(transform, cycle)
 
-    def drained_all_seen(self, cycle):
+    def drained_all_seen(self):
         return self.drained_history[0]
 
     # Crossbar
@@ -728,13 +720,13 @@ def report(cluster, cycles, label):
             print(f"  engine {engine.position} cycles a transform: {text}")
         previous = split
 
-    # Bank use over the steady transforms
+    # Measure bank use over the steady transforms
     grants = [sum(log[first:last]) for log in cluster.bank_grant_log]
     print(f"  bank use                 {sum(grants) / (POSITIONS * (last - first)):8.1%} mean, "
           f"{max(grants) / (last - first):.1%} busiest bank, "
           f"{sum(grants) / POSITIONS / len(steady):.0f} accesses a bank per transform")
 
-    # Phase marks of one steady transform, from its phase-1 start
+    # Show the phase marks of one steady transform
     n = steady[0]
     start = starts[n]
 
@@ -757,7 +749,7 @@ def report(cluster, cycles, label):
                    for p in range(POSITIONS) for m in steady)
     print(f"  exchange stage           {exchange:8d} cycles at most, from the interlock to the last write")
 
-    # Full-issue window, and the phase-1 overlap with the drain
+    # Find the full-issue window and phase 1 with the drain
     length, window = full_issue_window(cluster, first, last, strict=True)
     owner = max(m for m in starts if starts[m] <= window)
     anchor = min(cycle for cycle, tag in cluster.delivered if tag[0] == owner - 1)
