@@ -156,10 +156,16 @@ lane from the own bank, two reads per pair of cycles. Stages 9 to 11 run in the
 register file, and stage 11 writes the two lanes' results as one word over the
 column pair's inputs.
 
+Output order
+~~~~~~~~~~~~
+
 Output is column-major. Beat *r* = 128 *j* + 8 *k2* + *p* carries
 *X[16j + 2p + 128k2]* and *X[16j + 2p + 1 + 128k2]*. Each engine drains its
 own bank (word 128 + 16 *j* + *k2*, in order *j*, *k2*) from the moment column
 pair *j* is written, and inserts the beats into the chain.
+
+Input
+~~~~~
 
 Input enters in natural order. The sample input unit re-pairs every row of 16
 samples into 8 chain words, word *p* = (*x[16m + p]*, *x[16m + p + 8]*), sent
