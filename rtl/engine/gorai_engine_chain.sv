@@ -156,8 +156,13 @@ module gorai_engine_chain (
   end
 
   assign output_free = ~fifo_out_valid | output_ready_seen;
+  // Position 0 lets a waiting input word go first, so that the drain
+  // shares the chain with the next transform's input instead of filling it.
+  logic       pass_first;
+
+  assign pass_first = head_valid & ~head_take;
   assign owe = (position != '0) & (forward_count == position);
-  assign result_ready = output_free & (owe | (position == '0));
+  assign result_ready = output_free & (owe | ((position == '0) & ~pass_first));
   assign insert = result_ready & result_valid;
   assign forward = head_valid & ~head_take & output_free & ~owe & ~insert;
   assign pop = take_load | forward;
