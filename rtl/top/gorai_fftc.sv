@@ -24,11 +24,11 @@ module gorai_fftc (
   output logic [37:0] scan_out
 );
 
-  localparam int ENGINES = 8;
+  localparam int ENGINES = gorai_pkg::ENGINES;
   localparam int STATIONS = ENGINES + 1;
   localparam int CLAMPED_BITS = 251;
 
-  // Chain position of engine e in bits 3e+2:3e
+  // Pack chain positions, engine e in bits 3e+2:3e
   localparam logic [23:0] ENGINE_POSITIONS = 24'hF59D10;
 
   logic core_rst_sync_n;
@@ -42,6 +42,7 @@ module gorai_fftc (
   logic       block;
   logic       clear_run;
   logic       engines_up;
+  logic       engines_on;
   logic       input_stop;
   logic       power_off_pending;
   logic       power_on_pending;
@@ -190,6 +191,7 @@ module gorai_fftc (
     .block             (block),
     .clear_run         (clear_run),
     .engines_up        (engines_up),
+    .engines_on        (engines_on),
     .input_stop        (input_stop),
     .power_off_pending (power_off_pending),
     .power_on_pending  (power_on_pending),
@@ -464,7 +466,7 @@ module gorai_fftc (
     .power_on_request    (power_on_request),
     .abort_request       (abort_request),
     .clear_run           (clear_run),
-    .run_allowed         (power_state == 4'd5),
+    .run_allowed         (engines_on),
     .power_off_pending   (power_off_pending),
     .power_on_pending    (power_on_pending),
     .abort_busy          (abort_busy),

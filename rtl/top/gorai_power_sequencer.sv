@@ -15,6 +15,7 @@ module gorai_power_sequencer (
   output logic       block,
   output logic       clear_run,
   output logic       engines_up,
+  output logic       engines_on,
   output logic       input_stop,
   output logic       power_off_pending,
   output logic       power_on_pending,
@@ -38,6 +39,7 @@ module gorai_power_sequencer (
   logic [3:0] count;
 
   assign engines_up = (state == ON) || (state == DRAIN);
+  assign engines_on = (state == ON);
   assign input_stop = (state == DRAIN);
   assign clear_run = (state == DRAIN) && ((input_stopped && results_drained) || !run);
 

@@ -34,7 +34,7 @@ module gorai_stage_fifo (
     .empty     (empty)
   );
 
-  // Offer the head until a cycle in which the engine's registered ready is 1
+  // Offer the head until the engine takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_ready_registered <= 1'b0;
