@@ -208,6 +208,7 @@ module gorai_fftc_tb;
   int source_accepted;
   bit input_open;
   bit source_restart;
+  int input_limit;
   longint unsigned last_input_cycle [$];
 
   initial begin
@@ -217,6 +218,7 @@ module gorai_fftc_tb;
     source_accepted = 0;
     input_open = 1'b0;
     source_restart = 1'b0;
+    input_limit = 1 << 30;
   end
 
   always @(posedge core_clk) begin
@@ -230,8 +232,14 @@ module gorai_fftc_tb;
 
     // Retire an accepted beat
     if (s_in_valid && s_in_ready === 1'b1) begin
+      if (source_accepted >= input_limit) begin
+        fail($sformatf("beat %0d accepted past the transform boundary", source_accepted));
+      end
       void'(source_beats.pop_front());
       source_accepted = source_accepted + 1;
+      if (source_accepted == input_limit) begin
+        input_open = 1'b0;
+      end
       if (source_accepted % BEATS == 0) begin
         last_input_cycle.push_back(core_cycle);
       end
@@ -548,8 +556,19 @@ module gorai_fftc_tb;
     note("engines loaded");
   endtask
 
+  // Release both resets off the clock edges
+  task automatic release_resets();
+    repeat (4) @(posedge ring_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    #2.2;
+    ring_rst_n = 1'b1;
+    note($sformatf("%s: resets released", test_name));
+  endtask
+
   task automatic bring_up();
     wait_power_state(STATE_ON, 200);
+    rail_hold = 1'b1;
     note("engines powered");
     load_engines();
   endtask
@@ -681,6 +700,7 @@ module gorai_fftc_tb;
     longint unsigned input_period;
 
     watchdog_ns = 150000.0;
+    release_resets();
     bring_up();
     set_run();
     for (int t = 0; t < 5; t++) begin
@@ -705,6 +725,372 @@ module gorai_fftc_tb;
     $display("FIGURE lanes 2");
   endtask
 
+  // Random east back-pressure
+  task automatic run_backpressure();
+    int density [6] = '{50, 10, 0, 90, 25, 70};
+    int limit [6] = '{300, 700, 0, 1500, 2300, 3 * BEATS};
+
+    watchdog_ns = 150000.0;
+    release_resets();
+    bring_up();
+    set_run();
+    source_gap_percent = 10;
+    for (int t = 1; t < 4; t++) begin
+      queue_transform(t, BEATS);
+    end
+    note("streaming 3 transforms under back-pressure");
+    for (int phase = 0; phase < 6; phase++) begin
+      ready_percent = density[phase];
+      if (density[phase] == 0) begin
+        note("holding r_out_ready low for 4000 cycles");
+        repeat (4000) @(posedge core_clk);
+      end else begin
+        note($sformatf("r_out_ready at %0d%% until beat %0d", density[phase], limit[phase]));
+        wait_results(limit[phase], 40000);
+      end
+    end
+    wait_transforms(3, 20000);
+    ready_percent = 100;
+    expect_quiet(500);
+    check_counts(3, 0);
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    int engine_tag;
+    int cluster_tag;
+    int blocked_tag;
+    logic [63:0] response;
+
+    watchdog_ns = 150000.0;
+    release_resets();
+    bring_up();
+    set_run();
+    queue_transform(0, BEATS);
+    queue_transform(1, BEATS);
+    wait_input(BEATS + 400, 20000);
+
+    // Leave an engine read in progress at the reset
+    ring_post(KIND_READ, 4'd0, ENGINE_STATUS, '0, engine_tag);
+    repeat (6) @(posedge ring_clk);
+    note($sformatf("core reset with %0d beats in and %0d out", source_accepted, result_count));
+    fork
+      pulse_core_reset(300);
+      begin
+        // Replace the source's data while the port is in reset
+        @(negedge core_rst_n);
+        input_open = 1'b0;
+        flush_traffic();
+        queue_transform(2, BEATS);
+
+        // Start a cluster read and an engine read that wait out the reset
+        ring_post(KIND_READ, STATION_CLUSTER, TRANSFORMS, '0, cluster_tag);
+        ring_post(KIND_READ, 4'd3, ENGINE_STATUS, '0, blocked_tag);
+      end
+    join
+
+    ring_collect(engine_tag, response);
+    if (response[61:60] != STATUS_OK && response[61:60] != STATUS_BLOCKED) begin
+      fail($sformatf("engine read across the core reset returned %016x", response));
+    end
+    ring_collect(blocked_tag, response);
+    if (response[61:60] != STATUS_BLOCKED) begin
+      fail($sformatf("engine read during the core reset returned %016x, expected status blocked", response));
+    end
+    ring_collect(cluster_tag, response);
+    if (response[61:60] != STATUS_OK || response[31:0] != 0) begin
+      fail($sformatf("cluster read across the core reset returned %016x, expected cleared counts", response));
+    end
+    note("ring reads across the reset answered as stated");
+
+    // Power up again with the source still offering beats
+    bring_up();
+    repeat (200) @(posedge core_clk);
+    set_run();
+    wait_transforms(1, 20000);
+    expect_quiet(500);
+    check_counts(1, 0);
+  endtask
+
+  // Ring reset alone in mid-traffic
+  task automatic run_ring_reset();
+    int tag;
+    int edges;
+    logic [63:0] response;
+
+    watchdog_ns = 150000.0;
+    release_resets();
+    bring_up();
+    set_run();
+    for (int t = 0; t < 3; t++) begin
+      queue_transform(t, BEATS);
+    end
+    wait_input(BEATS + 300, 20000);
+
+    // Fill the ring with reads of every station
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_post(KIND_READ, 4'(e), ENGINE_STATUS, '0, tag);
+      ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
+    end
+    repeat (12) @(posedge ring_clk);
+    note($sformatf("ring reset with %0d requests queued and transforms flowing", ring_requests.size()));
+    fork
+      pulse_ring_reset(8);
+      begin
+        @(negedge ring_rst_n);
+        ring_forget();
+        ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
+      end
+    join
+
+    // Expect the first frame at the third edge after the release
+    edges = 0;
+    do begin
+      @(posedge ring_clk);
+      edges = edges + 1;
+      if (edges > 20) begin
+        fail("ring_in_ready stays low after the ring reset");
+      end
+    end while (!(ring_in_valid && ring_in_ready === 1'b1));
+    if (edges != 3) begin
+      fail($sformatf("first frame after the ring reset taken at edge %0d, expected 3", edges));
+    end
+    ring_collect(tag, response);
+    if (response[61:60] != STATUS_OK || response[3:0] != STATE_ON) begin
+      fail($sformatf("first read after the ring reset returned %016x", response));
+    end
+    note("first ring access after the reset answered");
+
+    wait_transforms(3, 20000);
+    expect_quiet(500);
+    check_counts(3, 0);
+  endtask
+
+  // Read every engine while the cluster powers off
+  bit poll_engines;
+  bit poll_done;
+  int poll_blocked;
+  int poll_ok;
+
+  task automatic poll_engine_reads();
+    int tags [ENGINES];
+    logic [63:0] response;
+
+    poll_blocked = 0;
+    poll_ok = 0;
+    poll_done = 1'b0;
+    while (poll_engines) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        ring_post(KIND_READ, 4'(e), ENGINE_STATUS, '0, tags[e]);
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        ring_collect(tags[e], response);
+        if (response[61:60] == STATUS_OK) begin
+          poll_ok = poll_ok + 1;
+        end else if (response[61:60] == STATUS_BLOCKED) begin
+          poll_blocked = poll_blocked + 1;
+        end else begin
+          fail($sformatf("engine %0d read around the power-off returned %016x", e, response));
+        end
+      end
+    end
+    poll_done = 1'b1;
+  endtask
+
+  task automatic expect_engines_blocked();
+    logic [1:0] status;
+    logic [31:0] value;
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_access(KIND_READ, 4'(e), ENGINE_STATUS, '0, status, value);
+      if (status != STATUS_BLOCKED) begin
+        fail($sformatf("engine %0d read while off returned status %0d", e, status));
+      end
+    end
+  endtask
+
+  task automatic power_on_and_reload();
+    note("power-on requested");
+    cluster_write(CTRL, CTRL_POWER_ON);
+    wait_power_state(STATE_ON, 400);
+    if (pwr_req !== 1'b1) begin
+      fail("power state ON without pwr_req");
+    end
+    rail_hold = 1'b1;
+    note("cluster on again, reloading");
+    repeat (200) @(posedge core_clk);
+    load_engines();
+  endtask
+
+  // Power-off in the middle of a transform
+  task automatic run_power_cycle();
+    logic [31:0] status;
+
+    watchdog_ns = 250000.0;
+    release_resets();
+    bring_up();
+    set_run();
+    for (int t = 0; t < 3; t++) begin
+      queue_transform(t, BEATS);
+    end
+    wait_input(BEATS + 300, 20000);
+
+    // Request power-off with reads of every engine around it
+    poll_engines = 1'b1;
+    poll_done = 1'b0;
+    fork
+      poll_engine_reads();
+    join_none
+    repeat (4) @(posedge ring_clk);
+    rail_hold = 1'b0;
+    input_limit = 2 * BEATS;
+    note($sformatf("power-off requested at input beat %0d", source_accepted));
+    cluster_write(CTRL, CTRL_POWER_OFF);
+    cluster_read(STATUS, status);
+    if (status[3:0] != STATE_DRAIN) begin
+      fail($sformatf("STATUS %08x after the power-off request, expected DRAIN", status));
+    end
+    wait_transforms(2, 20000);
+    note("transform in progress at the request delivered");
+    wait_power_state(STATE_OFF, 400);
+    poll_engines = 1'b0;
+    wait (poll_done);
+    note($sformatf("cluster off, engine reads around it: %0d with data, %0d blocked", poll_ok, poll_blocked));
+    if (poll_ok == 0 || poll_blocked == 0) begin
+      fail("engine reads did not span the power-off");
+    end
+    if (source_accepted != 2 * BEATS) begin
+      fail($sformatf("input stopped at beat %0d, expected %0d", source_accepted, 2 * BEATS));
+    end
+
+    // Stay off with the source offering beats
+    expect_engines_blocked();
+    repeat (2000) @(posedge core_clk);
+    if (pwr_req !== 1'b0 || pwr_ack !== 1'b0) begin
+      fail("rail still up in power state OFF");
+    end
+
+    power_on_and_reload();
+    input_limit = 1 << 30;
+    set_run();
+    wait_transforms(3, 20000);
+    expect_quiet(500);
+    check_counts(3, 0);
+  endtask
+
+  // Abort of a transform that the source left unfinished
+  task automatic run_power_abort();
+    logic [31:0] value;
+
+    watchdog_ns = 250000.0;
+    release_resets();
+    bring_up();
+    set_run();
+    queue_transform(0, BEATS);
+    queue_transform(1, 600);
+    wait_input(BEATS + 600, 20000);
+    wait_transforms(1, 20000);
+
+    // Power-off waits for the missing beats
+    rail_hold = 1'b0;
+    note("source stopped mid-transform, power-off requested");
+    cluster_write(CTRL, CTRL_POWER_OFF);
+    repeat (20) cluster_read(STATUS, value);
+    if (value[3:0] != STATE_DRAIN || value[5]) begin
+      fail($sformatf("STATUS %08x while the transform is partial, expected DRAIN", value));
+    end
+
+    // Abort the partial transform
+    note("abort requested");
+    cluster_write(CTRL, CTRL_ABORT);
+    input_open = 1'b0;
+    wait_power_state(STATE_OFF, 400);
+    note("cluster off after the abort");
+    check_counts(1, 1);
+    expect_quiet(2000);
+
+    // Power on and abort a partial transform while running
+    power_on_and_reload();
+    set_run();
+    queue_transform(3, 300);
+    wait_input(BEATS + 600 + 300, 20000);
+    repeat (50) @(posedge core_clk);
+    note("abort requested while running");
+    cluster_write(CTRL, CTRL_ABORT);
+    cluster_read(CTRL, value);
+    for (int poll = 0; value[3]; poll++) begin
+      if (poll > 200) begin
+        fail("CTRL.ABORT does not clear");
+      end
+      cluster_read(CTRL, value);
+    end
+    queue_transform(2, BEATS);
+    wait_transforms(2, 20000);
+    expect_quiet(2000);
+    check_counts(2, 2);
+  endtask
+
+  // A transform with no successor
+  task automatic run_lone_transform();
+    logic [31:0] status;
+
+    watchdog_ns = 100000.0;
+    release_resets();
+    bring_up();
+    set_run();
+    source_gap_percent = 30;
+    queue_transform(2, BEATS);
+    note("one transform with gaps in the input");
+    wait_transforms(1, 20000);
+    expect_quiet(3000);
+    check_counts(1, 0);
+    cluster_read(STATUS, status);
+    if (status[23:16] != 0 || status[31:24] != 8'hff) begin
+      fail($sformatf("STATUS %08x after the last transform, expected idle and drained", status));
+    end
+  endtask
+
+  // No beat before the run bit
+  task automatic run_run_gate();
+    logic [31:0] value;
+    int accepted;
+
+    watchdog_ns = 150000.0;
+    rail_delay_cycles = 150;
+    queue_transform(3, BEATS);
+    release_resets();
+
+    // A run bit written before the cluster is on is ignored
+    cluster_read(STATUS, value);
+    if (value[3:0] == STATE_ON) begin
+      fail("cluster on before the rail acknowledge");
+    end
+    cluster_write(CTRL, CTRL_RUN);
+    cluster_read(CTRL, value);
+    if (value[0]) begin
+      fail($sformatf("RUN set in power state %0d", value[3:0]));
+    end
+    note("run bit ignored while powering up");
+
+    bring_up();
+    repeat (500) @(posedge core_clk);
+    set_run();
+    wait_input(400, 20000);
+
+    // Clearing the run bit stops the input mid-transform
+    cluster_write(CTRL, 32'h0);
+    input_open = 1'b0;
+    accepted = source_accepted;
+    note($sformatf("run bit cleared at input beat %0d", accepted));
+    repeat (2000) @(posedge core_clk);
+    if (source_accepted > accepted + 2) begin
+      fail($sformatf("%0d beats accepted after the run bit cleared", source_accepted - accepted));
+    end
+    set_run();
+    wait_transforms(1, 20000);
+    expect_quiet(500);
+    check_counts(1, 0);
+  endtask
+
   // Test selection
   initial begin
     int seed;
@@ -717,16 +1103,15 @@ module gorai_fftc_tb;
     read_cases();
     read_engine_files();
 
-    // Release both resets off the clock edges
-    repeat (4) @(posedge ring_clk);
-    #1.3;
-    core_rst_n = 1'b1;
-    #2.2;
-    ring_rst_n = 1'b1;
-    note($sformatf("%s: resets released", test_name));
-
     case (test_name)
       "workload": run_workload();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "power_cycle": run_power_cycle();
+      "power_abort": run_power_abort();
+      "lone_transform": run_lone_transform();
+      "run_gate": run_run_gate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
