@@ -145,6 +145,18 @@ check-floorplan: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
 	$(call check_floorplan,gorai_engine,flow/gorai_engine_settings.tcl)
 	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" $(call check_floorplan,gorai_fftc,flow/gorai_fftc_settings.tcl)
 
+# Placed layout pictures, reduced to a small palette
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2).full.png openroad -exit -no_init flow/picture.tcl && \
+    convert $(2).full.png -colors 32 $(2) && rm $(2).full.png
+
+pictures: runs/gorai_engine_place.png runs/gorai_fftc_place.png
+
+runs/gorai_engine_place.png: $(ENGINE)/3_place.odb flow/picture.tcl
+	$(call picture,$(ENGINE)/3_place.def,$@)
+
+runs/gorai_fftc_place.png: $(TOP)/3_place.odb flow/picture.tcl
+	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" $(call picture,$(TOP)/3_place.def,$@)
+
 clean-engine:
 	rm -rf $(ENGINE)
 
