@@ -213,6 +213,8 @@ domain's synchronized reset. It is 1 only when all of these hold:
 - the RUN bit of CTRL is 1;
 - no abort is in progress;
 - the west buffer has room;
+- fewer than seven taken transforms still owe results (a limit that steady
+  streaming never reaches);
 - no power-off request is waiting for the transform boundary, or the current
   transform is not yet complete.
 
@@ -252,8 +254,8 @@ CTRL.ABORT clears within three cycles.
 Result output
 -------------
 
-Every transform gives 1,024 result beats, *X[k]* = DFT(*x*)[*k*] / 2048 as the
-transform model defines it. The results leave column by column, so that they
+Every transform gives 1,024 result beats, *X[k]* = DFT(*x*)[*k*] / 2048 as
+``model/transform.py`` computes it bit for bit. The results leave column by column, so that they
 can leave as soon as each engine finishes a column pair. Beat
 *r* = 128 *j* + 8 *k2* + *p* (*j* = 0 to 7, *k2* = 0 to 15, *p* = 0 to 7)
 carries *X[16j + 2p + 128k2]* in bits 31:0 and *X[16j + 2p + 1 + 128k2]* in bits
