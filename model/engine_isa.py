@@ -237,7 +237,7 @@ def pattern_addresses(pattern, slot, outer, inner, position, reg):
     if pattern == LINEAR:
         word = (inner & 63) | ((outer & 1) << 6)
         result.update(data_word=word, twiddle=(word, slot >> 1), dm_write=(word, slot >> 1),
-                      first=reg, second=inner & 15, minus_j=True)
+                      first=inner & 15, second=reg, minus_j=True)
     elif pattern == GROUP:
         if outer > 5:
             raise ProgramFault("group pattern beyond stage 5")
@@ -382,12 +382,13 @@ class Engine:
         if dest == DEST_SM and addresses["sm_write"] is None:
             raise ProgramFault("pattern has no shared-memory write")
         read_word = addresses["data_word"] if op["read"] == READ_DATA else addresses["twiddle"][0]
-        uses_sm = not op["hold"] and (op["a"] in (SRC_SM_LOW, SRC_SM_HIGH) or op["b"] in (SRC_SM_LOW, SRC_SM_HIGH)
-                                      or op["c"] in (SRC_SM_LOW, SRC_SM_HIGH))
+        gathers = dest != DEST_NONE and not op["hold"]
+        uses_sm = gathers and (op["a"] in (SRC_SM_LOW, SRC_SM_HIGH) or op["b"] in (SRC_SM_LOW, SRC_SM_HIGH)
+                               or op["c"] in (SRC_SM_LOW, SRC_SM_HIGH))
 
         # Time the operation against its producers
         issue = self.last_issue + 1
-        if not op["hold"]:
+        if gathers:
             for code in (op["a"], op["b"]):
                 if code in (SRC_REG, SRC_FIRST, SRC_SECOND):
                     issue = max(issue, self.rf_ready[self._register(code, addresses, op["reg"])])
@@ -401,7 +402,7 @@ class Engine:
         for lane in self.lanes:
             if op["read"] != READ_NONE:
                 lane.read = (lane.dm[2 * read_word], lane.dm[2 * read_word + 1])
-            if op["hold"]:
+            if not gathers:
                 a, b, c = lane.operands
             else:
                 a = self._source(lane, op["a"], addresses, op["reg"], False)

@@ -1,0 +1,442 @@
+// Engine cluster development testbench
+module gorai_cluster_dev_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int ENGINES = 8;
+  localparam int BEATS = 1024;
+  localparam int CASES = 4;
+  localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
+  localparam int TWIDDLES = 96;
+  localparam int HAZARD_SLOTS = 32;
+
+  // Clock, reset and watchdog
+  logic core_clk;
+  logic core_rst_n;
+  longint unsigned cycle;
+  longint unsigned watchdog_cycles;
+
+  initial begin
+    core_clk = 1'b0;
+    forever #0.588 core_clk = ~core_clk;
+  end
+
+  initial begin
+    cycle = 0;
+    watchdog_cycles = 100000;
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      $display("DEV FAIL watchdog at cycle %0d", cycle);
+      $fatal(1);
+    end
+  end
+
+  // Engines, indexed by chain position
+  logic [ENGINES-1:0]       ctl_busy;
+  logic [ENGINES-1:0]       ctl_drained;
+  logic [ENGINES-1:0]       ctl_error;
+  logic                     ctl_run;
+  logic                     ctl_drained_all;
+  logic [ENGINES-1:0]       cfg_req_valid;
+  logic [ENGINES-1:0]       cfg_req_write;
+  logic [11:0]              cfg_req_addr [ENGINES];
+  logic [31:0]              cfg_req_wdata [ENGINES];
+  logic [ENGINES-1:0]       cfg_rsp_valid;
+  logic [31:0]              cfg_rsp_rdata [ENGINES];
+  logic [ENGINES-1:0]       smm_req_valid;
+  logic [ENGINES-1:0]       smm_req_write;
+  logic [ENGINES-1:0]       smm_req_exchange;
+  logic [ENGINES-1:0][2:0]  smm_req_bank;
+  logic [ENGINES-1:0][7:0]  smm_req_addr;
+  logic [ENGINES-1:0][63:0] smm_req_wdata;
+  logic [ENGINES-1:0]       smm_req_credit;
+  logic [ENGINES-1:0]       smm_rsp_valid;
+  logic [ENGINES-1:0][63:0] smm_rsp_rdata;
+  logic [ENGINES-1:0]       smb_req_valid;
+  logic [ENGINES-1:0]       smb_req_write;
+  logic [ENGINES-1:0]       smb_req_exchange;
+  logic [ENGINES-1:0][7:0]  smb_req_addr;
+  logic [ENGINES-1:0][63:0] smb_req_wdata;
+  logic [ENGINES-1:0]       smb_rsp_valid;
+  logic [ENGINES-1:0][63:0] smb_rsp_rdata;
+  logic                     response_error;
+
+  // Chain: stage FIFO k feeds position k, FIFO 8 takes the results
+  logic        link_valid [ENGINES+1];
+  logic [63:0] link_data [ENGINES+1];
+  logic        link_result [ENGINES+1];
+  logic        link_last [ENGINES+1];
+  logic        link_ready [ENGINES+1];
+  logic        stage_valid [ENGINES+1];
+  logic [63:0] stage_data [ENGINES+1];
+  logic        stage_result [ENGINES+1];
+  logic        stage_last [ENGINES+1];
+  logic        stage_ready [ENGINES+1];
+
+  for (genvar p = 0; p < ENGINES; p++) begin : g_engine
+    gorai_engine u_engine (
+      .core_clk         (core_clk),
+      .core_rst_n       (core_rst_n),
+      .ctl_position     (3'(p)),
+      .ctl_run          (ctl_run),
+      .ctl_drained_all  (ctl_drained_all),
+      .ctl_busy         (ctl_busy[p]),
+      .ctl_drained      (ctl_drained[p]),
+      .ctl_error        (ctl_error[p]),
+      .cfg_req_valid    (cfg_req_valid[p]),
+      .cfg_req_write    (cfg_req_write[p]),
+      .cfg_req_addr     (cfg_req_addr[p]),
+      .cfg_req_wdata    (cfg_req_wdata[p]),
+      .cfg_rsp_valid    (cfg_rsp_valid[p]),
+      .cfg_rsp_rdata    (cfg_rsp_rdata[p]),
+      .smm_req_valid    (smm_req_valid[p]),
+      .smm_req_write    (smm_req_write[p]),
+      .smm_req_exchange (smm_req_exchange[p]),
+      .smm_req_bank     (smm_req_bank[p]),
+      .smm_req_addr     (smm_req_addr[p]),
+      .smm_req_wdata    (smm_req_wdata[p]),
+      .smm_req_credit   (smm_req_credit[p]),
+      .smm_rsp_valid    (smm_rsp_valid[p]),
+      .smm_rsp_rdata    (smm_rsp_rdata[p]),
+      .smb_req_valid    (smb_req_valid[p]),
+      .smb_req_write    (smb_req_write[p]),
+      .smb_req_exchange (smb_req_exchange[p]),
+      .smb_req_addr     (smb_req_addr[p]),
+      .smb_req_wdata    (smb_req_wdata[p]),
+      .smb_rsp_valid    (smb_rsp_valid[p]),
+      .smb_rsp_rdata    (smb_rsp_rdata[p]),
+      .fifo_in_valid    (stage_valid[p]),
+      .fifo_in_data     (stage_data[p]),
+      .fifo_in_result   (stage_result[p]),
+      .fifo_in_last     (stage_last[p]),
+      .fifo_in_ready    (stage_ready[p]),
+      .fifo_out_valid   (link_valid[p+1]),
+      .fifo_out_data    (link_data[p+1]),
+      .fifo_out_result  (link_result[p+1]),
+      .fifo_out_last    (link_last[p+1]),
+      .fifo_out_ready   (link_ready[p+1]),
+      .scan_en          (1'b0),
+      .scan_in          (4'd0),
+      .scan_out         ()
+    );
+  end
+
+  for (genvar k = 0; k <= ENGINES; k++) begin : g_stage
+    gorai_stage_fifo u_stage_fifo (
+      .clk        (core_clk),
+      .rst_n      (core_rst_n),
+      .in_valid   (link_valid[k]),
+      .in_data    (link_data[k]),
+      .in_result  (link_result[k]),
+      .in_last    (link_last[k]),
+      .in_ready   (link_ready[k]),
+      .out_valid  (stage_valid[k]),
+      .out_data   (stage_data[k]),
+      .out_result (stage_result[k]),
+      .out_last   (stage_last[k]),
+      .out_ready  (stage_ready[k])
+    );
+  end
+
+  gorai_crossbar #(.PORTS(ENGINES), .CREDITS(4)) u_crossbar (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .smm_req_valid    (smm_req_valid),
+    .smm_req_write    (smm_req_write),
+    .smm_req_exchange (smm_req_exchange),
+    .smm_req_bank     (smm_req_bank),
+    .smm_req_addr     (smm_req_addr),
+    .smm_req_wdata    (smm_req_wdata),
+    .smm_req_credit   (smm_req_credit),
+    .smm_rsp_valid    (smm_rsp_valid),
+    .smm_rsp_rdata    (smm_rsp_rdata),
+    .smb_req_valid    (smb_req_valid),
+    .smb_req_write    (smb_req_write),
+    .smb_req_exchange (smb_req_exchange),
+    .smb_req_addr     (smb_req_addr),
+    .smb_req_wdata    (smb_req_wdata),
+    .smb_rsp_valid    (smb_rsp_valid),
+    .smb_rsp_rdata    (smb_rsp_rdata),
+    .response_error   (response_error)
+  );
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ctl_drained_all <= 1'b0;
+    end else begin
+      ctl_drained_all <= (ctl_drained == '1);
+    end
+  end
+
+  // Report failures
+  int failures;
+
+  initial begin
+    failures = 0;
+  end
+
+  task automatic fail(input string text);
+    $display("DEV FAIL %s (cycle %0d)", text, cycle);
+    failures = failures + 1;
+    $fatal(1);
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && (ctl_error != '0 || response_error)) begin
+      fail($sformatf("engine error %02x or crossbar response error", ctl_error));
+    end
+  end
+
+  // Register accesses, one engine each
+  task automatic cfg_access(input int p, input logic write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] value);
+    @(posedge core_clk);
+    cfg_req_valid[p] <= 1'b1;
+    cfg_req_write[p] <= write;
+    cfg_req_addr[p] <= address;
+    cfg_req_wdata[p] <= data;
+    do begin
+      @(posedge core_clk);
+    end while (!cfg_rsp_valid[p]);
+    value = cfg_rsp_rdata[p];
+    cfg_req_valid[p] <= 1'b0;
+  endtask
+
+  task automatic cfg_write(input int p, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    cfg_access(p, 1'b1, address, data, ignored);
+  endtask
+
+  task automatic cfg_read(input int p, input logic [11:0] address, output logic [31:0] value);
+    cfg_access(p, 1'b0, address, 32'd0, value);
+  endtask
+
+  // Program, twiddles and cases
+  logic [27:0] program_words [64];
+  logic [27:0] hazard_words [64];
+  logic [31:0] hazard_data [2 * HAZARD_SLOTS];
+  logic [31:0] twiddle_slots [ENGINES * 2 * TWIDDLES];
+  logic [63:0] case_in [CASES * BEATS];
+  logic [63:0] case_out [CASES * BEATS];
+
+  initial begin
+    $readmemh("tests/cases/program.hex", program_words);
+    $readmemh("tests/cases/twiddles.hex", twiddle_slots);
+    $readmemh("tests/cases/hazard_program.hex", hazard_words);
+    $readmemh("tests/cases/hazard_data.hex", hazard_data);
+    for (int c = 0; c < CASES; c++) begin
+      $readmemh($sformatf("tests/cases/transform_%s_in.hex", CASE_NAMES[c]), case_in, c * BEATS, c * BEATS + BEATS - 1);
+      $readmemh($sformatf("tests/cases/transform_%s_out.hex", CASE_NAMES[c]), case_out, c * BEATS, c * BEATS + BEATS - 1);
+    end
+  end
+
+  task automatic load_engine(input int p, input logic [27:0] words [64]);
+    for (int w = 0; w < 64; w++) begin
+      cfg_write(p, 12'(w), {4'd0, words[w]});
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < TWIDDLES; n++) begin
+        cfg_write(p, 12'h400 + 12'(lane * 256 + 128 + n), twiddle_slots[p * 2 * TWIDDLES + lane * TWIDDLES + n]);
+      end
+    end
+  endtask
+
+  task automatic load_all(input logic [27:0] words [64]);
+    $display("%0d: loading program and twiddles", cycle);
+    fork
+      load_engine(0, words);
+      load_engine(1, words);
+      load_engine(2, words);
+      load_engine(3, words);
+      load_engine(4, words);
+      load_engine(5, words);
+      load_engine(6, words);
+      load_engine(7, words);
+    join
+  endtask
+
+  // Input source: re-pair each row into one word per position
+  logic [63:0] source_words [$];
+  logic        source_lasts [$];
+  int          source_gap_percent;
+  longint unsigned last_input_cycle [$];
+
+  function automatic logic [31:0] sample_of(input int c, input int n);
+    logic [63:0] beat;
+    beat = case_in[c * BEATS + n / 2];
+    return (n % 2 == 1) ? beat[63:32] : beat[31:0];
+  endfunction
+
+  task automatic queue_transform(input int c);
+    for (int m = 0; m < 128; m++) begin
+      for (int p = 0; p < ENGINES; p++) begin
+        source_words.push_back({sample_of(c, 16 * m + p + 8), sample_of(c, 16 * m + p)});
+        source_lasts.push_back(m == 127 && p == ENGINES - 1);
+      end
+    end
+  endtask
+
+  // Send only in a cycle after one with ready high, as the stage FIFO takes words
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      link_valid[0] <= 1'b0;
+    end else begin
+      if (link_ready[0] && source_words.size() != 0 && $urandom_range(99) >= source_gap_percent) begin
+        link_valid[0] <= 1'b1;
+        link_data[0] <= source_words.pop_front();
+        link_last[0] <= source_lasts.pop_front();
+        link_result[0] <= 1'b0;
+        if (link_last[0] === 1'b1 && link_valid[0]) begin
+          last_input_cycle.push_back(cycle);
+        end
+      end else begin
+        link_valid[0] <= 1'b0;
+        if (link_last[0] === 1'b1 && link_valid[0]) begin
+          last_input_cycle.push_back(cycle);
+        end
+        link_last[0] <= 1'b0;
+      end
+    end
+  end
+
+  // Result sink
+  logic [63:0] expected [$];
+  int          sink_ready_percent;
+  int          results;
+  longint unsigned first_result_cycle [$];
+
+  // Take the held head in a cycle after one with ready high
+  logic sink_ready_seen;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      stage_ready[ENGINES] <= ($urandom_range(99) < sink_ready_percent);
+      sink_ready_seen <= stage_ready[ENGINES];
+      if (stage_valid[ENGINES] && sink_ready_seen) begin
+        if (!stage_result[ENGINES]) begin
+          fail("input word reached the sink");
+        end
+        if (expected.size() == 0) begin
+          fail("unexpected result beat");
+        end
+        if (results % BEATS == 0) begin
+          first_result_cycle.push_back(cycle);
+        end
+        if (stage_data[ENGINES] !== expected[0]) begin
+          fail($sformatf("beat %0d of transform %0d is %016x, expected %016x", results % BEATS, results / BEATS,
+                         stage_data[ENGINES], expected[0]));
+        end
+        if (stage_last[ENGINES] !== (results % BEATS == BEATS - 1)) begin
+          fail($sformatf("last flag wrong on beat %0d", results % BEATS));
+        end
+        void'(expected.pop_front());
+        results = results + 1;
+      end
+    end else begin
+      stage_ready[ENGINES] <= 1'b0;
+      sink_ready_seen <= 1'b0;
+    end
+  end
+
+  // Reset and start
+  task automatic reset_cluster();
+    core_rst_n = 1'b0;
+    ctl_run = 1'b0;
+    cfg_req_valid = '0;
+    cfg_req_write = '0;
+    for (int p = 0; p < ENGINES; p++) begin
+      cfg_req_addr[p] = '0;
+      cfg_req_wdata[p] = '0;
+    end
+    results = 0;
+    sink_ready_percent = 100;
+    source_gap_percent = 0;
+    repeat (5) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    @(posedge core_clk);
+  endtask
+
+  // Transforms back to back
+  task automatic run_transforms(input int count);
+    longint unsigned period;
+    longint unsigned input_period;
+
+    load_all(program_words);
+    for (int t = 0; t < count; t++) begin
+      queue_transform(t % CASES);
+      for (int b = 0; b < BEATS; b++) begin
+        expected.push_back(case_out[(t % CASES) * BEATS + b]);
+      end
+    end
+    $display("%0d: run, %0d transforms, input gaps %0d%%, sink ready %0d%%", cycle, count, source_gap_percent,
+             sink_ready_percent);
+    ctl_run <= 1'b1;
+    wait (results == count * BEATS);
+    repeat (200) @(posedge core_clk);
+    if (expected.size() != 0 || ctl_drained != '1 || ctl_busy != '0) begin
+      fail("cluster not idle and drained after the last transform");
+    end
+    for (int t = 0; t < count; t++) begin
+      $display("transform %0d: first result at cycle %0d, last input at cycle %0d", t, first_result_cycle[t],
+               last_input_cycle[t]);
+    end
+    if (count > 2) begin
+      period = first_result_cycle[count - 1] - first_result_cycle[count - 2];
+      input_period = last_input_cycle[count - 1] - last_input_cycle[count - 2];
+      $display("FIGURE transform_cycles %0d (output), %0d (input)", period, input_period);
+    end
+  endtask
+
+  // Hazard program on every engine, run on the moved input; results land in data memory
+  task automatic run_hazards();
+    logic [31:0] value;
+
+    load_all(hazard_words);
+    queue_transform(0);
+    ctl_run <= 1'b1;
+    wait (ctl_busy == '1);
+    $display("%0d: hazard program started", cycle);
+    wait (ctl_busy == '0);
+    ctl_run <= 1'b0;
+    $display("%0d: hazard program ended", cycle);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < HAZARD_SLOTS; n++) begin
+        cfg_read(0, 12'h400 + 12'(lane * 256 + n), value);
+        if (value !== hazard_data[lane * HAZARD_SLOTS + n]) begin
+          fail($sformatf("lane %0d slot %0d is %08x, expected %08x", lane, n, value,
+                         hazard_data[lane * HAZARD_SLOTS + n]));
+        end
+      end
+    end
+    cfg_read(0, 12'h804, value);
+    if (value != 32'd1) begin
+      fail($sformatf("transform count %0d after the hazard program", value));
+    end
+    $display("hazard results match the model");
+  endtask
+
+  initial begin
+    string test;
+    int count;
+
+    test = "transforms";
+    count = 5;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("transforms=%d", count));
+    reset_cluster();
+    void'($value$plusargs("gap=%d", source_gap_percent));
+    void'($value$plusargs("ready=%d", sink_ready_percent));
+    case (test)
+      "transforms": run_transforms(count);
+      "hazards": run_hazards();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    $display("DEV PASS %s", test);
+    $finish;
+  end
+
+endmodule
