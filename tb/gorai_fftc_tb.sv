@@ -8,6 +8,8 @@ module gorai_fftc_tb;
   localparam int BEATS = 1024;
   localparam int ENGINES = 8;
   localparam int CASES = 4;
+  localparam int WORKLOAD_TRANSFORMS = 12;
+  localparam int STEADY_FROM = 4;
   localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
 
   // Ring frame codes
@@ -162,6 +164,9 @@ module gorai_fftc_tb;
   endtask
 
   task automatic pass();
+    if (finished) begin
+      return;
+    end
     finished = 1'b1;
     $display("%0.1f ns: %s done", $realtime, test_name);
     $display("BENCH PASS");
@@ -183,6 +188,19 @@ module gorai_fftc_tb;
       #1000;
     end
     fail($sformatf("watchdog after %0.0f ns in %s", watchdog_ns, test_name));
+  end
+
+  // Rail request
+  bit rail_hold;
+
+  initial begin
+    rail_hold = 1'b0;
+  end
+
+  always @(posedge ring_clk) begin
+    if (rail_hold && pwr_req !== 1'b1) begin
+      fail("pwr_req fell while the rail must stay up");
+    end
   end
 
   // Golden beats
@@ -673,19 +691,6 @@ module gorai_fftc_tb;
     ring_rst_n = 1'b0;
   end
 
-  // Rail request
-  bit rail_hold;
-
-  initial begin
-    rail_hold = 1'b0;
-  end
-
-  always @(posedge ring_clk) begin
-    if (rail_hold && pwr_req !== 1'b1) begin
-      fail("pwr_req fell while the rail must stay up");
-    end
-  end
-
   // Wait for transforms and report each one
   task automatic wait_transforms(input int count, input int limit_cycles);
     for (int t = result_count / BEATS; t < count; t++) begin
@@ -703,21 +708,25 @@ module gorai_fftc_tb;
     release_resets();
     bring_up();
     set_run();
-    for (int t = 0; t < 5; t++) begin
+    for (int t = 0; t < WORKLOAD_TRANSFORMS; t++) begin
       queue_transform(t % CASES, BEATS);
     end
-    note("streaming 5 transforms back to back");
-    wait_transforms(5, 20000);
+    note($sformatf("streaming %0d transforms back to back", WORKLOAD_TRANSFORMS));
+    wait_transforms(WORKLOAD_TRANSFORMS, 20000);
     expect_quiet(500);
-    check_counts(5, 0);
+    check_counts(WORKLOAD_TRANSFORMS, 0);
 
     // Report the steady-state period
-    for (int t = 1; t < 5; t++) begin
+    for (int t = 1; t < WORKLOAD_TRANSFORMS; t++) begin
       note($sformatf("transform %0d: %0d cycles after the previous one at the output, %0d at the input", t,
                      first_result_cycle[t] - first_result_cycle[t - 1], last_input_cycle[t] - last_input_cycle[t - 1]));
     end
-    period = first_result_cycle[4] - first_result_cycle[3];
-    input_period = last_input_cycle[4] - last_input_cycle[3];
+    // Average from the fifth transform on, leaving out the last, which has no successor
+    period = (first_result_cycle[WORKLOAD_TRANSFORMS - 2] - first_result_cycle[STEADY_FROM])
+             / (WORKLOAD_TRANSFORMS - 2 - STEADY_FROM);
+    input_period = (last_input_cycle[WORKLOAD_TRANSFORMS - 2] - last_input_cycle[STEADY_FROM])
+                   / (WORKLOAD_TRANSFORMS - 2 - STEADY_FROM);
+    note($sformatf("steady-state period %0d cycles at the output, %0d at the input", period, input_period));
     if (input_period > period) begin
       period = input_period;
     end
@@ -944,7 +953,7 @@ module gorai_fftc_tb;
     rail_hold = 1'b0;
     input_limit = 2 * BEATS;
     note($sformatf("power-off requested at input beat %0d", source_accepted));
-    cluster_write(CTRL, CTRL_POWER_OFF);
+    cluster_write(CTRL, CTRL_RUN | CTRL_POWER_OFF);
     cluster_read(STATUS, status);
     if (status[3:0] != STATE_DRAIN) begin
       fail($sformatf("STATUS %08x after the power-off request, expected DRAIN", status));
@@ -993,7 +1002,7 @@ module gorai_fftc_tb;
     // Power-off waits for the missing beats
     rail_hold = 1'b0;
     note("source stopped mid-transform, power-off requested");
-    cluster_write(CTRL, CTRL_POWER_OFF);
+    cluster_write(CTRL, CTRL_RUN | CTRL_POWER_OFF);
     repeat (20) cluster_read(STATUS, value);
     if (value[3:0] != STATE_DRAIN || value[5]) begin
       fail($sformatf("STATUS %08x while the transform is partial, expected DRAIN", value));
@@ -1001,7 +1010,7 @@ module gorai_fftc_tb;
 
     // Abort the partial transform
     note("abort requested");
-    cluster_write(CTRL, CTRL_ABORT);
+    cluster_write(CTRL, CTRL_RUN | CTRL_ABORT);
     input_open = 1'b0;
     wait_power_state(STATE_OFF, 400);
     note("cluster off after the abort");
@@ -1015,7 +1024,7 @@ module gorai_fftc_tb;
     wait_input(BEATS + 600 + 300, 20000);
     repeat (50) @(posedge core_clk);
     note("abort requested while running");
-    cluster_write(CTRL, CTRL_ABORT);
+    cluster_write(CTRL, CTRL_RUN | CTRL_ABORT);
     cluster_read(CTRL, value);
     for (int poll = 0; value[3]; poll++) begin
       if (poll > 200) begin
