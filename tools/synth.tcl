@@ -41,3 +41,6 @@ report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 20 > $out/synth_paths.txt
 write_netlist $out/synth.v
+
+# Hints for the equivalence check, the clock gates among them
+write_hints $out/hints
