@@ -60,7 +60,7 @@ module gorai_fftc_tb;
   real core_period_ns;
   logic core_clk;
   logic ring_clk;
-  longint unsigned core_cycle;
+  longint unsigned core_cycle = 0;
 
   initial begin
     core_period_ns = 1.176;
@@ -76,29 +76,31 @@ module gorai_fftc_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
-  initial begin
-    core_cycle = 0;
-  end
-
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
+  end
+
+  longint unsigned ring_cycle = 0;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
   end
 
   // Design under test
   logic core_rst_n;
   logic ring_rst_n;
-  logic [63:0] s_in_data;
-  logic s_in_valid;
+  logic [63:0] s_in_data = '0;
+  logic s_in_valid = 1'b0;
   logic s_in_ready;
   logic [63:0] r_out_data;
   logic r_out_valid;
-  logic r_out_ready;
-  logic ring_in_valid;
-  logic [63:0] ring_in_data;
+  logic r_out_ready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [63:0] ring_in_data = '0;
   logic ring_in_ready;
   logic ring_out_valid;
   logic [63:0] ring_out_data;
-  logic ring_out_ready;
+  logic ring_out_ready = 1'b0;
   logic pwr_req;
   logic pwr_ack;
   logic scan_mode;
@@ -132,10 +134,12 @@ module gorai_fftc_tb;
   );
 
   // Board regulator
-  int rail_delay_cycles;
+  int rail_delay_cycles = 12;
 
+  // Assert both resets from the start, so that the reset synchronizers see the edge
   initial begin
-    rail_delay_cycles = 12;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
   end
 
   board_regulator u_regulator (
@@ -145,15 +149,13 @@ module gorai_fftc_tb;
     .pwr_ack      (pwr_ack)
   );
 
-  initial begin
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-  end
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
 
   // Verdict
-  string test_name;
-  bit finished;
+  string test_name = "workload";
+  bit finished = 1'b0;
 
   task automatic fail(input string reason);
     if (!finished) begin
@@ -178,11 +180,9 @@ module gorai_fftc_tb;
   endtask
 
   // Watchdog
-  real watchdog_ns;
+  real watchdog_ns = 200000.0;
 
   initial begin
-    watchdog_ns = 200000.0;
-    finished = 1'b0;
     #1;
     while ($realtime < watchdog_ns) begin
       #1000;
@@ -191,11 +191,7 @@ module gorai_fftc_tb;
   end
 
   // Rail request
-  bit rail_hold;
-
-  initial begin
-    rail_hold = 1'b0;
-  end
+  bit rail_hold = 1'b0;
 
   always @(posedge ring_clk) begin
     if (rail_hold && pwr_req !== 1'b1) begin
@@ -222,26 +218,16 @@ module gorai_fftc_tb;
 
   // Sample source
   logic [63:0] source_beats [$];
-  int source_gap_percent;
-  int source_accepted;
-  bit input_open;
-  bit source_restart;
-  int input_limit;
+  int source_gap_percent = 0;
+  int source_accepted = 0;
+  bit input_open = 1'b0;
+  bit source_restart = 1'b0;
+  int input_limit = 1 << 30;
   longint unsigned last_input_cycle [$];
 
-  initial begin
-    s_in_valid = 1'b0;
-    s_in_data = '0;
-    source_gap_percent = 0;
-    source_accepted = 0;
-    input_open = 1'b0;
-    source_restart = 1'b0;
-    input_limit = 1 << 30;
-  end
-
   always @(posedge core_clk) begin
-    // Check the west port's gates
-    if (core_rst_n !== 1'b1 && s_in_ready !== 1'b0) begin
+    // Check the west port's gates once the reset has reached the flops
+    if (core_cycle > 0 && core_rst_n !== 1'b1 && s_in_ready !== 1'b0) begin
       fail("s_in_ready is high while core_rst_n is asserted");
     end
     if (!input_open && s_in_ready === 1'b1) begin
@@ -277,23 +263,16 @@ module gorai_fftc_tb;
 
   // Result monitor
   logic [63:0] expected_beats [$];
-  int result_count;
-  int ready_percent;
+  int result_count = 0;
+  int ready_percent = 100;
   longint unsigned first_result_cycle [$];
   real first_result_ns [$];
-  bit result_stalled;
-  logic [63:0] stalled_data;
-
-  initial begin
-    r_out_ready = 1'b0;
-    ready_percent = 100;
-    result_count = 0;
-    result_stalled = 1'b0;
-  end
+  bit result_stalled = 1'b0;
+  logic [63:0] stalled_data = '0;
 
   always @(posedge core_clk) begin
     // Check the east reset gate
-    if (core_rst_n !== 1'b1 && r_out_valid !== 1'b0) begin
+    if (core_cycle > 0 && core_rst_n !== 1'b1 && r_out_valid !== 1'b0) begin
       fail("r_out_valid is high while core_rst_n is asserted");
     end
 
@@ -327,26 +306,16 @@ module gorai_fftc_tb;
 
   // Ring requests
   logic [63:0] ring_requests [$];
-  bit ring_tag_busy [256];
-  bit ring_tag_done [256];
+  bit ring_tag_busy [256] = '{default: 1'b0};
+  bit ring_tag_done [256] = '{default: 1'b0};
   logic [63:0] ring_responses [256];
-  int ring_next_tag;
-  int ring_outstanding;
-  int ring_ready_percent;
+  int ring_next_tag = 0;
+  int ring_ready_percent = 100;
   logic [63:0] ring_passed [$];
-
-  initial begin
-    ring_in_valid = 1'b0;
-    ring_in_data = '0;
-    ring_out_ready = 1'b0;
-    ring_next_tag = 0;
-    ring_outstanding = 0;
-    ring_ready_percent = 100;
-  end
 
   always @(posedge ring_clk) begin
     // Check the ring reset gate
-    if (ring_rst_n !== 1'b1 && ring_in_ready !== 1'b0) begin
+    if (ring_cycle > 0 && ring_rst_n !== 1'b1 && ring_in_ready !== 1'b0) begin
       fail("ring_in_ready is high while ring_rst_n is asserted");
     end
 
@@ -366,7 +335,7 @@ module gorai_fftc_tb;
 
   // Ring responses
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0) begin
+    if (ring_cycle > 0 && ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is high while ring_rst_n is asserted");
     end
     if (ring_out_valid === 1'b1 && ring_out_ready) begin
@@ -399,7 +368,6 @@ module gorai_fftc_tb;
     ring_next_tag = (ring_next_tag + 1) % 256;
     ring_tag_busy[tag] = 1'b1;
     ring_tag_done[tag] = 1'b0;
-    ring_outstanding = ring_outstanding + 1;
     ring_requests.push_back(ring_frame(kind, station, tag[7:0], address, data));
   endtask
 
@@ -417,7 +385,6 @@ module gorai_fftc_tb;
     response = ring_responses[tag];
     ring_tag_busy[tag] = 1'b0;
     ring_tag_done[tag] = 1'b0;
-    ring_outstanding = ring_outstanding - 1;
   endtask
 
   // Forget requests that a ring reset dropped
@@ -427,7 +394,28 @@ module gorai_fftc_tb;
       ring_tag_busy[t] = 1'b0;
       ring_tag_done[t] = 1'b0;
     end
-    ring_outstanding = 0;
+  endtask
+
+  // Frames that no station owns must pass unchanged
+  task automatic check_pass_through();
+    logic [63:0] frames [2];
+
+    frames[0] = ring_frame(KIND_READ, 4'd12, 8'h5a, STATUS, 32'h1234_5678);
+    frames[1] = {2'd3, 2'b00, 4'd2, 8'ha5, ENGINE_STATUS, 32'h8765_4321};
+    ring_passed.delete();
+    ring_requests.push_back(frames[0]);
+    ring_requests.push_back(frames[1]);
+    for (int cycle = 0; ring_passed.size() < 2; cycle++) begin
+      if (cycle > RING_TIMEOUT_CYCLES) begin
+        fail("frames for no station did not come out");
+      end
+      @(posedge ring_clk);
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (ring_passed[i] !== frames[i]) begin
+        fail($sformatf("frame %016x came out as %016x", frames[i], ring_passed[i]));
+      end
+    end
   endtask
 
   task automatic ring_access(input logic [1:0] kind, input logic [3:0] station, input logic [15:0] address,
@@ -592,14 +580,6 @@ module gorai_fftc_tb;
   endtask
 
   // Transforms
-  int transforms_queued;
-  int transforms_expected;
-
-  initial begin
-    transforms_queued = 0;
-    transforms_expected = 0;
-  end
-
   task automatic queue_transform(input int case_index, input int beats);
     for (int b = 0; b < beats; b++) begin
       source_beats.push_back(case_in[case_index * BEATS + b]);
@@ -608,9 +588,7 @@ module gorai_fftc_tb;
       for (int b = 0; b < BEATS; b++) begin
         expected_beats.push_back(case_out[case_index * BEATS + b]);
       end
-      transforms_expected = transforms_expected + 1;
     end
-    transforms_queued = transforms_queued + 1;
   endtask
 
   task automatic wait_input(input int accepted, input int limit_cycles);
@@ -664,8 +642,11 @@ module gorai_fftc_tb;
   endtask
 
   // Resets
+  // Assert each reset just after an edge that took a transfer, so that the next edge would take one too
   task automatic pulse_core_reset(input int cycles);
-    @(posedge core_clk);
+    do begin
+      @(posedge core_clk);
+    end while (!(s_in_valid && s_in_ready === 1'b1));
     #(core_period_ns * 0.37);
     core_rst_n = 1'b0;
     note("core_rst_n asserted");
@@ -676,7 +657,9 @@ module gorai_fftc_tb;
   endtask
 
   task automatic pulse_ring_reset(input int cycles);
-    @(posedge ring_clk);
+    do begin
+      @(posedge ring_clk);
+    end while (!(ring_in_valid && ring_in_ready === 1'b1));
     #(RING_PERIOD_NS * 0.43);
     ring_rst_n = 1'b0;
     note("ring_rst_n asserted");
@@ -685,11 +668,6 @@ module gorai_fftc_tb;
     ring_rst_n = 1'b1;
     note("ring_rst_n released");
   endtask
-
-  initial begin
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-  end
 
   // Wait for transforms and report each one
   task automatic wait_transforms(input int count, input int limit_cycles);
@@ -718,8 +696,9 @@ module gorai_fftc_tb;
 
     // Report the steady-state period
     for (int t = 1; t < WORKLOAD_TRANSFORMS; t++) begin
-      note($sformatf("transform %0d: %0d cycles after the previous one at the output, %0d at the input", t,
-                     first_result_cycle[t] - first_result_cycle[t - 1], last_input_cycle[t] - last_input_cycle[t - 1]));
+      note($sformatf("transform %0d: %0d cycles after the previous one at the output, %0d at the input, first beat %0d cycles after its last input beat",
+                     t, first_result_cycle[t] - first_result_cycle[t - 1], last_input_cycle[t] - last_input_cycle[t - 1],
+                     first_result_cycle[t] - last_input_cycle[t]));
     end
     // Average from the fifth transform on, leaving out the last, which has no successor
     period = (first_result_cycle[WORKLOAD_TRANSFORMS - 2] - first_result_cycle[STEADY_FROM])
@@ -835,13 +814,16 @@ module gorai_fftc_tb;
       queue_transform(t, BEATS);
     end
     wait_input(BEATS + 300, 20000);
+    ring_ready_percent = 60;
 
     // Fill the ring with reads of every station
-    for (int e = 0; e < ENGINES; e++) begin
-      ring_post(KIND_READ, 4'(e), ENGINE_STATUS, '0, tag);
-      ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
+    for (int round = 0; round < 2; round++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        ring_post(KIND_READ, 4'(e), ENGINE_STATUS, '0, tag);
+        ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
+      end
     end
-    repeat (12) @(posedge ring_clk);
+    repeat (6) @(posedge ring_clk);
     note($sformatf("ring reset with %0d requests queued and transforms flowing", ring_requests.size()));
     fork
       pulse_ring_reset(8);
@@ -869,6 +851,8 @@ module gorai_fftc_tb;
       fail($sformatf("first read after the ring reset returned %016x", response));
     end
     note("first ring access after the reset answered");
+    check_pass_through();
+    note("frames for no station passed unchanged");
 
     wait_transforms(3, 20000);
     expect_quiet(500);
@@ -1104,7 +1088,6 @@ module gorai_fftc_tb;
   initial begin
     int seed;
 
-    test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
