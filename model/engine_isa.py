@@ -229,6 +229,12 @@ def twiddle_address(sample_slot):
     return sample_slot >> 1, sample_slot & 1
 
 
+def exchange_word(step):
+    """Word of the last stage's step: the bank ((word >> 1) & 7) follows the step."""
+    step &= 63
+    return (step & 0x30) | ((step & 7) << 1) | ((step >> 3) & 1)
+
+
 def pattern_addresses(pattern, slot, outer, inner, position, reg):
     """What an operation's pattern gives: the data word, the twiddle word and
     half, the DM write word and half, the first and second registers, the -j
@@ -252,8 +258,8 @@ def pattern_addresses(pattern, slot, outer, inner, position, reg):
         result.update(data_word=word0 if slot == 0 else word1, twiddle=twiddle_address(128 + (index & 31)),
                       dm_write=(word1 if slot & 1 else word0, slot >> 1), minus_j=current >= 32)
     elif pattern == EXCHANGE:
-        word = (inner + 2 * position) & 63
-        index = (inner + (slot & 1) + 2 * position) & 63
+        word = exchange_word(inner + position)
+        index = exchange_word(inner + (slot & 1) + position)
         k = word + 64 * (slot & 1)
         sm_address = 128 + 16 * (k >> 4) + 2 * position + (k & 1)
         result.update(data_word=word, twiddle=twiddle_address(128 + (index & 31)), minus_j=word >= 32,

@@ -77,12 +77,16 @@ module gorai_address (
   assign group_twiddle = {follower[4:0], 1'b0} & twiddle_mask;
   assign group_current = {group_index[4:0], 1'b0} & twiddle_mask;
 
-  // Rotate the last stage's order by the position
+  // Step the last stage through the banks, starting at the position's bank
+  logic [5:0] exchange_step;
+  logic [5:0] twiddle_step;
   logic [5:0] exchange_word;
   logic [5:0] exchange_twiddle;
 
-  assign exchange_word = inner[5:0] + {2'b00, position, 1'b0};
-  assign exchange_twiddle = exchange_word + 6'(slot[0]);
+  assign exchange_step = inner[5:0] + {3'b000, position};
+  assign twiddle_step = exchange_step + 6'(slot[0]);
+  assign exchange_word = {exchange_step[5:4], exchange_step[2:0], exchange_step[3]};
+  assign exchange_twiddle = {twiddle_step[5:4], twiddle_step[2:0], twiddle_step[3]};
 
   // Column butterfly positions and twiddle offsets
   logic [2:0] butterfly;

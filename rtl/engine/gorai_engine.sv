@@ -265,6 +265,7 @@ module gorai_engine (
   logic        input_request;
   logic [6:0]  input_address;
   logic [63:0] input_data;
+  logic        input_full;
   logic        input_grant;
   logic        mover_request;
   logic [6:0]  mover_address;
@@ -297,6 +298,7 @@ module gorai_engine (
     .input_request     (input_request),
     .input_address     (input_address),
     .input_data        (input_data),
+    .input_full        (input_full),
     .input_grant       (input_grant),
     .mover_request     (mover_request),
     .mover_address     (mover_address),
@@ -369,6 +371,7 @@ module gorai_engine (
     .input_request  (input_request),
     .input_address  (input_address),
     .input_data     (input_data),
+    .input_full     (input_full),
     .input_grant    (input_grant),
     .mover_request  (mover_request),
     .mover_address  (mover_address),

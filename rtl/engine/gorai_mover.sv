@@ -14,6 +14,7 @@ module gorai_mover (
   output logic        input_request,
   output logic [6:0]  input_address,
   output logic [63:0] input_data,
+  output logic        input_full,
   input  logic        input_grant,
   output logic        mover_request,
   output logic [6:0]  mover_address,
@@ -35,7 +36,7 @@ module gorai_mover (
   output logic        framing_error
 );
 
-  localparam int MOVE_DEPTH = 4;
+  localparam int MOVE_DEPTH = 8;
 
   // Buffer the chain's words
   logic        input_valid;
@@ -55,6 +56,7 @@ module gorai_mover (
   );
 
   assign take_ready = input_count != 2'd2;
+  assign input_full = input_count == 2'd2;
 
   // Write the ring while it has room
   // Only position 7 sees the flag on its own word, so a flag on any other
@@ -100,7 +102,7 @@ module gorai_mover (
 
   // Hold returned words until the data memories take them
   logic        move_valid;
-  logic [2:0]  move_count;
+  logic [3:0]  move_count;
 
   gorai_queue #(.WIDTH(64), .DEPTH(MOVE_DEPTH)) u_move (
     .clk         (clk),

@@ -25,6 +25,7 @@ module gorai_smm (
   input  logic        input_request,
   input  logic [6:0]  input_address,
   input  logic [63:0] input_data,
+  input  logic        input_full,
   output logic        input_grant,
 
   // Mover and drain reads
@@ -96,7 +97,7 @@ module gorai_smm (
     response_data <= smm_rsp_rdata;
   end
 
-  // Count credits
+  // Count credits, spending a returned one in the cycle it arrives
   logic [2:0] credits;
   logic       grant;
 
@@ -133,56 +134,39 @@ module gorai_smm (
     end
   end
 
-  // Arbitrate: pipeline writes, then prefetch, then input, drain and mover in turn
-  logic [1:0] turn;
-  logic       input_first;
-  logic       drain_first;
-  logic       mover_first;
+  // Arbitrate: pipeline writes, prefetch, mover, then input and drain in turn
+  logic turn;
+  logic input_first;
+  logic drain_first;
+  logic mover_first;
 
-  always_comb begin
-    input_first = 1'b0;
-    drain_first = 1'b0;
-    mover_first = 1'b0;
-    case (turn)
-      2'd0: begin
-        input_first = input_request;
-        drain_first = !input_request && drain_request;
-        mover_first = !input_request && !drain_request && mover_request;
-      end
-      2'd1: begin
-        drain_first = drain_request;
-        mover_first = !drain_request && mover_request;
-        input_first = !drain_request && !mover_request && input_request;
-      end
-      default: begin
-        mover_first = mover_request;
-        input_first = !mover_request && input_request;
-        drain_first = !mover_request && !input_request && drain_request;
-      end
-    endcase
-  end
+  assign mover_first = mover_request;
+  assign input_first = !mover_request && input_request && (!turn || !drain_request);
+  assign drain_first = !mover_request && drain_request && (turn || !input_request);
 
   logic shared_turn;
 
-  assign grant = credits != '0
+  // A full input buffer goes first, because it stalls the whole chain
+  logic input_urgent;
+
+  assign input_urgent = input_request && input_full;
+  assign grant = (credits != '0 || credit_returned)
                  && (write_valid || prefetch_request || input_request || drain_request || mover_request);
-  assign write_grant = grant && write_valid;
-  assign prefetch_grant = grant && !write_valid && prefetch_request;
-  assign shared_turn = grant && !write_valid && !prefetch_request;
-  assign input_grant = shared_turn && input_first;
+  assign write_grant = grant && write_valid && !input_urgent;
+  assign prefetch_grant = grant && !write_valid && prefetch_request && !input_urgent;
+  assign shared_turn = grant && !write_valid && !prefetch_request && !input_urgent;
+  assign input_grant = input_urgent ? grant : (shared_turn && input_first);
   assign drain_grant = shared_turn && drain_first;
   assign mover_grant = shared_turn && mover_first;
   assign result_written = write_grant && !write_head[75];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn <= '0;
+      turn <= 1'b0;
     end else if (input_grant) begin
-      turn <= 2'd1;
+      turn <= 1'b1;
     end else if (drain_grant) begin
-      turn <= 2'd2;
-    end else if (mover_grant) begin
-      turn <= 2'd0;
+      turn <= 1'b0;
     end
   end
 
@@ -205,7 +189,13 @@ module gorai_smm (
   end
 
   always_ff @(posedge request_clk) begin
-    if (write_valid) begin
+    if (input_urgent) begin
+      smm_req_write <= 1'b1;
+      smm_req_exchange <= 1'b0;
+      smm_req_bank <= position;
+      smm_req_addr <= {1'b0, input_address};
+      smm_req_wdata <= input_data;
+    end else if (write_valid) begin
       smm_req_write <= 1'b1;
       smm_req_exchange <= write_head[75];
       smm_req_bank <= write_head[74:72];
