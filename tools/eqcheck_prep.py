@@ -16,27 +16,34 @@ def trim(source, target, port):
 
 
 def job(kind, libs):
-    """An eqcheck job: the RTL reference against the synthesized or placed netlist."""
+    """An eqcheck job: the RTL reference against the synthesized netlist, with
+    the synthesis hints, or the synthesized netlist against the placed one,
+    register by register."""
+    golden = {"synth": "in/ref.v", "place": "in/synth.v"}[kind]
     candidate = {"synth": "in/synth.v", "place": "in/place.v"}[kind]
     lines = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['%s', 'in/ref.v.boxes']" % golden,
         "  - ['%s', 'in/ref.v.boxes']" % candidate,
         "verilog_design1_top: 'gorai_engine'",
         "verilog_design2_top: 'gorai_engine'",
         "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in libs.split()),
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
         "clock: ['core_clk']",
         "constants: {scan_en: 0}",
-        "clock_gates: as_enables",
         "budget_wall_s: 3600",
         "threads: 8",
         "report_json: '%s.json'" % kind,
     ]
     if kind == "synth":
-        lines.append("hints: ['in/hints']")
+        lines += [
+            "mode: replace",
+            "golden_x: free",
+            "coarse_cells: true",
+            "clock_gates: as_enables",
+            "hints: ['in/hints']",
+        ]
+    else:
+        lines += ["registers: paired", "control_rule: off"]
     print("\n".join(lines))
 
 
