@@ -92,6 +92,9 @@ module gorai_sequencer (
   localparam int STAGES = 5;
 
   // Stage handshakes
+  logic word_valid;
+  logic word_take;
+  logic stopped;
   logic decode_valid;
   logic decode_advance;
   logic decode_stop;
@@ -126,27 +129,39 @@ module gorai_sequencer (
     end
   end
 
-  assign fetch_advance = busy && (!decode_valid || decode_advance) && !decode_stop;
+  // Execute loop words as they leave the program memory, and fetch no further than the end word
+  logic [5:0] word_pc;
+  logic [6:0] word_outer;
+  logic [6:0] word_inner;
+  logic       word_is_loop;
+  logic       word_is_end;
+  logic       loop_short;
+
+  assign word_is_loop = word_valid && program_word[27:26] == CLASS_CONTROL && program_word[25:24] == 2'd0;
+  assign word_is_end = word_valid && program_word[27:26] == CLASS_CONTROL && program_word[25:24] == 2'd1
+                       && program_word[23:22] == SYNC_END;
+  assign loop_short = word_is_loop && ({1'b0, program_word[5:0]} < {1'b0, word_pc} + 7'd2);
+  assign word_take = word_valid && (word_is_loop || !decode_valid || decode_advance);
+  assign fetch_advance = busy && !stopped && !word_is_end && (!word_valid || word_take);
   assign program_enable = fetch_advance;
   assign program_address = fetch_pc;
 
   // Decoded word and its loop indices
-  logic [5:0] decode_pc;
-  logic [6:0] decode_outer;
-  logic [6:0] decode_inner;
-  logic [1:0] word_class;
-  logic       is_pattern;
-  logic       is_register;
-  logic       is_loop;
-  logic       is_sync;
-  logic [1:0] sync_event;
+  logic [27:0] instruction;
+  logic [5:0]  decode_pc;
+  logic [6:0]  decode_outer;
+  logic [6:0]  decode_inner;
+  logic [1:0]  word_class;
+  logic        is_pattern;
+  logic        is_register;
+  logic        is_sync;
+  logic [1:0]  sync_event;
 
-  assign word_class = program_word[27:26];
+  assign word_class = instruction[27:26];
   assign is_pattern = decode_valid && word_class == CLASS_PATTERN;
   assign is_register = decode_valid && word_class == CLASS_REGISTER;
-  assign is_loop = decode_valid && word_class == CLASS_CONTROL && program_word[25:24] == 2'd0;
-  assign is_sync = decode_valid && word_class == CLASS_CONTROL && program_word[25:24] == 2'd1;
-  assign sync_event = program_word[23:22];
+  assign is_sync = decode_valid && word_class == CLASS_CONTROL && instruction[25:24] == 2'd1;
+  assign sync_event = instruction[23:22];
 
   // Pattern fields
   logic [2:0] pattern;
@@ -159,15 +174,15 @@ module gorai_sequencer (
   logic [1:0] read_kind;
   logic [3:0] register_field;
 
-  assign pattern = program_word[25:23];
-  assign slot = program_word[22:21];
-  assign a_code = program_word[20:18];
-  assign b_code = program_word[17:15];
-  assign c_code = program_word[14:12];
-  assign dest = program_word[11:10];
-  assign hold = program_word[6];
-  assign read_kind = program_word[5:4];
-  assign register_field = program_word[3:0];
+  assign pattern = instruction[25:23];
+  assign slot = instruction[22:21];
+  assign a_code = instruction[20:18];
+  assign b_code = instruction[17:15];
+  assign c_code = instruction[14:12];
+  assign dest = instruction[11:10];
+  assign hold = instruction[6];
+  assign read_kind = instruction[5:4];
+  assign register_field = instruction[3:0];
 
   // Generate addresses
   logic [6:0] data_word;
@@ -282,17 +297,17 @@ module gorai_sequencer (
     op_fault_destination = 1'b0;
     if (word_class == CLASS_REGISTER) begin
       op_issue = 1'b1;
-      op_a_register = program_word[25:22];
-      op_b_register = program_word[21:18];
-      op_c_register = program_word[17:14];
-      op_forward = (program_word[9:8] == 2'd1);
-      op_zero = (program_word[9:8] == 2'd2);
-      op_subtract = program_word[7];
-      op_halve = program_word[6];
-      op_neg_j = program_word[5];
-      op_dest = program_word[4] ? DEST_RF : DEST_NONE;
-      op_rf_register = program_word[13:10];
-      op_fault_instruction = (program_word[9:8] == 2'd3);
+      op_a_register = instruction[25:22];
+      op_b_register = instruction[21:18];
+      op_c_register = instruction[17:14];
+      op_forward = (instruction[9:8] == 2'd1);
+      op_zero = (instruction[9:8] == 2'd2);
+      op_subtract = instruction[7];
+      op_halve = instruction[6];
+      op_neg_j = instruction[5];
+      op_dest = instruction[4] ? DEST_RF : DEST_NONE;
+      op_rf_register = instruction[13:10];
+      op_fault_instruction = (instruction[9:8] == 2'd3);
     end else begin
       op_issue = (dest != DEST_NONE);
       op_hold = hold;
@@ -304,9 +319,9 @@ module gorai_sequencer (
       op_c_register = (c_code == 3'd1) ? first : register_field;
       op_forward = (c_code == 3'd2);
       op_zero = (c_code == 3'd5);
-      op_subtract = program_word[9];
-      op_halve = program_word[8];
-      op_neg_j = program_word[7] & quarter;
+      op_subtract = instruction[9];
+      op_halve = instruction[8];
+      op_neg_j = instruction[7] & quarter;
       op_load = (read_kind == READ_LOAD);
       op_dest = dest;
       op_rf_register = slot[0] ? second : first;
@@ -423,18 +438,16 @@ module gorai_sequencer (
 
   // Decide whether the decoded word moves on
   logic op_word;
-  logic loop_short;
   logic sync_reserved;
   logic fault_now;
 
   assign op_word = is_pattern || is_register;
-  assign loop_short = is_loop && ({1'b0, program_word[5:0]} < {1'b0, decode_pc} + 7'd2);
   assign sync_reserved = is_sync && sync_event == 2'd3;
   assign fault_now = decode_valid
                      && (word_class == 2'd3
-                         || (is_loop == 1'b0 && is_sync == 1'b0 && word_class == CLASS_CONTROL)
+                         || (!is_sync && word_class == CLASS_CONTROL)
                          || (op_word && (op_fault_instruction || op_fault_destination))
-                         || loop_short || sync_reserved);
+                         || sync_reserved);
   assign pipeline_empty = !select_valid && !stage_valid[0] && !stage_valid[1] && !stage_valid[2]
                           && !stage_valid[3] && !stage_valid[4];
   assign decode_stop = fault_now || (is_sync && sync_event == SYNC_END);
@@ -445,8 +458,6 @@ module gorai_sequencer (
       decode_advance = pipeline_empty;
     end else if (op_word) begin
       decode_advance = (!select_valid || select_advance) && !(op_reads && read_hazard);
-    end else if (is_loop) begin
-      decode_advance = 1'b1;
     end else if (is_sync) begin
       case (sync_event)
         SYNC_DRAINED: decode_advance = drained_all;
@@ -464,6 +475,8 @@ module gorai_sequencer (
     if (!rst_n) begin
       busy <= 1'b0;
       phase <= 2'd0;
+      stopped <= 1'b0;
+      word_valid <= 1'b0;
       decode_valid <= 1'b0;
       fetch_pc <= '0;
       fetch_outer <= '0;
@@ -474,6 +487,7 @@ module gorai_sequencer (
       if (start) begin
         busy <= 1'b1;
         phase <= 2'd1;
+        stopped <= 1'b0;
         fetch_pc <= '0;
         fetch_outer <= '0;
         fetch_inner <= '0;
@@ -482,7 +496,7 @@ module gorai_sequencer (
       end
     end else begin
       if (fetch_advance) begin
-        decode_valid <= 1'b1;
+        word_valid <= 1'b1;
         fetch_pc <= next_pc;
         if (inner_again) begin
           fetch_inner <= fetch_inner + 7'd1;
@@ -498,19 +512,35 @@ module gorai_sequencer (
             fetch_outer <= '0;
           end
         end
-      end else if (decode_advance) begin
-        decode_valid <= 1'b0;
+      end else if (word_take) begin
+        word_valid <= 1'b0;
       end
 
       // Set up a loop whose body starts at the word being fetched
-      if (is_loop && decode_advance && !fault_now) begin
+      if (word_take && word_is_loop && !loop_short) begin
         loop_active[program_word[23]] <= 1'b1;
+      end
+      if (word_take && word_is_end) begin
+        stopped <= 1'b1;
+      end
+
+      // Pass other words to decode
+      if (word_take && !word_is_loop) begin
+        decode_valid <= 1'b1;
+      end else if (decode_advance) begin
+        decode_valid <= 1'b0;
       end
 
       // Leave at the end word or a fault once the pipeline has drained
       if (decode_stop && decode_advance) begin
         busy <= 1'b0;
         phase <= 2'd0;
+        word_valid <= 1'b0;
+        decode_valid <= 1'b0;
+      end else if (word_take && loop_short) begin
+        busy <= 1'b0;
+        phase <= 2'd0;
+        word_valid <= 1'b0;
         decode_valid <= 1'b0;
       end else if (is_sync && sync_event == SYNC_LANDED && decode_advance) begin
         phase <= 2'd2;
@@ -519,8 +549,8 @@ module gorai_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (is_loop && decode_advance) begin
-      loop_start[program_word[23]] <= decode_pc + 6'd1;
+    if (word_take && word_is_loop) begin
+      loop_start[program_word[23]] <= word_pc + 6'd1;
       loop_end[program_word[23]] <= program_word[5:0];
       loop_last[program_word[23]] <= program_word[22:16];
     end
@@ -528,9 +558,18 @@ module gorai_sequencer (
 
   always_ff @(posedge clk) begin
     if (fetch_advance) begin
-      decode_pc <= fetch_pc;
-      decode_outer <= fetch_outer;
-      decode_inner <= fetch_inner;
+      word_pc <= fetch_pc;
+      word_outer <= fetch_outer;
+      word_inner <= fetch_inner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_take && !word_is_loop) begin
+      instruction <= program_word;
+      decode_pc <= word_pc;
+      decode_outer <= word_outer;
+      decode_inner <= word_inner;
     end
   end
 
@@ -547,9 +586,9 @@ module gorai_sequencer (
       transform_done <= busy && decode_advance && is_sync && sync_event == SYNC_END && !fault_now;
       phase2_start <= busy && decode_advance && is_sync && sync_event == SYNC_LANDED;
       exchange_consume <= busy && decode_advance && is_sync && sync_event == SYNC_LANDED;
-      fault_instruction <= busy && decode_advance && fault_now && !loop_short && !(op_word && op_fault_destination);
+      fault_instruction <= busy && decode_advance && fault_now && !(op_word && op_fault_destination);
       fault_destination <= busy && decode_advance && fault_now && op_word && op_fault_destination;
-      fault_loop <= busy && decode_advance && fault_now && loop_short;
+      fault_loop <= busy && word_take && loop_short;
     end
   end
 

@@ -27,7 +27,10 @@ module gorai_address_tb;
   // Print every pattern, slot and index for the model to compare
   initial begin
     int file;
-    file = $fopen("build/engine/address_rtl.txt", "w");
+    string path;
+    path = "build/engine/address_rtl.txt";
+    void'($value$plusargs("out=%s", path));
+    file = $fopen(path, "w");
     register_field = 4'd9;
     for (int p = 0; p < 6; p++) begin
       for (int s = 0; s < 4; s++) begin

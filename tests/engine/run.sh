@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# Engine development tests: model, address patterns and the cluster bench
+#
+# Usage: tests/engine/run.sh [verilator|sim|both]
+# SIM is the simulator's compile-and-run command (tools/tools.mk sets it).
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+mode=${1:-both}
+build=build/engine/tests
+mkdir -p "$build"
+threads=3
+failed=()
+passed=0
+
+# Count a step by its exit status and, where given, a line its log must hold
+judge() {
+  local label=$1 log=$2 status=$3 pattern=${4:-}
+  if [ "$status" -eq 0 ] && { [ -z "$pattern" ] || grep -q "$pattern" "$log"; }; then
+    echo "engine: $label PASS"
+    passed=$((passed + 1))
+  else
+    echo "engine: $label FAIL (see $log)"
+    failed+=("$label")
+  fi
+}
+
+# Run the program on the instruction-level simulator
+echo "engine: running the program on the model"
+python3 tests/engine/program_check.py --random 2 >"$build/program_check.log" 2>&1
+judge "program on the model" "$build/program_check.log" $?
+
+# Regenerate the committed images and compare
+echo "engine: regenerating program, twiddle and hazard images"
+mkdir -p "$build/cases"
+python3 model/program.py --cases "$build/cases" >"$build/generate.log" 2>&1 \
+  && python3 tests/engine/hazard_program.py "$build/cases" >>"$build/generate.log" 2>&1
+status=$?
+for file in program.hex twiddles.hex hazard_program.hex hazard_data.hex; do
+  cmp -s "$build/cases/$file" "tests/cases/$file" || status=1
+done
+judge "generated images up to date" "$build/generate.log" $status
+
+# Compare the address patterns
+echo "engine: building the address pattern dump"
+if verilator --binary -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-module gorai_address_tb \
+    -Mdir "$build/address" rtl/engine/gorai_address.sv tests/engine/gorai_address_tb.sv \
+    >"$build/address_build.log" 2>&1; then
+  "$build/address/Vgorai_address_tb" +out="$build/address_rtl.txt" >"$build/address_run.log" 2>&1 \
+    && python3 tests/engine/address_check.py "$build/address_rtl.txt" >"$build/address_check.log" 2>&1
+  judge "address patterns" "$build/address_check.log" $?
+else
+  judge "address pattern build" "$build/address_build.log" 1
+fi
+
+# Cluster bench runs
+runs=("+test=hazards" "+test=transforms +transforms=8" "+test=transforms +transforms=4 +gap=30 +ready=60")
+list=tests/engine/gorai_cluster_dev_tb.f
+top=gorai_cluster_dev_tb
+
+if [ "$mode" != sim ]; then
+  out=$build/verilator
+  echo "engine: building the cluster bench in Verilator"
+  if verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      --top-module "$top" -f "$list" -Mdir "$out" -o "$top" >"$build/verilator_build.log" 2>&1; then
+    for run in "${runs[@]}"; do
+      log=$build/verilator_$(echo "$run" | tr -c 'a-z0-9\n' '_').log
+      # shellcheck disable=SC2086
+      timeout 600 "$out/$top" $run >"$log" 2>&1
+      judge "verilator $run" "$log" $? "DEV PASS"
+      grep "FIGURE" "$log" || true
+    done
+  else
+    judge "verilator build" "$build/verilator_build.log" 1
+  fi
+fi
+
+if [ "$mode" != verilator ]; then
+  for run in "+test=hazards" "+test=transforms +transforms=3"; do
+    log=$build/sim_$(echo "$run" | tr -c 'a-z0-9\n' '_').log
+    if [ -z "${SIM:-}" ]; then
+      echo "SIM is not set" >"$log"
+      judge "sim $run" "$log" 1
+      continue
+    fi
+    # shellcheck disable=SC2086
+    timeout 1500 $SIM --timescale 1ns/1ps -f "$list" --top "$top" $run >"$log" 2>&1
+    judge "sim $run" "$log" $? "DEV PASS"
+  done
+fi
+
+echo "engine: $passed passed, ${#failed[@]} failed"
+for f in "${failed[@]}"; do
+  echo "engine: missed $f"
+done
+[ "${#failed[@]}" -eq 0 ]
