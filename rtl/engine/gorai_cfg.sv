@@ -142,7 +142,7 @@ module gorai_cfg (
     end
   end
 
-  // Answer once, then let the request settle
+  // Answer once, then wait to see the request low
   logic [1:0] lane_half;
   logic       wait_write;
 
@@ -173,7 +173,9 @@ module gorai_cfg (
           state <= SETTLE;
         end
         default: begin
-          state <= IDLE;
+          if (!request_valid) begin
+            state <= IDLE;
+          end
         end
       endcase
     end
