@@ -44,10 +44,12 @@ A transform runs through the steps below. The numbers are for the program in
    ``ctl_drained`` rises once all 128 reads have returned. The drain never
    waits for another transform.
 
-The steady-state period is 1,505 cycles (see `Verification`_). It is set by
-the program's 1,442 issue cycles, the wait for ``ctl_drained_all`` while the
-previous results leave the chain, and the wait for the last exchange writes
-to land.
+The steady-state period is 1,505 cycles (see `Verification`_), and the engine
+is busy for all of it. It is made of the program's 1,408 operations, about 40
+cycles of loop words, syncs and pipeline fill, 10 cycles waiting for the first
+column operands, about 30 cycles waiting for ``ctl_drained_all`` while the
+previous results leave the chain, and about 10 cycles waiting for the last
+exchange writes to land.
 
 Operations
 ----------
