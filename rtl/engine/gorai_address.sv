@@ -88,7 +88,7 @@ module gorai_address (
   assign exchange_word = {exchange_step[5:4], exchange_step[2:0], exchange_step[3]};
   assign exchange_twiddle = {twiddle_step[5:4], twiddle_step[2:0], twiddle_step[3]};
 
-  // Column butterfly positions and twiddle offsets
+  // Place the column butterflies and their twiddles
   logic [2:0] butterfly;
   logic [2:0] column_offset;
   logic [3:0] column_first;

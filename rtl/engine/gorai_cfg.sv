@@ -105,7 +105,7 @@ module gorai_cfg (
   assign dm_read_enable = accept && dm_access && memory_open && !request_write;
   assign dm_write = accept && dm_access && memory_open && request_write && dm_write_allowed;
 
-  // Engine registers
+  // Read and write the engine registers
   logic [3:0]  faults;
   logic [15:0] transforms;
   logic [31:0] register_value;

@@ -83,7 +83,7 @@ module gorai_engine (
     end
   end
 
-  // Sequencer
+  // Run the program
   logic        start;
   logic        busy;
   logic [1:0]  phase;
@@ -184,7 +184,7 @@ module gorai_engine (
     .sm_write_exchange (sm_write_exchange)
   );
 
-  // Register port
+  // Answer register accesses
   logic        stop;
   logic        error;
   logic        access_pending;
@@ -249,7 +249,7 @@ module gorai_engine (
   // Start when the input is in place and no register access is open
   assign start = run && input_ready && !stop && !access_pending && !busy;
 
-  // Program memory, shared with the register port while idle
+  // Share the program memory with the register port while idle
   gorai_prog_ram u_program (
     .clk        (clk),
     .enable     (sequencer_program_enable || cfg_program_enable),
@@ -259,7 +259,7 @@ module gorai_engine (
     .read_data  (program_word)
   );
 
-  // Shared-memory port
+  // Queue shared-memory requests
   logic        result_written;
   logic [63:0] sm_head [2];
   logic        input_request;
@@ -320,7 +320,7 @@ module gorai_engine (
     .smm_rsp_rdata     (smm_rsp_rdata)
   );
 
-  // Stage chain port
+  // Join the stage chain
   logic        take_valid;
   logic [63:0] take_data;
   logic        take_last;
@@ -354,7 +354,7 @@ module gorai_engine (
     .result_ready    (drain_ready)
   );
 
-  // Input ring and mover
+  // Fill the input ring and move it on
   logic        move_write;
   logic [6:0]  move_word;
   logic        move_half;
@@ -389,7 +389,7 @@ module gorai_engine (
     .framing_error  (framing_error)
   );
 
-  // Result drainer
+  // Drain the results
   gorai_drainer u_drainer (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -408,7 +408,7 @@ module gorai_engine (
     .drained        (ctl_drained)
   );
 
-  // Bank of the shared memory
+  // Serve the own bank
   gorai_engine_bank u_bank (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -423,7 +423,7 @@ module gorai_engine (
     .exchange_consume (exchange_consume)
   );
 
-  // Lanes
+  // Compute in the lanes
   for (genvar lane = 0; lane < gorai_pkg::LANES; lane++) begin : g_lane
     logic        external_write;
     logic [1:0]  external_halves;
@@ -474,7 +474,7 @@ module gorai_engine (
       .external_data     (external_data)
     );
 
-    // The lane's write-back agrees with the sequencer's shadow pipeline
+    // Check the lane's write-back against the sequencer's shadow pipeline
     result_aligned: assert property (@(posedge clk) disable iff (!rst_n)
                                      (rf_write || dm_write || sm_write) |-> result_valid)
       else $error("result write without a lane result");

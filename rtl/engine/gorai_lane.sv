@@ -51,7 +51,7 @@ module gorai_lane (
   localparam logic [2:0] SOURCE_SM_LOW = 3'd3;
   localparam logic [2:0] SOURCE_SM_HIGH = 3'd4;
 
-  // Data memory, pipeline writes first
+  // Write the data memory, pipeline first
   logic        memory_write;
   logic [6:0]  memory_write_word;
   logic [63:0] memory_write_data;
@@ -82,7 +82,7 @@ module gorai_lane (
     .write_mask   (memory_write_mask)
   );
 
-  // Register file, twiddle loads first
+  // Write the register file, twiddle loads first
   logic        register_write;
   logic [3:0]  register_write_register;
   logic [31:0] register_write_data;
@@ -124,7 +124,7 @@ module gorai_lane (
     endcase
   endfunction
 
-  // Register operands, which hold operations reuse
+  // Register the operands, which held operations reuse
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic [31:0] operand_c;
@@ -175,7 +175,7 @@ module gorai_lane (
     end
   end
 
-  // Multiply-add and write-back
+  // Multiply, add and round
   logic               product_valid;
   logic signed [35:0] product_i;
   logic signed [35:0] product_q;

@@ -91,7 +91,7 @@ module gorai_sequencer (
 
   localparam int STAGES = 5;
 
-  // Stage handshakes
+  // Hand over between stages
   logic word_valid;
   logic word_take;
   logic stopped;
@@ -146,7 +146,7 @@ module gorai_sequencer (
   assign program_enable = fetch_advance;
   assign program_address = fetch_pc;
 
-  // Decoded word and its loop indices
+  // Hold the decoded word and its loop indices
   logic [27:0] instruction;
   logic [5:0]  decode_pc;
   logic [6:0]  decode_outer;
@@ -163,7 +163,7 @@ module gorai_sequencer (
   assign is_sync = decode_valid && word_class == CLASS_CONTROL && instruction[25:24] == 2'd1;
   assign sync_event = instruction[23:22];
 
-  // Pattern fields
+  // Split the pattern fields
   logic [2:0] pattern;
   logic [1:0] slot;
   logic [2:0] a_code;
@@ -345,7 +345,7 @@ module gorai_sequencer (
                           || (!op_forward && !op_zero
                               && (op_c_source == SOURCE_SM_LOW || op_c_source == SOURCE_SM_HIGH)));
 
-  // Shadow pipeline from issue to the result write
+  // Track destinations from issue to the result write
   logic       stage_valid [STAGES];
   logic [1:0] stage_dest [STAGES];
   logic [3:0] stage_register [STAGES];
@@ -355,7 +355,7 @@ module gorai_sequencer (
   logic [7:0] stage_address [STAGES];
   logic       stage_exchange [STAGES];
 
-  // Operand-select stage
+  // Hold the operation in operand select
   logic       select_issue;
   logic       select_hold;
   logic       select_a_rf;
@@ -679,7 +679,7 @@ module gorai_sequencer (
   assign sm_write_address = stage_address[STAGES-1];
   assign sm_write_exchange = stage_exchange[STAGES-1];
 
-  // No operand is read while its producer is in flight
+  // Check that no operand is read while its producer is in flight
   operand_ready: assert property (@(posedge clk) disable iff (!rst_n) capture |-> !(a_pending || b_pending || c_pending))
     else $error("operand read while its producer is in flight");
 
