@@ -499,6 +499,12 @@ model.
    * - bench, 3 transforms, in the simulator
      - pass
 
+Each check has been seen to fail. ``program_check.py --fault`` disturbs one
+twiddle and mismatches 74 beats. The address comparison failed on a dump of an
+older address generator. The hazard run fails when the C-operand stall is
+removed from the sequencer (through the assertion) and when the load's wait
+for an older write is removed (wrong data in slot 14 of lane 0).
+
 The cluster testbench ``tb/gorai_fftc_tb.sv`` also passes all eight of its
 runs on this engine, and its workload run reports a transform period of 1,505
 cycles. A bench built with a clock-gate model that updates its latch with a
