@@ -26,10 +26,11 @@ DONT_USE := DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 LAYOUT_DONT_USE := DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
 CLOCK_GATE := ICGx1_ASAP7_75t_R
 
-# Sources
-COMMON_RTL := rtl/gorai_pkg.sv $(wildcard rtl/cells/*.sv) $(wildcard rtl/mem/gorai_*.sv)
-ENGINE_RTL := $(COMMON_RTL) $(wildcard rtl/engine/*.sv)
-TOP_RTL := $(ENGINE_RTL) $(wildcard rtl/top/*.sv)
+# Sources, from the checkout or from another tree of the same layout
+RTL_DIR ?= rtl
+COMMON_RTL := $(RTL_DIR)/gorai_pkg.sv $(wildcard $(RTL_DIR)/cells/*.sv) $(wildcard $(RTL_DIR)/mem/gorai_*.sv)
+ENGINE_RTL := $(COMMON_RTL) $(wildcard $(RTL_DIR)/engine/*.sv)
+TOP_RTL := $(ENGINE_RTL) $(wildcard $(RTL_DIR)/top/*.sv)
 
 include tools/tools.mk
 
