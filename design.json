@@ -99,6 +99,7 @@
  "spec": "doc/plan.rst",
  "model": "model/transform.py",
  "macros": [
+  "gorai_engine",
   "fakeregfile_128x64",
   "fakeram_256x64",
   "fakeram7_64x28"
