@@ -3,11 +3,12 @@
 #
 # Usage: tests/engine/run.sh [verilator|sim|both]
 # SIM is the simulator's compile-and-run command (tools/tools.mk sets it).
+# ENGINE_TEST_BUILD moves the outputs from build/engine/tests.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 mode=${1:-both}
-build=build/engine/tests
+build=${ENGINE_TEST_BUILD:-build/engine/tests}
 mkdir -p "$build"
 threads=3
 failed=()
