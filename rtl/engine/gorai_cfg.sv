@@ -187,7 +187,9 @@ module gorai_cfg (
   assign lane_word = lane_half[1] ? dm_read_data_1 : dm_read_data_0;
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && accept) begin
+    if (!rst_n) begin
+      cfg_rsp_rdata <= '0;
+    end else if (state == IDLE && accept) begin
       cfg_rsp_rdata <= (register_access && !request_write) ? register_value : 32'd0;
     end else if (state == READ) begin
       if (program_access) begin

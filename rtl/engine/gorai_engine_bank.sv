@@ -58,7 +58,9 @@ module gorai_engine_bank (
   end
 
   always_ff @(posedge clk) begin
-    if (read_pending) begin
+    if (!rst_n) begin
+      smb_rsp_rdata <= '0;
+    end else if (read_pending) begin
       smb_rsp_rdata <= read_data;
     end
   end

@@ -187,7 +187,11 @@ module gorai_engine_chain (
   end
 
   always_ff @(posedge clk) begin
-    if (insert) begin
+    if (!rst_n) begin
+      fifo_out_data <= '0;
+      fifo_out_result <= 1'b0;
+      fifo_out_last <= 1'b0;
+    end else if (insert) begin
       fifo_out_data <= result_data;
       fifo_out_result <= 1'b1;
       fifo_out_last <= result_last & (position == 3'd7);

@@ -171,11 +171,13 @@ module gorai_smm (
   end
 
   // Drive the request registers
+  // The gate also opens in reset, so that the registers behind it take their
+  // reset values instead of leaving the engine unknown.
   logic request_clk;
 
   gorai_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (grant),
+    .enable      (grant || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -189,7 +191,13 @@ module gorai_smm (
   end
 
   always_ff @(posedge request_clk) begin
-    if (input_urgent) begin
+    if (!rst_n) begin
+      smm_req_write <= 1'b0;
+      smm_req_exchange <= 1'b0;
+      smm_req_bank <= '0;
+      smm_req_addr <= '0;
+      smm_req_wdata <= '0;
+    end else if (input_urgent) begin
       smm_req_write <= 1'b1;
       smm_req_exchange <= 1'b0;
       smm_req_bank <= position;
