@@ -77,6 +77,19 @@ if [ "$mode" != sim ]; then
 fi
 
 if [ "$mode" != verilator ]; then
+  # Check the outputs after reset, from unknown registers and memories
+  log=$build/sim_reset_unknown.log
+  echo "engine: running the four-state reset check in the simulator"
+  if [ -z "${SIM:-}" ]; then
+    echo "SIM is not set" >"$log"
+    judge "reset_unknown" "$log" 1
+  else
+    # shellcheck disable=SC2086
+    timeout 600 $SIM --timescale 1ns/1ps -f tests/engine/gorai_engine_reset_tb.f --top gorai_engine_reset_tb \
+      >"$log" 2>&1
+    judge "reset_unknown" "$log" $? "RESET PASS"
+  fi
+
   for run in "+test=hazards" "+test=transforms +transforms=3"; do
     log=$build/sim_$(echo "$run" | tr -c 'a-z0-9\n' '_').log
     if [ -z "${SIM:-}" ]; then
