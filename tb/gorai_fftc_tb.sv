@@ -10,6 +10,8 @@ module gorai_fftc_tb;
   localparam int CASES = 4;
   localparam int WORKLOAD_TRANSFORMS = 12;
   localparam int STEADY_FROM = 4;
+  localparam int ISSUE_TRANSFORM = 6;
+  localparam int ISSUE_WINDOW_MIN_CYCLES = 200;
   localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
 
   // Ring frame codes
@@ -42,6 +44,10 @@ module gorai_fftc_tb;
   localparam logic [15:0] PROGRAM_BASE = 16'h0000;
   localparam logic [15:0] LANE_SLOT_BASE [2] = '{16'h0400, 16'h0500};
   localparam logic [15:0] ENGINE_STATUS = 16'h0800;
+  localparam logic [15:0] ENGINE_TRANSFORMS = 16'h0804;
+  localparam logic [15:0] ENGINE_CONTROL = 16'h0808;
+  localparam logic [15:0] ENGINE_SEQUENCER = 16'h080c;
+  localparam int HAZARD_SLOTS = 32;
   localparam int PROGRAM_WORDS = 64;
   localparam int TWIDDLE_SLOT = 128;
   localparam int TWIDDLES = 96;
@@ -267,6 +273,7 @@ module gorai_fftc_tb;
   int ready_percent = 100;
   longint unsigned first_result_cycle [$];
   real first_result_ns [$];
+  real result_ns [$];
   bit result_stalled = 1'b0;
   logic [63:0] stalled_data = '0;
 
@@ -298,6 +305,7 @@ module gorai_fftc_tb;
         first_result_cycle.push_back(core_cycle);
         first_result_ns.push_back($realtime);
       end
+      result_ns.push_back($realtime);
       result_count = result_count + 1;
     end
 
@@ -445,6 +453,17 @@ module gorai_fftc_tb;
     end
   endtask
 
+  // Check an access's status
+  task automatic expect_status(input logic [1:0] kind, input logic [3:0] station, input logic [15:0] address,
+                               input logic [1:0] expected, input string what);
+    logic [1:0] status;
+    logic [31:0] value;
+    ring_access(kind, station, address, 32'h0, status, value);
+    if (status != expected) begin
+      fail($sformatf("%s returned status %0d, expected %0d", what, status, expected));
+    end
+  endtask
+
   // Pipelined ring writes, checked in the order they return
   int ring_pending [$];
 
@@ -580,10 +599,14 @@ module gorai_fftc_tb;
   endtask
 
   // Transforms
-  task automatic queue_transform(input int case_index, input int beats);
+  task automatic queue_input(input int case_index, input int beats);
     for (int b = 0; b < beats; b++) begin
       source_beats.push_back(case_in[case_index * BEATS + b]);
     end
+  endtask
+
+  task automatic queue_transform(input int case_index, input int beats);
+    queue_input(case_index, beats);
     if (beats == BEATS) begin
       for (int b = 0; b < BEATS; b++) begin
         expected_beats.push_back(case_out[case_index * BEATS + b]);
@@ -626,6 +649,7 @@ module gorai_fftc_tb;
     source_accepted = 0;
     first_result_cycle.delete();
     first_result_ns.delete();
+    result_ns.delete();
     last_input_cycle.delete();
   endtask
 
@@ -639,6 +663,22 @@ module gorai_fftc_tb;
     if (value != 0) begin
       fail($sformatf("ERRORS reads %08x", value));
     end
+  endtask
+
+  // Engines idle, without faults, with the expected transform count
+  task automatic check_engines(input int transforms);
+    logic [31:0] value;
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_read(4'(e), ENGINE_STATUS, value);
+      if (value[2:0] != 3'(POSITION_OF[e]) || value[4] || value[6:5] != 0 || value[8] || value[19:16] != 0) begin
+        fail($sformatf("engine %0d STATUS %08x, expected idle at position %0d without faults", e, value, POSITION_OF[e]));
+      end
+      ring_read(4'(e), ENGINE_TRANSFORMS, value);
+      if (value[15:0] != 16'(transforms)) begin
+        fail($sformatf("engine %0d counted %0d transforms, expected %0d", e, value[15:0], transforms));
+      end
+    end
+    note($sformatf("every engine idle after %0d transforms", transforms));
   endtask
 
   // Resets
@@ -677,6 +717,100 @@ module gorai_fftc_tb;
     end
   endtask
 
+  // Full-issue window
+  //
+  // The window is where every engine fetches inside the phase-1 group loop
+  // (stages 0 to 5, one operation per lane and cycle after each stage's loop
+  // word) while the previous transform drains. Each engine's SEQUENCER is read
+  // in rounds, and a sample counts from its response for the start and from
+  // its request for the end, so that the window lies inside the true one.
+  int loop_first;
+  int loop_last;
+  real issue_start_ns [ENGINES];
+  real issue_end_ns [ENGINES];
+  bit issue_sampled = 1'b0;
+
+  task automatic find_group_loop();
+    for (int w = 0; w < PROGRAM_WORDS; w++) begin
+      if (program_words[w][27:24] == 4'b1000 && !program_words[w][23]) begin
+        loop_first = w + 1;
+        loop_last = program_words[w][5:0];
+        return;
+      end
+    end
+    fail("the program has no outer loop");
+  endtask
+
+  task automatic sample_issue_window(input int transform);
+    int state [ENGINES];
+    int tags [ENGINES];
+    real posted [ENGINES];
+    logic [63:0] response;
+    bit in_loop;
+    int rounds;
+
+    find_group_loop();
+    wait (result_count > (transform - 1) * BEATS);
+    for (int e = 0; e < ENGINES; e++) begin
+      state[e] = 0;
+    end
+    rounds = 0;
+    while (state.sum() with (int'(item == 2)) < ENGINES) begin
+      rounds = rounds + 1;
+      if (rounds > 200) begin
+        fail("engines never left the phase-1 group loop");
+      end
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        posted[e] = $realtime;
+        ring_post(KIND_READ, 4'(e), ENGINE_SEQUENCER, '0, tags[e]);
+      end
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        ring_collect(tags[e], response);
+        if (response[61:60] != STATUS_OK) begin
+          fail($sformatf("SEQUENCER read of engine %0d returned %016x", e, response));
+        end
+        in_loop = int'(response[5:0]) >= loop_first && int'(response[5:0]) <= loop_last;
+        if (state[e] == 0 && in_loop) begin
+          state[e] = 1;
+          issue_start_ns[e] = $realtime;
+          issue_end_ns[e] = 0.0;
+        end else if (state[e] == 1 && in_loop) begin
+          issue_end_ns[e] = posted[e];
+        end else if (state[e] == 1) begin
+          state[e] = 2;
+        end
+      end
+    end
+    issue_sampled = 1'b1;
+  endtask
+
+  task automatic report_issue_window();
+    real start_ns;
+    real end_ns;
+    int cycles;
+    int drained;
+
+    wait (issue_sampled);
+    start_ns = issue_start_ns[0];
+    end_ns = issue_end_ns[0];
+    for (int e = 1; e < ENGINES; e++) begin
+      start_ns = (issue_start_ns[e] > start_ns) ? issue_start_ns[e] : start_ns;
+      end_ns = (issue_end_ns[e] < end_ns) ? issue_end_ns[e] : end_ns;
+    end
+    cycles = int'((end_ns - start_ns) / core_period_ns);
+    drained = result_ns.sum() with (int'(item >= start_ns && item <= end_ns));
+    note($sformatf("full-issue window %0.1f to %0.1f ns, %0d cycles, %0d result beats left in it", start_ns, end_ns,
+                   cycles, drained));
+    if (cycles < ISSUE_WINDOW_MIN_CYCLES) begin
+      fail($sformatf("full-issue window of %0d cycles is shorter than %0d", cycles, ISSUE_WINDOW_MIN_CYCLES));
+    end
+    if (drained * 2 < cycles) begin
+      fail("the drain runs in less than half of the full-issue window");
+    end
+    $display("FIGURE full_issue_start_ns %0.1f", start_ns);
+    $display("FIGURE full_issue_end_ns %0.1f", end_ns);
+  endtask
+
   // Sustained workload
   task automatic run_workload();
     longint unsigned period;
@@ -690,9 +824,13 @@ module gorai_fftc_tb;
       queue_transform(t % CASES, BEATS);
     end
     note($sformatf("streaming %0d transforms back to back", WORKLOAD_TRANSFORMS));
+    fork
+      sample_issue_window(ISSUE_TRANSFORM);
+    join_none
     wait_transforms(WORKLOAD_TRANSFORMS, 20000);
     expect_quiet(500);
     check_counts(WORKLOAD_TRANSFORMS, 0);
+    check_engines(WORKLOAD_TRANSFORMS);
 
     // Report the steady-state period
     for (int t = 1; t < WORKLOAD_TRANSFORMS; t++) begin
@@ -711,6 +849,7 @@ module gorai_fftc_tb;
     end
     $display("FIGURE transform_cycles %0d", period);
     $display("FIGURE lanes 2");
+    report_issue_window();
   endtask
 
   // Random east back-pressure
@@ -741,6 +880,7 @@ module gorai_fftc_tb;
     ready_percent = 100;
     expect_quiet(500);
     check_counts(3, 0);
+    check_engines(3);
   endtask
 
   // Core reset alone in mid-traffic
@@ -798,6 +938,7 @@ module gorai_fftc_tb;
     wait_transforms(1, 20000);
     expect_quiet(500);
     check_counts(1, 0);
+    check_engines(1);
   endtask
 
   // Ring reset alone in mid-traffic
@@ -857,6 +998,7 @@ module gorai_fftc_tb;
     wait_transforms(3, 20000);
     expect_quiet(500);
     check_counts(3, 0);
+    check_engines(3);
   endtask
 
   // Read every engine while the cluster powers off
@@ -879,6 +1021,9 @@ module gorai_fftc_tb;
       for (int e = 0; e < ENGINES; e++) begin
         ring_collect(tags[e], response);
         if (response[61:60] == STATUS_OK) begin
+          if (response[2:0] != 3'(POSITION_OF[e])) begin
+            fail($sformatf("engine %0d STATUS %08x shows the wrong position", e, response[31:0]));
+          end
           poll_ok = poll_ok + 1;
         end else if (response[61:60] == STATUS_BLOCKED) begin
           poll_blocked = poll_blocked + 1;
@@ -891,14 +1036,10 @@ module gorai_fftc_tb;
   endtask
 
   task automatic expect_engines_blocked();
-    logic [1:0] status;
-    logic [31:0] value;
     for (int e = 0; e < ENGINES; e++) begin
-      ring_access(KIND_READ, 4'(e), ENGINE_STATUS, '0, status, value);
-      if (status != STATUS_BLOCKED) begin
-        fail($sformatf("engine %0d read while off returned status %0d", e, status));
-      end
+      expect_status(KIND_READ, 4'(e), ENGINE_STATUS, STATUS_BLOCKED, $sformatf("engine %0d read while off", e));
     end
+    expect_status(KIND_WRITE, STATION_BROADCAST, PROGRAM_BASE, STATUS_BLOCKED, "broadcast write while off");
   endtask
 
   task automatic power_on_and_reload();
@@ -968,6 +1109,7 @@ module gorai_fftc_tb;
     wait_transforms(3, 20000);
     expect_quiet(500);
     check_counts(3, 0);
+    check_engines(1);
   endtask
 
   // Abort of a transform that the source left unfinished
@@ -1020,6 +1162,22 @@ module gorai_fftc_tb;
     wait_transforms(2, 20000);
     expect_quiet(2000);
     check_counts(2, 2);
+    check_engines(2);
+  endtask
+
+  // Register map edges
+  task automatic check_register_map();
+    logic [31:0] value;
+    cluster_read(POSITION, value);
+    if (value != ENGINE_POSITIONS) begin
+      fail($sformatf("POSITION reads %08x", value));
+    end
+    expect_status(KIND_READ, STATION_CLUSTER, 16'h0005, STATUS_NO_REGISTER, "read of cluster address 5");
+    expect_status(KIND_WRITE, STATION_CLUSTER, 16'h0100, STATUS_NO_REGISTER, "write of cluster address 0x100");
+    expect_status(KIND_READ, 4'd5, 16'h1800, STATUS_NO_REGISTER, "engine read with address bits 15:12 set");
+    expect_status(KIND_WRITE, STATION_BROADCAST, 16'h2000, STATUS_NO_REGISTER, "broadcast write with address bits 15:12 set");
+    expect_status(KIND_READ, STATION_BROADCAST, PROGRAM_BASE, STATUS_NO_REGISTER, "broadcast read");
+    note("register map edges answered");
   endtask
 
   // A transform with no successor
@@ -1036,10 +1194,12 @@ module gorai_fftc_tb;
     wait_transforms(1, 20000);
     expect_quiet(3000);
     check_counts(1, 0);
+    check_engines(1);
     cluster_read(STATUS, status);
     if (status[23:16] != 0 || status[31:24] != 8'hff) begin
       fail($sformatf("STATUS %08x after the last transform, expected idle and drained", status));
     end
+    check_register_map();
   endtask
 
   // No beat before the run bit
@@ -1082,6 +1242,106 @@ module gorai_fftc_tb;
     wait_transforms(1, 20000);
     expect_quiet(500);
     check_counts(1, 0);
+    check_engines(1);
+  endtask
+
+  // Engines out of step on the shared memory
+  task automatic run_contention();
+    logic [31:0] value;
+
+    watchdog_ns = 150000.0;
+    release_resets();
+    bring_up();
+
+    // Hold the odd positions back, so that the even ones write their exchange first
+    for (int p = 1; p < ENGINES; p += 2) begin
+      ring_write(4'(ENGINE_AT[p]), ENGINE_CONTROL, 32'h1);
+    end
+    set_run();
+    for (int t = 0; t < 3; t++) begin
+      queue_transform(t, BEATS);
+    end
+    wait_input(BEATS, 20000);
+    repeat (1500) @(posedge core_clk);
+    ring_read(4'(ENGINE_AT[0]), ENGINE_STATUS, value);
+    if (value[6:5] != 2'd1) begin
+      fail($sformatf("position 0 STATUS %08x while the odd positions are held, expected phase 1", value));
+    end
+    ring_read(4'(ENGINE_AT[1]), ENGINE_STATUS, value);
+    if (value[4]) begin
+      fail($sformatf("position 1 STATUS %08x, expected the held engine idle", value));
+    end
+    note("even positions wait for the exchange writes of the held ones");
+
+    // Release the held engines a few hundred cycles apart
+    for (int p = ENGINES - 1; p > 0; p -= 2) begin
+      ring_write(4'(ENGINE_AT[p]), ENGINE_CONTROL, 32'h0);
+      note($sformatf("position %0d released", p));
+      repeat (300) @(posedge core_clk);
+    end
+    wait_transforms(3, 20000);
+    expect_quiet(500);
+    check_counts(3, 0);
+    check_engines(3);
+  endtask
+
+  // Operand hazards in a short program
+  logic [27:0] hazard_words [PROGRAM_WORDS];
+  logic [31:0] hazard_data [2 * HAZARD_SLOTS];
+
+  task automatic run_forward_hazard();
+    logic [31:0] value;
+
+    watchdog_ns = 100000.0;
+    hazard_words[PROGRAM_WORDS - 1] = 28'hdead_bee;
+    hazard_data[2 * HAZARD_SLOTS - 1] = 32'hdead_beef;
+    $readmemh("tests/cases/hazard_program.hex", hazard_words);
+    $readmemh("tests/cases/hazard_data.hex", hazard_data);
+    if (hazard_words[PROGRAM_WORDS - 1] === 28'hdead_bee || hazard_data[2 * HAZARD_SLOTS - 1] === 32'hdead_beef) begin
+      fail("hazard program or data file is missing or short");
+    end
+    release_resets();
+    wait_power_state(STATE_ON, 200);
+    rail_hold = 1'b1;
+
+    // Load the hazard program into every engine
+    note("loading the hazard program");
+    for (int w = 0; w < PROGRAM_WORDS; w++) begin
+      ring_stream_write(STATION_BROADCAST, PROGRAM_BASE + 16'(w), {4'h0, hazard_words[w]});
+    end
+    ring_stream_finish();
+
+    // Run it once on the first case's input
+    set_run();
+    queue_input(0, BEATS);
+    wait_input(BEATS, 20000);
+    for (int poll = 0; ; poll++) begin
+      if (poll > 200) begin
+        fail("the hazard program does not end");
+      end
+      ring_read(4'(ENGINE_AT[0]), ENGINE_TRANSFORMS, value);
+      if (value[15:0] == 1) begin
+        break;
+      end
+    end
+    cluster_write(CTRL, 32'h0);
+    input_open = 1'b0;
+    note("hazard program ended on position 0");
+
+    // Compare position 0's data memory with the model
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < HAZARD_SLOTS; n++) begin
+        ring_read(4'(ENGINE_AT[0]), LANE_SLOT_BASE[lane] + 16'(n), value);
+        if (value !== hazard_data[lane * HAZARD_SLOTS + n]) begin
+          fail($sformatf("lane %0d slot %0d is %08x, expected %08x", lane, n, value, hazard_data[lane * HAZARD_SLOTS + n]));
+        end
+      end
+    end
+    ring_read(4'(ENGINE_AT[0]), ENGINE_STATUS, value);
+    if (value[4] || value[19:16] != 0) begin
+      fail($sformatf("position 0 STATUS %08x after the hazard program", value));
+    end
+    note("data memory matches the model");
   endtask
 
   // Test selection
@@ -1104,6 +1364,8 @@ module gorai_fftc_tb;
       "power_abort": run_power_abort();
       "lone_transform": run_lone_transform();
       "run_gate": run_run_gate();
+      "contention": run_contention();
+      "forward_hazard": run_forward_hazard();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
