@@ -3,6 +3,7 @@
 #
 # Usage: tests/unit_top/run.sh [verilator|sim|both] [TEST ...]
 # SIM is the simulator's compile-and-run command (tools/tools.mk sets it).
+# TOP_TEST_BUILD moves the outputs from build/top/unit.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -23,7 +24,7 @@ tests=(
 )
 
 wanted=("$@")
-build=build/top/unit
+build=${TOP_TEST_BUILD:-build/top/unit}
 mkdir -p "$build"
 threads=2
 failed=()
