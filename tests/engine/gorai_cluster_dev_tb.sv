@@ -54,6 +54,12 @@ module gorai_cluster_dev_tb;
   logic [ENGINES-1:0][7:0]  smm_req_addr;
   logic [ENGINES-1:0][63:0] smm_req_wdata;
   logic [ENGINES-1:0]       smm_req_credit;
+  logic [ENGINES-1:0]       engine_req_valid;
+  logic [ENGINES-1:0]       engine_req_write;
+  logic [ENGINES-1:0]       engine_req_exchange;
+  logic [ENGINES-1:0][2:0]  engine_req_bank;
+  logic [ENGINES-1:0][7:0]  engine_req_addr;
+  logic [ENGINES-1:0][63:0] engine_req_wdata;
   logic [ENGINES-1:0]       smm_rsp_valid;
   logic [ENGINES-1:0][63:0] smm_rsp_rdata;
   logic [ENGINES-1:0]       smb_req_valid;
@@ -93,12 +99,12 @@ module gorai_cluster_dev_tb;
       .cfg_req_wdata    (cfg_req_wdata[p]),
       .cfg_rsp_valid    (cfg_rsp_valid[p]),
       .cfg_rsp_rdata    (cfg_rsp_rdata[p]),
-      .smm_req_valid    (smm_req_valid[p]),
-      .smm_req_write    (smm_req_write[p]),
-      .smm_req_exchange (smm_req_exchange[p]),
-      .smm_req_bank     (smm_req_bank[p]),
-      .smm_req_addr     (smm_req_addr[p]),
-      .smm_req_wdata    (smm_req_wdata[p]),
+      .smm_req_valid    (engine_req_valid[p]),
+      .smm_req_write    (engine_req_write[p]),
+      .smm_req_exchange (engine_req_exchange[p]),
+      .smm_req_bank     (engine_req_bank[p]),
+      .smm_req_addr     (engine_req_addr[p]),
+      .smm_req_wdata    (engine_req_wdata[p]),
       .smm_req_credit   (smm_req_credit[p]),
       .smm_rsp_valid    (smm_rsp_valid[p]),
       .smm_rsp_rdata    (smm_rsp_rdata[p]),
@@ -140,6 +146,87 @@ module gorai_cluster_dev_tb;
       .out_last   (stage_last[k]),
       .out_ready  (stage_ready[k])
     );
+  end
+
+  // Pass the requests on, except those of one master chosen to lose arbitration
+  // That master's requests wait in order in a bench queue. Its first exchange
+  // write into bank 0 of each transform is held there for hold_cycles, and
+  // every later request of the master waits behind it, as behind a bank that
+  // keeps granting others.
+  typedef struct packed {
+    logic        write;
+    logic        exchange;
+    logic [2:0]  bank;
+    logic [7:0]  addr;
+    logic [63:0] wdata;
+  } request_t;
+
+  int       delay_position;
+  int       hold_cycles;
+  request_t delay_queue [$];
+  request_t delayed_request;
+  logic     delayed_valid;
+  int       hold_left;
+  logic     held_this_transform;
+  int       delayed_bank0_writes;
+  int       holds;
+
+  function automatic logic to_bank0_exchange(input request_t request);
+    return request.write && request.exchange && request.bank == 3'd0;
+  endfunction
+
+  initial begin
+    delay_position = -1;
+    hold_cycles = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      delay_queue.delete();
+      delayed_valid <= 1'b0;
+      hold_left = 0;
+      held_this_transform = 1'b0;
+      delayed_bank0_writes = 0;
+      holds = 0;
+    end else if (delay_position >= 0) begin
+      if (engine_req_valid[delay_position]) begin
+        delay_queue.push_back({engine_req_write[delay_position], engine_req_exchange[delay_position],
+                               engine_req_bank[delay_position], engine_req_addr[delay_position],
+                               engine_req_wdata[delay_position]});
+      end
+      delayed_valid <= 1'b0;
+      if (delay_queue.size() != 0) begin
+        if (to_bank0_exchange(delay_queue[0]) && !held_this_transform) begin
+          hold_left = hold_cycles;
+          held_this_transform = 1'b1;
+          holds = holds + 1;
+          $display("%0d: holding position %0d's first exchange write to bank 0 for %0d cycles", cycle,
+                   delay_position, hold_cycles);
+        end
+        if (hold_left > 0) begin
+          hold_left = hold_left - 1;
+        end else begin
+          if (to_bank0_exchange(delay_queue[0])) begin
+            delayed_bank0_writes = delayed_bank0_writes + 1;
+            if (delayed_bank0_writes == 16) begin
+              delayed_bank0_writes = 0;
+              held_this_transform = 1'b0;
+            end
+          end
+          delayed_request <= delay_queue.pop_front();
+          delayed_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < ENGINES; p++) begin : g_master
+    assign smm_req_valid[p] = (p == delay_position) ? delayed_valid : engine_req_valid[p];
+    assign smm_req_write[p] = (p == delay_position) ? delayed_request.write : engine_req_write[p];
+    assign smm_req_exchange[p] = (p == delay_position) ? delayed_request.exchange : engine_req_exchange[p];
+    assign smm_req_bank[p] = (p == delay_position) ? delayed_request.bank : engine_req_bank[p];
+    assign smm_req_addr[p] = (p == delay_position) ? delayed_request.addr : engine_req_addr[p];
+    assign smm_req_wdata[p] = (p == delay_position) ? delayed_request.wdata : engine_req_wdata[p];
   end
 
   gorai_crossbar #(.PORTS(ENGINES), .CREDITS(4)) u_crossbar (
@@ -188,6 +275,51 @@ module gorai_cluster_dev_tb;
   always @(posedge core_clk) begin
     if (core_rst_n && (ctl_error != '0 || response_error)) begin
       fail($sformatf("engine error %02x or crossbar response error", ctl_error));
+    end
+  end
+
+  // Watch bank 0 fill with exchange words and position 0 start phase 2
+  // ctl_drained falls when phase 2 starts, and the word address tells the
+  // writer (bits 3:1 are its position).
+  int              bank0_landed;
+  longint unsigned bank0_last_landing;
+  longint unsigned delayed_last_landing;
+  int              phase2_starts;
+  logic            drained_seen;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bank0_landed = 0;
+      phase2_starts = 0;
+      drained_seen <= 1'b1;
+    end else begin
+      drained_seen <= ctl_drained[0];
+      if (smb_req_valid[0] && smb_req_write[0] && smb_req_exchange[0]) begin
+        bank0_landed = bank0_landed + 1;
+        bank0_last_landing = cycle;
+        if (int'(smb_req_addr[0][3:1]) == delay_position) begin
+          delayed_last_landing = cycle;
+        end
+      end
+      if (engine_req_valid[0] && !engine_req_write[0] && engine_req_bank[0] == 3'd0 && engine_req_addr[0][7]
+          && bank0_landed != 0 && bank0_landed < 128) begin
+        fail($sformatf("position 0 reads bank 0 word %0d with %0d of 128 exchange words landed",
+                       engine_req_addr[0], bank0_landed));
+      end
+      if (drained_seen && !ctl_drained[0]) begin
+        if (bank0_landed != 128) begin
+          fail($sformatf("phase 2 of position 0 started with %0d of 128 exchange words in bank 0", bank0_landed));
+        end
+        if (delay_position >= 0) begin
+          if (delayed_last_landing != bank0_last_landing) begin
+            fail($sformatf("position %0d's exchange words were not the last to land in bank 0", delay_position));
+          end
+          $display("%0d: phase 2 of position 0 started, %0d cycles after position %0d's last word landed in bank 0",
+                   cycle, cycle - delayed_last_landing, delay_position);
+        end
+        phase2_starts = phase2_starts + 1;
+        bank0_landed = 0;
+      end
     end
   end
 
@@ -419,6 +551,19 @@ module gorai_cluster_dev_tb;
     $display("hazard results match the model");
   endtask
 
+  // One engine loses bank 0 for its exchange writes
+  task automatic run_exchange_wait(input int count);
+    delay_position = 1;
+    hold_cycles = 20;
+    void'($value$plusargs("delay=%d", delay_position));
+    void'($value$plusargs("hold=%d", hold_cycles));
+    run_transforms(count);
+    if (holds != count || phase2_starts != count) begin
+      fail($sformatf("%0d holds and %0d phase 2 starts in %0d transforms", holds, phase2_starts, count));
+    end
+    $display("position 0 waited for the held exchange words in all %0d transforms", count);
+  endtask
+
   initial begin
     string test;
     int count;
@@ -433,6 +578,7 @@ module gorai_cluster_dev_tb;
     case (test)
       "transforms": run_transforms(count);
       "hazards": run_hazards();
+      "exchange_wait": run_exchange_wait(count);
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("DEV PASS %s", test);

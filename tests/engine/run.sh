@@ -54,8 +54,14 @@ else
   judge "address pattern build" "$build/address_build.log" 1
 fi
 
-# Cluster bench runs
-runs=("+test=hazards" "+test=transforms +transforms=8" "+test=transforms +transforms=4 +gap=30 +ready=60")
+# Cluster bench runs, each a name and its plusargs
+runs=("hazards|+test=hazards"
+      "exchange_wait|+test=exchange_wait +transforms=3"
+      "transforms_8|+test=transforms +transforms=8"
+      "transforms_gaps|+test=transforms +transforms=4 +gap=30 +ready=60")
+sim_runs=("hazards|+test=hazards"
+          "exchange_wait|+test=exchange_wait +transforms=3"
+          "transforms_3|+test=transforms +transforms=3")
 list=tests/engine/gorai_cluster_dev_tb.f
 top=gorai_cluster_dev_tb
 
@@ -64,11 +70,13 @@ if [ "$mode" != sim ]; then
   echo "engine: building the cluster bench in Verilator"
   if verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
       --top-module "$top" -f "$list" -Mdir "$out" -o "$top" >"$build/verilator_build.log" 2>&1; then
-    for run in "${runs[@]}"; do
-      log=$build/verilator_$(echo "$run" | tr -c 'a-z0-9\n' '_').log
+    for entry in "${runs[@]}"; do
+      name=${entry%%|*}
+      log=$build/verilator_$name.log
+      echo "engine: running $name in Verilator"
       # shellcheck disable=SC2086
-      timeout 600 "$out/$top" $run >"$log" 2>&1
-      judge "verilator $run" "$log" $? "DEV PASS"
+      timeout 600 "$out/$top" ${entry#*|} >"$log" 2>&1
+      judge "$name" "$log" $? "DEV PASS"
       grep "FIGURE" "$log" || true
     done
   else
@@ -90,16 +98,18 @@ if [ "$mode" != verilator ]; then
     judge "reset_unknown" "$log" $? "RESET PASS"
   fi
 
-  for run in "+test=hazards" "+test=transforms +transforms=3"; do
-    log=$build/sim_$(echo "$run" | tr -c 'a-z0-9\n' '_').log
+  for entry in "${sim_runs[@]}"; do
+    name=${entry%%|*}
+    log=$build/sim_$name.log
     if [ -z "${SIM:-}" ]; then
       echo "SIM is not set" >"$log"
-      judge "sim $run" "$log" 1
+      judge "sim $name" "$log" 1
       continue
     fi
+    echo "engine: running $name in the simulator"
     # shellcheck disable=SC2086
-    timeout 1500 $SIM --timescale 1ns/1ps -f "$list" --top "$top" $run >"$log" 2>&1
-    judge "sim $run" "$log" $? "DEV PASS"
+    timeout 1500 $SIM --timescale 1ns/1ps -f "$list" --top "$top" ${entry#*|} >"$log" 2>&1
+    judge "sim $name" "$log" $? "DEV PASS"
   done
 fi
 
