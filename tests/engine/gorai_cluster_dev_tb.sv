@@ -10,6 +10,7 @@ module gorai_cluster_dev_tb;
   localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
   localparam int TWIDDLES = 96;
   localparam int HAZARD_SLOTS = 32;
+  localparam int HAZARD_OPERATIONS = 33;
 
   // Clock, reset and watchdog
   logic core_clk;
@@ -523,18 +524,52 @@ module gorai_cluster_dev_tb;
     end
   endtask
 
+  // Record position 0's issue cycles
+  // The operation schedule is not visible at the ports, so this reads the
+  // sequencer's issue strobe inside the engine.
+  logic            record_issues;
+  longint unsigned issue_cycles [$];
+
+  initial begin
+    record_issues = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (record_issues && g_engine[0].u_engine.issue) begin
+      issue_cycles.push_back(cycle);
+    end
+  end
+
   // Hazard program on every engine, run on the moved input; results land in data memory
   task automatic run_hazards();
     logic [31:0] value;
 
     load_all(hazard_words);
     queue_transform(0);
+    record_issues = 1'b1;
     ctl_run <= 1'b1;
     wait (ctl_busy == '1);
     $display("%0d: hazard program started", cycle);
     wait (ctl_busy == '0);
     ctl_run <= 1'b0;
+    record_issues = 1'b0;
     $display("%0d: hazard program ended", cycle);
+
+    // Check the schedule around C
+    // Operations 8 to 11 are r9 = r0 + r1 * r2, r10, r11 = r9 + r6 * r7 and
+    // r12 = forward + r1 * r2. r11 must wait for r9's write, 6 cycles after
+    // r9 issues, and r12 must issue in the cycle after r11.
+    if (issue_cycles.size() != HAZARD_OPERATIONS) begin
+      fail($sformatf("position 0 issued %0d operations, expected %0d", issue_cycles.size(), HAZARD_OPERATIONS));
+    end
+    $display("C from two operations back issued %0d cycles after its producer, forwarded C %0d cycle after",
+             issue_cycles[10] - issue_cycles[8], issue_cycles[11] - issue_cycles[10]);
+    if (issue_cycles[10] - issue_cycles[8] != 6) begin
+      fail("C produced two operations earlier was not held until its write");
+    end
+    if (issue_cycles[11] - issue_cycles[10] != 1) begin
+      fail("forwarded C stalled");
+    end
     for (int lane = 0; lane < 2; lane++) begin
       for (int n = 0; n < HAZARD_SLOTS; n++) begin
         cfg_read(0, 12'h400 + 12'(lane * 256 + n), value);
@@ -577,7 +612,7 @@ module gorai_cluster_dev_tb;
     void'($value$plusargs("ready=%d", sink_ready_percent));
     case (test)
       "transforms": run_transforms(count);
-      "hazards": run_hazards();
+      "forward_hazard": run_hazards();
       "exchange_wait": run_exchange_wait(count);
       default: fail($sformatf("unknown test %s", test));
     endcase
