@@ -11,6 +11,7 @@ module gorai_fftc_tb;
   localparam int WORKLOAD_TRANSFORMS = 12;
   localparam int STEADY_FROM = 4;
   localparam int ISSUE_TRANSFORM = 6;
+  localparam int PERIOD_LIMIT = 1650;
   localparam int ISSUE_WINDOW_MIN_CYCLES = 200;
   localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
 
@@ -52,6 +53,7 @@ module gorai_fftc_tb;
   localparam int TWIDDLE_SLOT = 128;
   localparam int TWIDDLES = 96;
   localparam int PHASE1_TWIDDLES = 32;
+  localparam int READBACK_WORDS = 4;
 
   // Chain position of each engine, and the engine at each position
   localparam int POSITION_OF [ENGINES] = '{0, 2, 4, 6, 1, 3, 5, 7};
@@ -537,7 +539,9 @@ module gorai_fftc_tb;
   endfunction
 
   task automatic load_engines();
-    logic [31:0] value;
+    int readback_tags [ENGINES][READBACK_WORDS + 2];
+    logic [63:0] response;
+    logic [31:0] expected;
 
     // Broadcast the program and the shared phase-1 twiddles
     note("loading the program");
@@ -567,15 +571,26 @@ module gorai_fftc_tb;
     end
     ring_stream_finish();
 
-    // Read back the last program word and twiddle of every engine
-    for (int e = 0; e < ENGINES; e++) begin
-      ring_read(4'(e), PROGRAM_BASE + 16'(PROGRAM_WORDS - 1), value);
-      if (value[27:0] !== program_words[PROGRAM_WORDS - 1]) begin
-        fail($sformatf("engine %0d program word %0d reads %07x", e, PROGRAM_WORDS - 1, value));
+    // Read back the first program words and the last twiddles of every engine
+    // The reads of one station follow each other in the ring, so that each
+    // starts as soon as the station allows and must still get its own data.
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      for (int w = 0; w < READBACK_WORDS; w++) begin
+        ring_post(KIND_READ, 4'(e), PROGRAM_BASE + 16'(w), '0, readback_tags[e][w]);
       end
-      ring_read(4'(e), LANE_SLOT_BASE[1] + 16'(TWIDDLE_SLOT + TWIDDLES - 1), value);
-      if (value !== twiddle(POSITION_OF[e], 1, TWIDDLES - 1)) begin
-        fail($sformatf("engine %0d last twiddle reads %08x", e, value));
+      for (int lane = 0; lane < 2; lane++) begin
+        ring_post(KIND_READ, 4'(e), LANE_SLOT_BASE[lane] + 16'(TWIDDLE_SLOT + TWIDDLES - 1), '0,
+                  readback_tags[e][READBACK_WORDS + lane]);
+      end
+    end
+    for (int e = ENGINES - 1; e >= 0; e--) begin
+      for (int r = 0; r < READBACK_WORDS + 2; r++) begin
+        ring_collect(readback_tags[e][r], response);
+        expected = (r < READBACK_WORDS) ? {4'h0, program_words[r]}
+                                        : twiddle(POSITION_OF[e], r - READBACK_WORDS, TWIDDLES - 1);
+        if (response[61:60] != STATUS_OK || response[31:0] !== expected) begin
+          fail($sformatf("engine %0d readback %0d returned %016x, expected data %08x", e, r, response, expected));
+        end
       end
     end
     note("engines loaded");
@@ -696,10 +711,10 @@ module gorai_fftc_tb;
     note("core_rst_n released");
   endtask
 
-  task automatic pulse_ring_reset(input int cycles);
+  task automatic pulse_ring_reset(input int cycles, input bit after_transfer);
     do begin
       @(posedge ring_clk);
-    end while (!(ring_in_valid && ring_in_ready === 1'b1));
+    end while (after_transfer && !(ring_in_valid && ring_in_ready === 1'b1));
     #(RING_PERIOD_NS * 0.43);
     ring_rst_n = 1'b0;
     note("ring_rst_n asserted");
@@ -847,6 +862,9 @@ module gorai_fftc_tb;
     if (input_period > period) begin
       period = input_period;
     end
+    if (period > PERIOD_LIMIT) begin
+      fail($sformatf("period of %0d cycles exceeds the specified %0d", period, PERIOD_LIMIT));
+    end
     $display("FIGURE transform_cycles %0d", period);
     $display("FIGURE lanes 2");
     report_issue_window();
@@ -941,11 +959,41 @@ module gorai_fftc_tb;
     check_engines(1);
   endtask
 
-  // Ring reset alone in mid-traffic
-  task automatic run_ring_reset();
+  // Pulse the ring reset and expect the first frame at the third edge after the release
+  task automatic reset_ring_and_read(input bit after_transfer);
     int tag;
     int edges;
     logic [63:0] response;
+
+    fork
+      pulse_ring_reset(8, after_transfer);
+      begin
+        @(negedge ring_rst_n);
+        ring_forget();
+        ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
+      end
+    join
+    edges = 0;
+    do begin
+      @(posedge ring_clk);
+      edges = edges + 1;
+      if (edges > 20) begin
+        fail("ring_in_ready stays low after the ring reset");
+      end
+    end while (!(ring_in_valid && ring_in_ready === 1'b1));
+    if (edges != 3) begin
+      fail($sformatf("first frame after the ring reset taken at edge %0d, expected 3", edges));
+    end
+    ring_collect(tag, response);
+    if (response[61:60] != STATUS_OK || response[3:0] != STATE_ON) begin
+      fail($sformatf("first read after the ring reset returned %016x", response));
+    end
+    note("first ring access after the reset answered");
+  endtask
+
+  // Ring reset alone in mid-traffic
+  task automatic run_ring_reset();
+    int tag;
 
     watchdog_ns = 150000.0;
     release_resets();
@@ -966,32 +1014,17 @@ module gorai_fftc_tb;
     end
     repeat (6) @(posedge ring_clk);
     note($sformatf("ring reset with %0d requests queued and transforms flowing", ring_requests.size()));
-    fork
-      pulse_ring_reset(8);
-      begin
-        @(negedge ring_rst_n);
-        ring_forget();
-        ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
-      end
-    join
+    reset_ring_and_read(1'b1);
 
-    // Expect the first frame at the third edge after the release
-    edges = 0;
-    do begin
-      @(posedge ring_clk);
-      edges = edges + 1;
-      if (edges > 20) begin
-        fail("ring_in_ready stays low after the ring reset");
-      end
-    end while (!(ring_in_valid && ring_in_ready === 1'b1));
-    if (edges != 3) begin
-      fail($sformatf("first frame after the ring reset taken at edge %0d, expected 3", edges));
+    // Reset again with a frame stalled at ring_out
+    ring_ready_percent = 0;
+    for (int f = 0; f < 4; f++) begin
+      ring_requests.push_back(ring_frame(KIND_READ, 4'd12, 8'(f), STATUS, '0));
     end
-    ring_collect(tag, response);
-    if (response[61:60] != STATUS_OK || response[3:0] != STATE_ON) begin
-      fail($sformatf("first read after the ring reset returned %016x", response));
-    end
-    note("first ring access after the reset answered");
+    wait (ring_out_valid === 1'b1);
+    note("ring reset with a frame waiting at ring_out");
+    ring_ready_percent = 60;
+    reset_ring_and_read(1'b0);
     check_pass_through();
     note("frames for no station passed unchanged");
 
