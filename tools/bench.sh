@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
 # Testbench runs in Verilator and Poppy
 #
-# Usage: tools/bench.sh [verilator|poppy|both] [RUN ...]
-# RUN is a plusargs entry of design.json's bench, such as test=workload.
+# Usage: tools/bench.sh [verilator|simulator|both] [RUN ...]
+# The simulator is Poppy. RUN is a plusargs entry of design.json's bench, such
+# as test=workload.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 simulators=both
 case "${1:-}" in
-  verilator | poppy | both)
+  verilator | simulator | both)
     simulators=$1
     shift
     ;;
@@ -72,10 +73,11 @@ if [ "${#selected[@]}" -eq 0 ]; then
   exit 1
 fi
 
-# Judge a log as sign-off does
+# Judge a run as sign-off does, and fail it on a bad exit too
 verdict() {
   local log=$1
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] &&
+  local status=$2
+  if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] &&
      ! grep -q -E "BENCH FAIL|%Error|Assertion failed|assertion failed" "$log"; then
     echo pass
   else
@@ -92,10 +94,11 @@ run_name() {
 }
 
 summary=()
+logs=()
 failures=0
 
 # Verilator
-if [ "$simulators" != poppy ]; then
+if [ "$simulators" != simulator ]; then
   echo "bench: building in Verilator"
   start=$EPOCHREALTIME
   verilator --binary --timing -Wno-fatal --timescale "$timescale" --top-module "$bench_top" \
@@ -109,13 +112,15 @@ if [ "$simulators" != poppy ]; then
   for run in "${selected[@]}"; do
     name=$(run_name "$run")
     log="$build/verilator_$name.log"
+    logs+=("$log")
     echo "bench: Verilator $name"
     start=$EPOCHREALTIME
     # shellcheck disable=SC2086
-    timeout 300 "$build/verilator/V$bench_top" $run "+period_ns=$period_ns" > "$log" 2>&1 || true
+    status=0
+    timeout 300 "$build/verilator/V$bench_top" $run "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
     seconds=$(elapsed "$start")
     total=$(awk "BEGIN { print $total + $seconds }")
-    result=$(verdict "$log")
+    result=$(verdict "$log" "$status")
     [ "$result" = pass ] || failures=$((failures + 1))
     summary+=("$(printf '%-10s %-28s %-5s %7.1f s' verilator "$name" "$result" "$seconds")")
   done
@@ -128,15 +133,17 @@ if [ "$simulators" != verilator ]; then
   for run in "${selected[@]}"; do
     name=$(run_name "$run")
     log="$build/poppy_$name.log"
+    logs+=("$log")
     echo "bench: Poppy $name"
     start=$EPOCHREALTIME
+    status=0
     # shellcheck disable=SC2086
     timeout 1800 poppy sim "${sources[@]}" --top "$bench_top" --timescale "$timescale" \
       --threads 3 --build-threads 3 --cache "$build/poppy_cache" --seed 1 \
-      $run "+period_ns=$period_ns" > "$log" 2>&1 || true
+      $run "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
     seconds=$(elapsed "$start")
     total=$(awk "BEGIN { print $total + $seconds }")
-    result=$(verdict "$log")
+    result=$(verdict "$log" "$status")
     [ "$result" = pass ] || failures=$((failures + 1))
     summary+=("$(printf '%-10s %-28s %-5s %7.1f s' poppy "$name" "$result" "$seconds")")
   done
@@ -147,6 +154,8 @@ fi
 echo
 printf '%-10s %-28s %-5s %9s\n' simulator run result time
 printf '%s\n' "${summary[@]}"
-grep -h "FIGURE" "$build"/verilator_*.log 2>/dev/null | sort -u || true
+for log in "${logs[@]}"; do
+  grep -H "^FIGURE" "$log" | sed "s|^$build/||" || true
+done
 echo "bench: $failures failed"
 [ "$failures" -eq 0 ]
