@@ -49,6 +49,13 @@ module gorai_fftc_tb;
   localparam logic [15:0] ENGINE_CONTROL = 16'h0808;
   localparam logic [15:0] ENGINE_SEQUENCER = 16'h080c;
   localparam int HAZARD_SLOTS = 32;
+
+  // Program words that fault: reserved class, shared-memory destination in the
+  // linear pattern, a one-word LOOP body, and the reserved sync event
+  localparam logic [27:0] FAULT_CLASS = 28'hc00_0000;
+  localparam logic [27:0] FAULT_DESTINATION = 28'h000_0c00;
+  localparam logic [27:0] FAULT_LOOP = 28'h801_0001;
+  localparam logic [27:0] FAULT_SYNC = 28'h9c0_0000;
   localparam int PROGRAM_WORDS = 64;
   localparam int TWIDDLE_SLOT = 128;
   localparam int TWIDDLES = 96;
@@ -1012,7 +1019,7 @@ module gorai_fftc_tb;
         ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
       end
     end
-    repeat (6) @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
     note($sformatf("ring reset with %0d requests queued and transforms flowing", ring_requests.size()));
     reset_ring_and_read(1'b1);
 
@@ -1377,6 +1384,59 @@ module gorai_fftc_tb;
     note("data memory matches the model");
   endtask
 
+  // Program faults and their clearing
+  task automatic run_program_fault();
+    logic [27:0] fault_word [4] = '{FAULT_CLASS, FAULT_DESTINATION, FAULT_LOOP, FAULT_SYNC};
+    logic [3:0] fault_bits [4] = '{4'b0001, 4'b0010, 4'b0100, 4'b0001};
+    logic [31:0] value;
+
+    watchdog_ns = 100000.0;
+    release_resets();
+    wait_power_state(STATE_ON, 200);
+    rail_hold = 1'b1;
+
+    // Give each pair of positions a program that faults in its first word
+    note("loading faulty programs");
+    for (int p = 0; p < ENGINES; p++) begin
+      ring_write(4'(ENGINE_AT[p]), PROGRAM_BASE, {4'h0, fault_word[p / 2]});
+    end
+    set_run();
+    queue_input(1, BEATS);
+    wait_input(BEATS, 20000);
+    for (int poll = 0; ; poll++) begin
+      if (poll > 200) begin
+        fail("engine faults never reach ERRORS");
+      end
+      cluster_read(ERRORS, value);
+      if (value[7:0] == 8'hff) begin
+        break;
+      end
+    end
+    note("every engine reports its fault");
+    cluster_write(CTRL, 32'h0);
+    input_open = 1'b0;
+
+    // Check each engine's fault bits, then clear them
+    for (int p = 0; p < ENGINES; p++) begin
+      ring_read(4'(ENGINE_AT[p]), ENGINE_STATUS, value);
+      if (value[19:16] != fault_bits[p / 2] || !value[8] || value[4]) begin
+        fail($sformatf("position %0d STATUS %08x, expected fault bits %b and the engine idle", p, value, fault_bits[p / 2]));
+      end
+      ring_write(4'(ENGINE_AT[p]), ENGINE_STATUS, 32'h000f_0000);
+    end
+    cluster_read(ERRORS, value);
+    if (value != 0) begin
+      fail($sformatf("ERRORS reads %08x after the faults were cleared", value));
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_read(4'(e), ENGINE_STATUS, value);
+      if (value[19:16] != 0 || value[8]) begin
+        fail($sformatf("engine %0d STATUS %08x after clearing", e, value));
+      end
+    end
+    note("faults cleared");
+  endtask
+
   // Test selection
   initial begin
     int seed;
@@ -1399,6 +1459,7 @@ module gorai_fftc_tb;
       "run_gate": run_run_gate();
       "contention": run_contention();
       "forward_hazard": run_forward_hazard();
+      "program_fault": run_program_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
