@@ -46,11 +46,12 @@ EOF
 # Macro and kit cell models for these runs only; sign-off brings its own
 macro_models=()
 for macro in "${macros[@]}"; do
-  if [ ! -f "rtl/mem/$macro.sv" ]; then
-    echo "bench: no model rtl/mem/$macro.sv"
+  if [ -f "rtl/mem/$macro.sv" ]; then
+    macro_models+=("rtl/mem/$macro.sv")
+  elif ! grep -q -E "^module $macro\b" "${design_files[@]}"; then
+    echo "bench: no model of macro $macro"
     exit 1
   fi
-  macro_models+=("rtl/mem/$macro.sv")
 done
 cell_models=(tb/cells/*.sv)
 sources=("${design_files[@]}" "${macro_models[@]}" "${cell_models[@]}" "${bench_files[@]}")
@@ -74,11 +75,13 @@ if [ "${#selected[@]}" -eq 0 ]; then
 fi
 
 # Judge a run as sign-off does, and fail it on a bad exit too
+# Verilator ends its output with a report whose lines start with "- ", so the
+# verdict is the last line before that report.
 verdict() {
   local log=$1
   local status=$2
-  if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] &&
-     ! grep -q -E "BENCH FAIL|%Error|Assertion failed|assertion failed" "$log"; then
+  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] &&
+     ! grep -q -E "BENCH FAIL|%Error|Assertion failed|assertion failed" "$log" "$log.err"; then
     echo pass
   else
     echo FAIL
@@ -117,7 +120,7 @@ if [ "$simulators" != simulator ]; then
     start=$EPOCHREALTIME
     # shellcheck disable=SC2086
     status=0
-    timeout 300 "$build/verilator/V$bench_top" $run "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+    timeout 300 "$build/verilator/V$bench_top" $run "+period_ns=$period_ns" > "$log" 2> "$log.err" || status=$?
     seconds=$(elapsed "$start")
     total=$(awk "BEGIN { print $total + $seconds }")
     result=$(verdict "$log" "$status")
@@ -140,7 +143,7 @@ if [ "$simulators" != verilator ]; then
     # shellcheck disable=SC2086
     timeout 1800 poppy sim "${sources[@]}" --top "$bench_top" --timescale "$timescale" \
       --threads 3 --build-threads 3 --cache "$build/poppy_cache" --seed 1 \
-      $run "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+      $run "+period_ns=$period_ns" > "$log" 2> "$log.err" || status=$?
     seconds=$(elapsed "$start")
     total=$(awk "BEGIN { print $total + $seconds }")
     result=$(verdict "$log" "$status")
