@@ -36,7 +36,6 @@ module gorai_fftc_tb;
   localparam logic [31:0] CTRL_POWER_ON = 32'h4;
   localparam logic [31:0] CTRL_ABORT = 32'h8;
   localparam logic [3:0] STATE_OFF = 4'd0;
-  localparam logic [3:0] STATE_RAIL_UP = 4'd1;
   localparam logic [3:0] STATE_ON = 4'd5;
   localparam logic [3:0] STATE_DRAIN = 4'd6;
   localparam logic [31:0] ENGINE_POSITIONS = 32'h00f5_9d10;
@@ -48,6 +47,13 @@ module gorai_fftc_tb;
   localparam logic [15:0] ENGINE_TRANSFORMS = 16'h0804;
   localparam logic [15:0] ENGINE_CONTROL = 16'h0808;
   localparam logic [15:0] ENGINE_SEQUENCER = 16'h080c;
+
+  // Engine memories
+  localparam int PROGRAM_WORDS = 64;
+  localparam int TWIDDLE_SLOT = 128;
+  localparam int TWIDDLES = 96;
+  localparam int PHASE1_TWIDDLES = 32;
+  localparam int READBACK_WORDS = 4;
   localparam int HAZARD_SLOTS = 32;
 
   // Program words that fault: reserved class, shared-memory destination in the
@@ -56,11 +62,6 @@ module gorai_fftc_tb;
   localparam logic [27:0] FAULT_DESTINATION = 28'h000_0c00;
   localparam logic [27:0] FAULT_LOOP = 28'h801_0001;
   localparam logic [27:0] FAULT_SYNC = 28'h9c0_0000;
-  localparam int PROGRAM_WORDS = 64;
-  localparam int TWIDDLE_SLOT = 128;
-  localparam int TWIDDLES = 96;
-  localparam int PHASE1_TWIDDLES = 32;
-  localparam int READBACK_WORDS = 4;
 
   // Chain position of each engine, and the engine at each position
   localparam int POSITION_OF [ENGINES] = '{0, 2, 4, 6, 1, 3, 5, 7};
@@ -71,7 +72,7 @@ module gorai_fftc_tb;
   localparam int RING_TIMEOUT_CYCLES = 2000;
   localparam int RING_WINDOW = 32;
 
-  // Clocks
+  // Generate the core clock
   real core_period_ns;
   logic core_clk;
   logic ring_clk;
@@ -101,7 +102,7 @@ module gorai_fftc_tb;
     ring_cycle <= ring_cycle + 1;
   end
 
-  // Design under test
+  // Connect the design
   logic core_rst_n;
   logic ring_rst_n;
   logic [63:0] s_in_data = '0;
@@ -148,14 +149,19 @@ module gorai_fftc_tb;
     .scan_out       (scan_out)
   );
 
-  // Board regulator
-  int rail_delay_cycles = 12;
-
   // Assert both resets from the start, so that the reset synchronizers see the edge
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
   end
+
+  // Hold scan off
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  // Model the board regulator
+  int rail_delay_cycles = 12;
 
   board_regulator u_regulator (
     .ring_clk     (ring_clk),
@@ -164,11 +170,7 @@ module gorai_fftc_tb;
     .pwr_ack      (pwr_ack)
   );
 
-  assign scan_mode = 1'b0;
-  assign scan_en = 1'b0;
-  assign scan_in = '0;
-
-  // Verdict
+  // Report the verdict
   string test_name = "workload";
   bit finished = 1'b0;
 
@@ -194,7 +196,7 @@ module gorai_fftc_tb;
     $display("%0.1f ns: %s", $realtime, message);
   endtask
 
-  // Watchdog
+  // Stop a run that hangs
   real watchdog_ns = 200000.0;
 
   initial begin
@@ -205,7 +207,7 @@ module gorai_fftc_tb;
     fail($sformatf("watchdog after %0.0f ns in %s", watchdog_ns, test_name));
   end
 
-  // Rail request
+  // Check the rail request while it must stay up
   bit rail_hold = 1'b0;
 
   always @(posedge ring_clk) begin
@@ -214,7 +216,7 @@ module gorai_fftc_tb;
     end
   end
 
-  // Golden beats
+  // Read the golden beats
   logic [63:0] case_in [CASES * BEATS];
   logic [63:0] case_out [CASES * BEATS];
   localparam logic [63:0] UNREAD = 64'hdead_beef_dead_beef;
@@ -231,7 +233,7 @@ module gorai_fftc_tb;
     end
   endtask
 
-  // Sample source
+  // Drive the sample input
   logic [63:0] source_beats [$];
   int source_gap_percent = 0;
   int source_accepted = 0;
@@ -276,12 +278,11 @@ module gorai_fftc_tb;
     end
   end
 
-  // Result monitor
+  // Check the result output
   logic [63:0] expected_beats [$];
   int result_count = 0;
   int ready_percent = 100;
   longint unsigned first_result_cycle [$];
-  real first_result_ns [$];
   real result_ns [$];
   bit result_stalled = 1'b0;
   logic [63:0] stalled_data = '0;
@@ -312,7 +313,6 @@ module gorai_fftc_tb;
       void'(expected_beats.pop_front());
       if (result_count % BEATS == 0) begin
         first_result_cycle.push_back(core_cycle);
-        first_result_ns.push_back($realtime);
       end
       result_ns.push_back($realtime);
       result_count = result_count + 1;
@@ -321,7 +321,7 @@ module gorai_fftc_tb;
     r_out_ready <= ($urandom_range(99) < ready_percent);
   end
 
-  // Ring requests
+  // Send ring requests
   logic [63:0] ring_requests [$];
   bit ring_tag_busy [256] = '{default: 1'b0};
   bit ring_tag_done [256] = '{default: 1'b0};
@@ -350,7 +350,7 @@ module gorai_fftc_tb;
     end
   end
 
-  // Ring responses
+  // Collect ring responses
   always @(posedge ring_clk) begin
     if (ring_cycle > 0 && ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is high while ring_rst_n is asserted");
@@ -413,7 +413,7 @@ module gorai_fftc_tb;
     end
   endtask
 
-  // Frames that no station owns must pass unchanged
+  // Check that frames for no station pass unchanged
   task automatic check_pass_through();
     logic [63:0] frames [2];
 
@@ -473,7 +473,7 @@ module gorai_fftc_tb;
     end
   endtask
 
-  // Pipelined ring writes, checked in the order they return
+  // Stream ring writes and check them in the order they return
   int ring_pending [$];
 
   task automatic ring_retire_oldest();
@@ -501,7 +501,7 @@ module gorai_fftc_tb;
     end
   endtask
 
-  // Cluster station access
+  // Access the cluster station
   task automatic cluster_read(input logic [15:0] address, output logic [31:0] value);
     ring_read(STATION_CLUSTER, address, value);
   endtask
@@ -527,7 +527,7 @@ module gorai_fftc_tb;
     note("run bit set");
   endtask
 
-  // Program and twiddles
+  // Load the program and twiddles
   logic [27:0] program_words [PROGRAM_WORDS];
   logic [31:0] twiddle_slots [ENGINES * 2 * TWIDDLES];
 
@@ -620,7 +620,7 @@ module gorai_fftc_tb;
     load_engines();
   endtask
 
-  // Transforms
+  // Queue transforms and wait for them
   task automatic queue_input(input int case_index, input int beats);
     for (int b = 0; b < beats; b++) begin
       source_beats.push_back(case_in[case_index * BEATS + b]);
@@ -670,7 +670,6 @@ module gorai_fftc_tb;
     result_count = 0;
     source_accepted = 0;
     first_result_cycle.delete();
-    first_result_ns.delete();
     result_ns.delete();
     last_input_cycle.delete();
   endtask
@@ -687,7 +686,7 @@ module gorai_fftc_tb;
     end
   endtask
 
-  // Engines idle, without faults, with the expected transform count
+  // Check that every engine is idle without faults and has counted its transforms
   task automatic check_engines(input int transforms);
     logic [31:0] value;
     for (int e = 0; e < ENGINES; e++) begin
@@ -703,8 +702,7 @@ module gorai_fftc_tb;
     note($sformatf("every engine idle after %0d transforms", transforms));
   endtask
 
-  // Resets
-  // Assert each reset just after an edge that took a transfer, so that the next edge would take one too
+  // Pulse each reset just after an edge that took a transfer, so that the next edge would take one too
   task automatic pulse_core_reset(input int cycles);
     do begin
       @(posedge core_clk);
@@ -739,7 +737,7 @@ module gorai_fftc_tb;
     end
   endtask
 
-  // Full-issue window
+  // Find the full-issue window
   //
   // The window is where every engine fetches inside the phase-1 group loop
   // (stages 0 to 5, one operation per lane and cycle after each stage's loop
@@ -833,7 +831,7 @@ module gorai_fftc_tb;
     $display("FIGURE full_issue_end_ns %0.1f", end_ns);
   endtask
 
-  // Sustained workload
+  // Run the sustained workload
   task automatic run_workload();
     longint unsigned period;
     longint unsigned input_period;
@@ -877,7 +875,7 @@ module gorai_fftc_tb;
     report_issue_window();
   endtask
 
-  // Random east back-pressure
+  // Stall the east port at random
   task automatic run_backpressure();
     int density [6] = '{50, 10, 0, 90, 25, 70};
     int limit [6] = '{300, 700, 0, 1500, 2300, 3 * BEATS};
@@ -908,7 +906,7 @@ module gorai_fftc_tb;
     check_engines(3);
   endtask
 
-  // Core reset alone in mid-traffic
+  // Reset the core domain alone in mid-traffic
   task automatic run_core_reset();
     int engine_tag;
     int cluster_tag;
@@ -998,7 +996,7 @@ module gorai_fftc_tb;
     note("first ring access after the reset answered");
   endtask
 
-  // Ring reset alone in mid-traffic
+  // Reset the ring domain alone in mid-traffic
   task automatic run_ring_reset();
     int tag;
 
@@ -1095,7 +1093,7 @@ module gorai_fftc_tb;
     load_engines();
   endtask
 
-  // Power-off in the middle of a transform
+  // Power off in the middle of a transform
   task automatic run_power_cycle();
     logic [31:0] status;
 
@@ -1152,7 +1150,7 @@ module gorai_fftc_tb;
     check_engines(1);
   endtask
 
-  // Abort of a transform that the source left unfinished
+  // Abort a transform that the source left unfinished
   task automatic run_power_abort();
     logic [31:0] value;
 
@@ -1165,7 +1163,7 @@ module gorai_fftc_tb;
     wait_input(BEATS + 600, 20000);
     wait_transforms(1, 20000);
 
-    // Power-off waits for the missing beats
+    // Request power-off, which waits for the missing beats
     rail_hold = 1'b0;
     note("source stopped mid-transform, power-off requested");
     cluster_write(CTRL, CTRL_RUN | CTRL_POWER_OFF);
@@ -1205,7 +1203,7 @@ module gorai_fftc_tb;
     check_engines(2);
   endtask
 
-  // Register map edges
+  // Check the register map's edges
   task automatic check_register_map();
     logic [31:0] value;
     cluster_read(POSITION, value);
@@ -1220,7 +1218,7 @@ module gorai_fftc_tb;
     note("register map edges answered");
   endtask
 
-  // A transform with no successor
+  // Send one transform with no successor
   task automatic run_lone_transform();
     logic [31:0] status;
 
@@ -1242,7 +1240,7 @@ module gorai_fftc_tb;
     check_register_map();
   endtask
 
-  // No beat before the run bit
+  // Hold the input until the run bit is set
   task automatic run_run_gate();
     logic [31:0] value;
     int accepted;
@@ -1252,7 +1250,7 @@ module gorai_fftc_tb;
     queue_transform(3, BEATS);
     release_resets();
 
-    // A run bit written before the cluster is on is ignored
+    // Write the run bit before the cluster is on
     cluster_read(STATUS, value);
     if (value[3:0] == STATE_ON) begin
       fail("cluster on before the rail acknowledge");
@@ -1269,7 +1267,7 @@ module gorai_fftc_tb;
     set_run();
     wait_input(400, 20000);
 
-    // Clearing the run bit stops the input mid-transform
+    // Clear the run bit mid-transform
     cluster_write(CTRL, 32'h0);
     input_open = 1'b0;
     accepted = source_accepted;
@@ -1285,7 +1283,7 @@ module gorai_fftc_tb;
     check_engines(1);
   endtask
 
-  // Engines out of step on the shared memory
+  // Run the engines out of step on the shared memory
   task automatic run_contention();
     logic [31:0] value;
 
@@ -1325,7 +1323,7 @@ module gorai_fftc_tb;
     check_engines(3);
   endtask
 
-  // Operand hazards in a short program
+  // Run a short program full of operand hazards
   logic [27:0] hazard_words [PROGRAM_WORDS];
   logic [31:0] hazard_data [2 * HAZARD_SLOTS];
 
@@ -1384,7 +1382,7 @@ module gorai_fftc_tb;
     note("data memory matches the model");
   endtask
 
-  // Program faults and their clearing
+  // Fault every engine's program and clear the faults
   task automatic run_program_fault();
     logic [27:0] fault_word [4] = '{FAULT_CLASS, FAULT_DESTINATION, FAULT_LOOP, FAULT_SYNC};
     logic [3:0] fault_bits [4] = '{4'b0001, 4'b0010, 4'b0100, 4'b0001};
@@ -1437,7 +1435,7 @@ module gorai_fftc_tb;
     note("faults cleared");
   endtask
 
-  // Test selection
+  // Select and run the test
   initial begin
     int seed;
 

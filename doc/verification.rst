@@ -1,0 +1,350 @@
+Verification
+============
+
+The cluster is verified at its ports by one self-checking testbench,
+``tb/gorai_fftc_tb.sv``, written from the specification, ``doc/interface.rst``
+and ``doc/engine.rst`` rather than from the RTL. The bench drives the sample
+input, the register ring and the power handshake the way a host and a board
+would, and it checks every result beat bit for bit against the golden beats of
+the transform model. It never looks inside the design.
+
+Testbench
+---------
+
+The bench instantiates ``gorai_fftc`` as ``dut`` and surrounds it with the
+following agents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Agent
+     - What it does and checks
+   * - clocks
+     - ``core_clk`` at the period given by ``+period_ns`` (1.176 ns by
+       default) and ``ring_clk`` at 10 ns, started 3.1 ns later so that the
+       two clocks never share an edge.
+   * - sample source
+     - Offers the queued input beats on ``s_in_*``, with a random gap before
+       a beat at a set percentage, and holds data and valid until the beat is
+       taken. At every ``core_clk`` edge it checks that ``s_in_ready`` is 0
+       while ``core_rst_n`` is asserted and while the bench has not set RUN,
+       and that no beat is taken past a transform boundary at which the input
+       must stop.
+   * - result monitor
+     - Drives ``r_out_ready`` at a set percentage and compares every beat
+       that leaves with the next golden beat in port order, so a missing,
+       extra, repeated or changed beat fails. It checks that a stalled beat
+       is held and that ``r_out_valid`` is 0 while ``core_rst_n`` is asserted.
+   * - ring agent
+     - Sends read and write frames with tags, keeps up to 32 writes in
+       flight, matches every response to its request by tag and checks its
+       status. It checks that ``ring_in_ready`` and ``ring_out_valid`` are 0
+       while ``ring_rst_n`` is asserted, and that no response arrives for a
+       tag that is not waiting.
+   * - board regulator
+     - ``tb/board_regulator.sv`` raises and drops ``pwr_ack`` a set number of
+       ``ring_clk`` cycles (12 by default) after ``pwr_req`` changes. While
+       the cluster must keep its rail, the bench checks ``pwr_req`` at every
+       ``ring_clk`` edge.
+   * - watchdog
+     - Ends a run that passes its time limit with ``BENCH FAIL``.
+
+The reset checks start at the first clock edge, because the reset has not
+reached the flops before it.
+
+Every run that computes transforms loads the engines the same way. The program
+(64 words) and the phase-1 twiddles, which are the same in every lane of every
+engine, go out as broadcast writes. The phase-2 twiddles differ by chain
+position and lane, so they go to each station. Each round of eight writes is
+sent from station 7 down to station 0, so that all eight stations work on
+their access at once instead of holding the ring one after another. The bench
+then reads back the first four program words and the last twiddle of both
+lanes of every engine. The six reads of one station follow each other in the
+ring, so each starts as soon as the station allows, and each must still return
+its own word. Loading takes 26 us of simulated time, which is most of each
+run.
+
+The golden data comes from ``tests/cases/``: ``transform_NAME_in.hex`` and
+``transform_NAME_out.hex`` for the four cases ``random_full``,
+``random_quarter``, ``impulse_tone`` and ``dc_nyquist`` (1,024 beats each, in
+port order), ``program.hex``, ``twiddles.hex``, ``hazard_program.hex`` and
+``hazard_data.hex``. A missing or short file fails the run.
+
+At the end of a run the bench reads TRANSFORMS and ERRORS of the cluster
+station, and STATUS and TRANSFORMS of every engine. The counts must match the
+transforms sent, ERRORS must be 0, and every engine must be idle at its chain
+position with no fault bit set.
+
+Running the bench
+-----------------
+
+``tools/bench.sh`` builds the bench from the lists in ``design.json`` and runs
+every entry of its ``plusargs`` in Verilator and in the simulator, then prints
+a table of results and times. You can pass a simulator (``verilator``,
+``both`` or the simulator's own name) and run names, as in
+``tools/bench.sh verilator test=workload``. Logs go to ``build/bench/``. The
+script adds the macro models from ``rtl/mem/`` and kit cell models from
+``tb/cells/``, which sign-off replaces with its own, so ``design.json`` does
+not list them.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``. Every run prints its progress with
+the simulated time, ends with ``BENCH PASS`` or ``BENCH FAIL`` and a reason,
+and stops at the first failure. The findings are those of
+``doc/design_review.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Run
+     - What it checks
+     - Findings
+   * - ``workload``
+     - Loads the engines, sets RUN and streams twelve transforms back to
+       back with ``r_out_ready`` held at 1. Every beat is checked. Prints the
+       steady-state period, the lane count and the full-issue window, and
+       fails if the period exceeds the specification's 1,650 cycles.
+     - R1, R2, R10, C1, M1, M2
+   * - ``backpressure``
+     - Three transforms with 10% input gaps while ``r_out_ready`` runs at
+       50%, 10%, held at 0 for 4,000 cycles, 90%, 25% and 70%. No beat may be
+       lost, repeated or changed.
+     - R3, C1
+   * - ``core_reset``
+     - Pulses ``core_rst_n`` alone for 300 cycles while the second of two
+       transforms is entering. The reset asserts 0.37 of a period after an
+       edge that took a beat, with the source still offering the next one, so
+       no beat may be taken at the edge after the reset asserts or while it
+       lasts. An engine read in progress at the reset must end with status 0
+       or 1, an engine read sent during the reset with status 1, and a
+       cluster read sent during the reset must be performed after it and show
+       cleared counts. ``pwr_req`` must stay high. After the power-on that
+       follows, the source offers a new transform from the first cycle, and
+       ``s_in_ready`` must stay 0 until RUN is set again after loading. That
+       transform must be correct.
+     - R8, C5, C6
+   * - ``ring_reset``
+     - Pulses ``ring_rst_n`` alone with 32 reads queued, ``ring_out_ready`` at
+       60% and three transforms flowing. The reset asserts three cycles after
+       the reads start, while an engine access is in progress, and just after
+       an edge that took a frame. It then pulses it again while a frame waits at
+       ``ring_out`` with ``ring_out_ready`` at 0. ``ring_in_ready`` and
+       ``ring_out_valid`` must be 0 during each reset, and ``pwr_req`` must
+       never fall. After each release a frame offered at once must be taken
+       at the third ``ring_clk`` edge and answered with the power state ON.
+       Frames for station 12 and of kind 3 must then pass unchanged, and all
+       three transforms must come out correct.
+     - R8, C5
+   * - ``power_cycle``
+     - Requests power-off 300 beats into the second of three transforms while
+       reads of every engine run back to back. The state must be DRAIN, the
+       input must stop exactly at the transform boundary, both transforms
+       must come out, and the state must reach OFF with ``pwr_req`` and
+       ``pwr_ack`` low. Every engine read must end with data (and the right
+       chain position) or the blocked status, and both kinds must occur. While
+       off, engine reads and a broadcast write must return status 1, and
+       ``s_in_ready`` must stay 0 with the source offering the third
+       transform, which it must also do after power-on until RUN is set. The
+       engines are reloaded and the third transform must be correct.
+     - R5, R6, C2, C6
+   * - ``power_abort``
+     - The source stops 600 beats into the second transform. Power-off must
+       wait in DRAIN with INPUT_IDLE at 0. After ABORT the state must reach
+       OFF with one transform delivered and one dropped, and no beat of the
+       partial transform may leave. After power-on, a 300-beat partial
+       transform is aborted while running, CTRL.ABORT must clear, and the
+       transform after it must be correct.
+     - R5
+   * - ``lone_transform``
+     - One transform with 30% input gaps and nothing after it. All 1,024
+       beats must leave, and STATUS must then show every engine idle and
+       drained. The run then reads POSITION and checks that an unknown cluster
+       address, an engine address with bits 15:12 set, such a broadcast write
+       and a broadcast read return status 2.
+     - C2
+   * - ``run_gate``
+     - The source offers a transform from reset on, and the rail takes
+       1.5 us to come up. A RUN write before state ON must be ignored. No
+       beat may be taken until RUN is set after loading. Clearing RUN 400
+       beats in must stop the input within two beats, and setting it again
+       must finish a correct transform.
+     - C6
+   * - ``contention``
+     - The odd chain positions are held with their CONTROL stop bit, so the
+       even positions run phase 1 alone, write their exchange words and must
+       wait in phase 1 for the exchange writes of the held engines. The held
+       engines are then released 300 cycles apart, so the engines run out of
+       step and their shared-memory traffic meets on the banks. Three
+       transforms must come out correct.
+     - R1, C3
+   * - ``forward_hazard``
+     - Loads ``hazard_program.hex`` into every engine and runs it once on the
+       input of ``random_full``. The program takes C from the operation two
+       before, forwards C to the next operation, reads A from the previous
+       one and loads a register that an older operation still writes. Slots
+       0 to 31 of both lanes at chain position 0 must match
+       ``hazard_data.hex`` from the engine model.
+     - C4
+   * - ``program_fault``
+     - Gives each pair of chain positions a program whose first word faults:
+       a reserved class, a shared-memory destination in the linear pattern, a
+       one-word LOOP body and the reserved sync event. After one transform's
+       input every engine must be idle with the matching STATUS fault bit,
+       and ERRORS must show all eight engine errors. Writing the fault bits
+       back must clear STATUS and ERRORS.
+     -
+
+The interface description gives the order in which requests from several
+engines are granted on one bank, but no request of the transform program
+meets another on the same word, and no register shows the order or the
+shared-memory read latency. The ``contention`` run therefore checks that
+contention leaves the results exact, not the grant order, and the bench prints
+no ``shared_read_cycles`` figure.
+
+Figures
+-------
+
+The ``workload`` run prints the figures that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Figure
+     - Meaning
+   * - ``transform_cycles``
+     - Steady-state period in core cycles. It is the larger of two averages
+       over transforms 4 to 10: the distance between the first result beats
+       of consecutive transforms and the distance between their last input
+       beats taken. The first transforms fill the chain, and the last has no
+       successor.
+   * - ``lanes``
+     - Lanes per engine, 2.
+   * - ``full_issue_start_ns``, ``full_issue_end_ns``
+     - The full-issue window of transform 6, in simulated time.
+
+The full-issue window is the part of the run whose activity gives peak power
+(R10). It is found from the engines' own registers. The bench reads the
+program image and takes the fetch addresses of the outer loop's body, which
+is the phase-1 group loop (stages 0 to 5). While transform 5's results drain,
+it reads SEQUENCER of all eight engines in rounds, from station 7 down. For
+each engine, the window starts at the response of the first read that shows a
+fetch address inside the group loop and ends at the request of the last read
+that does. A read takes effect between its request and its response, so the
+window always lies inside the time in which every engine is in the group
+loop. There every lane issues one operation each cycle, except for one loop
+word at the start of each 128-operation stage. The bench also counts the
+result beats that leave within the window, which shows that the drain keeps
+the banks busy. The run fails if the window is shorter than 200 cycles or if
+fewer beats than half its cycles leave in it.
+
+Results
+-------
+
+Results of ``tools/bench.sh both`` on the committed RTL with the eleven runs
+below as the ``plusargs`` of ``design.json``. Times are wall-clock seconds of
+each run on the build machine, without the build. Both simulators print the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 48
+
+   * - Run
+     - Verilator
+     - Simulator
+     - Notes
+   * - ``workload``
+     - pass, 1.6 s
+     - pass, 2.2 s
+     - period 1,505 cycles, window 38,718.1 to 39,178.1 ns (391 cycles, 391
+       result beats in it)
+   * - ``backpressure +seed=1``
+     - pass, 1.4 s
+     - pass, 1.9 s
+     -
+   * - ``core_reset``
+     - pass, 2.0 s
+     - pass, 1.9 s
+     -
+   * - ``ring_reset``
+     - pass, 1.1 s
+     - pass, 1.5 s
+     -
+   * - ``power_cycle``
+     - pass, 1.9 s
+     - pass, 1.5 s
+     - 70 engine reads with data and 18 blocked around the power-off
+   * - ``power_abort``
+     - pass, 3.3 s
+     - pass, 1.5 s
+     -
+   * - ``lone_transform``
+     - pass, 1.4 s
+     - pass, 1.2 s
+     -
+   * - ``run_gate``
+     - pass, 1.6 s
+     - pass, 1.1 s
+     -
+   * - ``contention``
+     - pass, 1.3 s
+     - pass, 1.5 s
+     -
+   * - ``forward_hazard``
+     - pass, 0.4 s
+     - pass, 1.3 s
+     -
+   * - ``program_fault``
+     - pass, 0.2 s
+     - pass, 1.0 s
+     -
+   * - all runs
+     - 16.0 s
+     - 16.7 s
+     - limit 40 s
+
+With the first ten runs, sign-off's own checks gave 98.5% of lines and 98.4%
+of branches covered, and caught 27 of 30 mutants over all modules and 17 of 20
+in control logic. What the runs leave uncovered is the -j saturation of
+-32768, the sequencer's data-memory read-after-write stall, which the
+transform program never meets, and broadcasts that meet some but not all
+stations blocked. The surviving mutants change only the order of grants on a bank, the start of
+a station access while the previous acknowledge is still falling (the core
+side has lowered it long before at these clock rates), a twiddle read in a
+slot that the program never uses with the group pattern, the crossbar's held
+request register, and two changes that slow an engine but keep the period
+within 1,650 cycles.
+
+Checks seen to fail
+-------------------
+
+Every check was seen to fail on a faulty design. The mutants above fail runs
+through most of the bench's checks (wrong result beats, stalled input and
+results, missing ring responses, wrong readback, ERRORS set, the power state
+not reached). The faults below were also planted by hand in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Fault
+     - Run
+     - Failure
+   * - ``s_in_ready`` not gated by the synchronized core reset
+     - ``core_reset``
+     - ``s_in_ready is high while core_rst_n is asserted``
+   * - ``ring_out_valid`` not gated by the synchronized ring reset
+     - ``ring_reset``
+     - ``ring_out_valid is high while ring_rst_n is asserted``
+   * - ``pwr_req`` flop reset to 0 by the core reset
+     - ``core_reset``
+     - ``pwr_req fell while the rail must stay up``
+
+Note that CTRL is written as a whole, so a write of POWER_OFF alone clears
+RUN, and the drain then ends at once with the transforms inside lost. The bench
+writes RUN with every power or abort request.
