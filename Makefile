@@ -40,7 +40,8 @@ ENGINE_VIEWS := $(ENGINE)/views
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
-.PHONY: synth-engine place-engine views-engine synth-top place-top report-place ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
+.PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
+    signoff-engine signoff-top signoff report-place ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
 
 # Synthesis
 synth-engine: $(ENGINE)/synth.v
@@ -65,6 +66,10 @@ $(TOP)/synth.v: $(TOP_RTL) flow/gorai_fftc.sdc $(SYNTH_SCRIPT) $(ENGINE_VIEWS)/g
 layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=flow/$(1).sdc CELL_LIBS="$(call cell_libs,SS)" \
     $(LAYOUT) $(2) 2>&1 | tee $(BUILD)/$(1)/$(basename $(notdir $(2))).log
 
+# Stages from the clock tree on see the fast corner too
+ENGINE_FAST_LIBS = $(call cell_libs,FF) $(MACRO_LIBS)
+TOP_FAST_LIBS = $(call cell_libs,FF) $(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_FF.lib
+
 place-engine: $(ENGINE)/3_place.odb
 
 $(ENGINE)/1_floorplan.odb: $(ENGINE)/synth.v flow/floorplan.tcl flow/gorai_engine_floorplan.tcl flow/gorai_engine_settings.tcl flow/scan_swap.tcl
@@ -79,10 +84,45 @@ $(ENGINE)/3_place.odb: $(ENGINE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl f
 	$(call layout,gorai_engine,flow/place.tcl)
 	@test -s $@
 
+$(ENGINE)/4_cts.odb: $(ENGINE)/3_place.odb flow/cts.tcl flow/corners.tcl flow/gorai_engine_settings.tcl
+	FAST_LIBS="$(ENGINE_FAST_LIBS)" $(call layout,gorai_engine,flow/cts.tcl)
+	@test -s $@
+
+$(ENGINE)/5_1_grt.odb: $(ENGINE)/4_cts.odb flow/grt.tcl
+	FAST_LIBS="$(ENGINE_FAST_LIBS)" $(call layout,gorai_engine,flow/grt.tcl)
+	@test -s $@
+
+$(ENGINE)/5_2_route.odb: $(ENGINE)/5_1_grt.odb flow/route.tcl
+	FAST_LIBS="$(ENGINE_FAST_LIBS)" $(call layout,gorai_engine,flow/route.tcl)
+	@test -s $@
+
+$(ENGINE)/5_3_eco.odb: $(ENGINE)/5_2_route.odb flow/eco.tcl
+	FAST_LIBS="$(ENGINE_FAST_LIBS)" $(call layout,gorai_engine,flow/eco.tcl)
+	@test -s $@
+
+$(ENGINE)/6_final.odb: $(ENGINE)/5_3_eco.odb flow/finish.tcl
+	ROUTED=5_3_eco FAST_LIBS="$(ENGINE_FAST_LIBS)" $(call layout,gorai_engine,flow/finish.tcl)
+	@test -s $@
+
+# Merge the cells' layouts into the routed design; the SRAMs are models
+# without layout
+merge = DESIGN=$(1) DEF=$(2) GDS=$(3) LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+    LEFS="$(TECH_LEF) $(CELL_LEFS) $(4)" GDS_FILES="$(CELL_GDS) $(5)" ALLOW_EMPTY="$(6)" \
+    $(PYTHON_EXE) scripts/merge_gds.py 2>&1 | tee $(dir $(3))/merge.log
+
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+route-engine: $(ENGINE)/6_final.odb
+gds-engine: $(ENGINE)/final.gds
+
+$(ENGINE)/final.gds: $(ENGINE)/6_final.odb scripts/merge_gds.py
+	$(call merge,gorai_engine,$(ENGINE)/6_final.def,$@,$(MACRO_LEFS),,fake.*)
+	@test -s $@
+
 # Engine timing views for the top, one corner a session, and its abstract
 views-engine: $(ENGINE_VIEWS)/gorai_engine_SS.lib $(ENGINE_VIEWS)/gorai_engine_TT.lib $(ENGINE_VIEWS)/gorai_engine_FF.lib
 
-$(ENGINE_VIEWS)/gorai_engine_%.lib: $(ENGINE)/3_place.odb flow/views.tcl
+$(ENGINE_VIEWS)/gorai_engine_%.lib: $(ENGINE)/6_final.odb flow/views.tcl
 	@mkdir -p $(@D)
 	LEVEL=gorai_engine BUILD_DIR=$(ENGINE) SDC=flow/gorai_engine.sdc CORNER=$* CELL_LIBS="$(call cell_libs,$*)" \
 	GORAI_VIEWS=1 $(LAYOUT) flow/views.tcl 2>&1 | tee $(ENGINE)/views_$*.log
@@ -104,6 +144,45 @@ $(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/go
 	MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
 	$(call layout,gorai_fftc,flow/place.tcl)
 	@test -s $@
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/corners.tcl flow/gorai_fftc_settings.tcl
+	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/cts.tcl)
+	@test -s $@
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/grt.tcl
+	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/grt.tcl)
+	@test -s $@
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/route.tcl
+	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/route.tcl)
+	@test -s $@
+
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/eco.tcl
+	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/eco.tcl)
+	@test -s $@
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/finish.tcl
+	ROUTED=5_3_eco MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" \
+	$(call layout,gorai_fftc,flow/finish.tcl)
+	@test -s $@
+
+route-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/final.gds
+
+# Merge the engines' own layout in; their SRAMs stay empty as in the engine
+$(TOP)/final.gds: $(TOP)/6_final.odb $(ENGINE)/final.gds scripts/merge_gds.py
+	$(call merge,gorai_fftc,$(TOP)/6_final.def,$@,$(ENGINE_VIEWS)/gorai_engine.lef,$(ENGINE)/final.gds,fake.*)
+	@test -s $@
+
+# Sign-off of each level, the engine first since the top's levels check
+# reads its run
+signoff-engine: $(ENGINE)/final.gds views-engine
+	signoff run signoff/gorai_engine.toml -j 4 --out $(BUILD)/signoff/gorai_engine
+
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/gorai_fftc.toml -j 4 --out $(BUILD)/signoff/gorai_fftc
+
+signoff: signoff-engine signoff-top
 
 # The engine through global placement with the checks of every landing, in
 # the flow's own mode and each sign-off mode

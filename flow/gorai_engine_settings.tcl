@@ -37,7 +37,33 @@ set m6_pitch 5.4
 
 # Placement
 set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Scan: four chains on the core clock, numbered as the scan ports
 set scan_chains {core_clk {0 1 2 3}}
 set sync_first_stage {*.stage1$*}
+
+# Clock tree: the SRAMs hang on the register tree, and wires are estimated
+# on the layer that carries the tree
+set memory_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_64x28}
+set memory_clock_pins {clk wclk rclk}
+set clock_wire_layer M5
+set cts_cluster_size 20
+set cts_max_skew 30
+
+# Build the tree of LVT buffers: every picosecond of latency costs 10% of
+# itself in derates on the port paths, which the SRAM inputs cannot spare
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repair: setup margin for the routed wires, hold margin for flat timing
+set setup_margin 20
+set hold_margin 6
+
+# Routing: a quarter of each layer stays for the detailed router
+set layer_adjustment 0.25
+set route_setup_margin 10
+set eco_setup_margin 5
+
+# Fill: decaps first, in both flavours of the rows
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

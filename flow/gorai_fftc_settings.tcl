@@ -41,8 +41,32 @@ set bump_pitch 50
 
 # Placement
 set place_density 0.55
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Scan: four chains on the core clock and two on the ring clock, numbered as
 # the scan ports
 set scan_chains {core_clk {32 33 34 35} ring_clk {36 37}}
 set sync_first_stage {*.stage1$*}
+
+# Clock tree: the engines' own latency is balanced by the tree builder from
+# their timing views
+set memory_masters {}
+set memory_clock_pins {}
+set clock_wire_layer M5
+set cts_cluster_size 20
+set cts_max_skew 30
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repair: setup margin for the routed wires, hold margin for the engines'
+# paths that their views leave out
+set setup_margin 20
+set hold_margin 6
+
+# Routing: a quarter of each layer stays for the detailed router
+set layer_adjustment 0.25
+set route_setup_margin 10
+set eco_setup_margin 5
+
+# Fill: decaps first, in both flavours of the rows
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -15,8 +15,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Buffer every port, so that the outside sees one known cell
-buffer_ports
+# Buffer every port, so that the outside sees one known cell strong enough
+# for the long wires from the pin edge to the bank SRAM
+buffer_ports -buffer_cell $port_buffer
 
 # Place once to learn where the flops sit
 global_placement -timing_driven -density $place_density -skip_io

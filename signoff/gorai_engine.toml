@@ -3,7 +3,7 @@ design = "designs/gorai_engine.json"
 
 [files]
 synth = "build/gorai_engine/synth.v"
-def = "build/gorai_engine/3_place.def"
+def = "build/gorai_engine/6_final.def"
 gds = "build/gorai_engine/final.gds"
 
 [[macro]]
