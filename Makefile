@@ -174,12 +174,17 @@ $(TOP)/final.gds: $(TOP)/6_final.odb $(ENGINE)/final.gds scripts/merge_gds.py
 	$(call merge,gorai_fftc,$(TOP)/6_final.def,$@,$(ENGINE_VIEWS)/gorai_engine.lef,$(ENGINE)/final.gds,fake.*)
 	@test -s $@
 
+# Bump feed points for the top's drop analysis, from its final grid
+signoff/gorai_fftc_bumps.toml: $(TOP)/6_final.odb scripts/bumps.tcl
+	DB=$(TOP)/6_final.odb BUMPS=$@ $(LAYOUT) scripts/bumps.tcl 2>&1 | tee $(TOP)/bumps.log
+	@test -s $@
+
 # Sign-off of each level, the engine first since the top's levels check
 # reads its run
 signoff-engine: $(ENGINE)/final.gds views-engine
 	signoff run signoff/gorai_engine.toml -j 4 --out $(BUILD)/signoff/gorai_engine
 
-signoff-top: $(TOP)/final.gds
+signoff-top: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
 	signoff run signoff/gorai_fftc.toml -j 4 --out $(BUILD)/signoff/gorai_fftc
 
 signoff: signoff-engine signoff-top

@@ -112,7 +112,7 @@ dict for {memory pins} $memory_pins {
         }
     }
     set name "[regsub -all {[^A-Za-z0-9_]} [$memory getName] _]_clock"
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]

@@ -67,6 +67,13 @@ if {$mode eq "flow"} {
     set_multicycle_path 7 -hold -from [get_ports scan_en]
 }
 
+# Give scan_en the same eight core cycles into the ring clock's registers
+# and clock gates in the flow's own mode, where the crossing bound of one
+# core period would otherwise take it for a core signal
+if {$mode eq "flow"} {
+    set_max_delay [expr {8 * $core_period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+}
+
 # Close every engine output clamp in func_off, where the engines are off and
 # isolation is asserted; the clamped engine outputs then time nothing.
 if {$mode eq "func_off"} {

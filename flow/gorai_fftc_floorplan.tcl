@@ -27,7 +27,9 @@ set core_bottom $edge_margin
 set core_top [expr {$edge_margin + $core_height}]
 
 # Place the engines by their number: the north row faces the spine with its
-# pin edge, and the south row is mirrored so that its pin edge does too
+# pin edge, and the south row is mirrored so that its pin edge does too.
+# place_macro moves each a little so that the engine's pins lie on the
+# top's tracks, which the router needs to reach them.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "gorai_engine"} {
         continue
@@ -50,7 +52,7 @@ foreach inst [$block getInsts] {
         set y $core_bottom
         set orientation MX
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 

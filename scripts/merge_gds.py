@@ -9,7 +9,7 @@ import klayout.db as db
 # Inputs from the environment: the DEF, its LEFs, the cells' and blocks' GDS
 design = os.environ["DESIGN"]
 def_file = os.environ["DEF"]
-lef_files = os.environ["LEFS"].split()
+lef_files = [os.path.abspath(path) for path in os.environ["LEFS"].split()]
 gds_files = os.environ["GDS_FILES"].split()
 layer_tech = os.environ["LAYER_TECH"]
 allow_empty = re.compile(os.environ.get("ALLOW_EMPTY", "^$"))

@@ -1,9 +1,9 @@
-include = "signoff/gorai_fftc.limits.toml"
+include = ["signoff/gorai_fftc.limits.toml", "signoff/gorai_fftc_bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/gorai_fftc/synth.v"
-def = "build/gorai_fftc/3_place.def"
+def = "build/gorai_fftc/6_final.def"
 gds = "build/gorai_fftc/final.gds"
 
 [[macro]]
