@@ -308,12 +308,15 @@ same figures.
      - 16.7 s
      - limit 40 s
 
-With the first ten runs, sign-off's own checks gave 98.5% of lines and 98.4%
-of branches covered, and caught 27 of 30 mutants over all modules and 17 of 20
-in control logic. What the runs leave uncovered is the -j saturation of
--32768, the sequencer's data-memory read-after-write stall, which the
-transform program never meets, and broadcasts that meet some but not all
-stations blocked. The surviving mutants change only the order of grants on a bank, the start of
+With these runs, sign-off's own checks gave 99.1% of lines and 98.8% of
+branches covered, caught 27 of 30 mutants over all modules and 17 of 20 in
+control logic, and took 24.3 s for all runs. What the runs leave uncovered is
+the -j saturation of -32768, the sequencer's data-memory read-after-write
+stall (which the transform program never meets), a broadcast that finds some
+but not all stations blocked, and a station access abandoned by a ring reset,
+which the core side finishes within a few core cycles, well before the next
+``ring_clk`` edge could drop the request.
+The surviving mutants change only the order of grants on a bank, the start of
 a station access while the previous acknowledge is still falling (the core
 side has lowered it long before at these clock rates), a twiddle read in a
 slot that the program never uses with the group pattern, the crossbar's held
