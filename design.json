@@ -82,7 +82,9 @@
    "tests/cases/transform_random_quarter_in.hex",
    "tests/cases/transform_random_quarter_out.hex",
    "tests/cases/program.hex",
-   "tests/cases/twiddles.hex"
+   "tests/cases/twiddles.hex",
+   "tests/cases/hazard_program.hex",
+   "tests/cases/hazard_data.hex"
   ],
   "seconds": 40,
   "plusargs": [
@@ -93,7 +95,10 @@
    "+test=power_cycle",
    "+test=power_abort",
    "+test=lone_transform",
-   "+test=run_gate"
+   "+test=run_gate",
+   "+test=contention",
+   "+test=forward_hazard",
+   "+test=program_fault"
   ]
  },
  "spec": "doc/plan.rst",
