@@ -234,13 +234,19 @@ check-floorplan: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
 picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2).full.png openroad -exit -no_init flow/picture.tcl && \
     convert $(2).full.png -colors 32 $(2) && rm $(2).full.png
 
-pictures: runs/gorai_engine_place.png runs/gorai_fftc_place.png
+pictures: runs/gorai_engine_place.png runs/gorai_fftc_place.png runs/gorai_engine_final.png runs/gorai_fftc_final.png
 
 runs/gorai_engine_place.png: $(ENGINE)/3_place.odb flow/picture.tcl
 	$(call picture,$(ENGINE)/3_place.def,$@)
 
 runs/gorai_fftc_place.png: $(TOP)/3_place.odb flow/picture.tcl
 	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" $(call picture,$(TOP)/3_place.def,$@)
+
+runs/gorai_engine_final.png: $(ENGINE)/6_final.odb flow/picture.tcl
+	$(call picture,$(ENGINE)/6_final.def,$@)
+
+runs/gorai_fftc_final.png: $(TOP)/6_final.odb flow/picture.tcl
+	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" $(call picture,$(TOP)/6_final.def,$@)
 
 clean-engine:
 	rm -rf $(ENGINE)

@@ -56,6 +56,48 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
+# Fence each engine's clamps and the crossbar's master and bank registers of
+# its chain position into a strip of the spine in front of it, so that the
+# engine's shared-memory ports meet their registers at its pin edge. The
+# position is read off the ties on the engine's ctl_position pins.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gorai_engine"} {
+        continue
+    }
+    regexp {(?:u_engine_|g_engine\\?\[)([0-9]+)} [$inst getName] -> number
+    set position 0
+    for {set bit 0} {$bit < 3} {incr bit} {
+        foreach pin [[[$inst findITerm "ctl_position\[$bit\]"] getNet] getITerms] {
+            if {[$pin isOutputSignal] && [string match TIEHI* [[[$pin getInst] getMaster] getName]]} {
+                incr position [expr {1 << $bit}]
+            }
+        }
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - round($channel / 2 * $dbu)}]
+    set x1 [expr {[$box xMax] + round($channel / 2 * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set y0 [expr {[$box yMin] - round($fence_depth * $dbu)}]
+        set y1 [$box yMin]
+    } else {
+        set y0 [$box yMax]
+        set y1 [expr {[$box yMax] + round($fence_depth * $dbu)}]
+    }
+    set region [odb::dbRegion_create $block engine_${number}_ports]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region engine_${number}_ports]
+    set members 0
+    foreach cell [$block getInsts] {
+        set name [$cell getName]
+        if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_clamps\\." $name]
+            || [regexp "^u_crossbar\\.g_(master|bank)\\\\?\\\[$position\\\\?\\\]\\." $name]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    puts "Floorplan: engine $number at position $position, $members cells fenced in front of it"
+}
+
 # Put the ports on their sides: the sample input west and the results east,
 # both within the spine; clocks, resets, ring and rail south; scan north
 set spine_bottom [expr {$core_bottom + $engine_height}]

@@ -11,6 +11,7 @@ set pin_layers_vertical {M7}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set macro_halo 1.08
+set fence_depth 10.8
 set pin_sides {s_in_* left r_out_* right scan_* top * bottom}
 set macro_orientations {gorai_engine {R0 MX}}
 set supply_layer M9
