@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Flat timing across both levels
+#
+# Usage: scripts/flat_timing.sh
+# LAYOUT runs OpenROAD Tcl on the router (tools/tools.mk sets it). Each level
+# comes either as a netlist with its extracted SPEF per corner, where
+# ENGINE_NETLIST and ENGINE_SPEF (or TOP_NETLIST and TOP_SPEF) are set, with
+# CORNER in the SPEF path standing for SS or FF, or else as a placed database
+# (ENGINE_ODB, TOP_ODB) whose netlist and placement parasitics are written
+# first. Clocks are propagated only when both levels bring a SPEF. SDC
+# replaces the top's constraints, and OUT moves the outputs from
+# build/checks/flat.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=${OUT:-build/checks/flat}
+platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
+lib_dir=$platform/lib/NLDM
+srams="$lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x28.lib"
+modes=(func func_off shift)
+corners=(SS FF)
+failed=()
+mkdir -p "$out"
+export PLATFORM_DIR=$platform
+
+if [ -z "${LAYOUT:-}" ]; then
+  echo "flat_timing: LAYOUT is not set"
+  echo "flat_timing: FAIL"
+  exit 1
+fi
+
+# Cell views of one corner, every threshold flavor
+cell_libs() {
+  local corner=$1 vt
+  for vt in LVT RVT SLVT; do
+    echo "$lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib" \
+      "$lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz" \
+      "$lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz" \
+      "$lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz" \
+      "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz"
+  done
+}
+
+# Write a placed level's netlist and parasitics from its database
+estimate() {
+  local level=$1 odb=$2 macros=$3
+  echo "flat_timing: estimating $level from $odb"
+  ODB=$odb NETLIST=$out/$level.v SPEF=$out/$level.spef CELL_LIBS="$(cell_libs SS)" MACRO_LIBS="$macros" \
+    $LAYOUT scripts/flat_parasitics.tcl >"$out/$level.estimate.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -s "$out/$level.spef" ]; then
+    echo "flat_timing: estimating $level failed, see $out/$level.estimate.log"
+    echo "flat_timing: FAIL"
+    exit 1
+  fi
+}
+
+clocks=propagated
+if [ -n "${ENGINE_SPEF:-}" ]; then
+  engine_netlist=$ENGINE_NETLIST
+  engine_spef=$ENGINE_SPEF
+else
+  estimate gorai_engine "${ENGINE_ODB:-build/gorai_engine/3_place.odb}" "$srams"
+  engine_netlist=$out/gorai_engine.v
+  engine_spef=$out/gorai_engine.spef
+  clocks=ideal
+fi
+if [ -n "${TOP_SPEF:-}" ]; then
+  top_netlist=$TOP_NETLIST
+  top_spef=$TOP_SPEF
+else
+  estimate gorai_fftc "${TOP_ODB:-build/gorai_fftc/3_place.odb}" "$srams build/gorai_engine/views/gorai_engine_SS.lib"
+  top_netlist=$out/gorai_fftc.v
+  top_spef=$out/gorai_fftc.spef
+  clocks=ideal
+fi
+echo "flat_timing: engine $engine_netlist with $engine_spef"
+echo "flat_timing: top $top_netlist with $top_spef"
+echo "flat_timing: $clocks clocks"
+
+# Time every mode at the slow and the fast corner, one session each
+for corner in "${corners[@]}"; do
+  for mode in "${modes[@]}"; do
+    log=$out/${mode}_$corner.log
+    SIGNOFF_MODE=$mode CORNER=$corner CLOCKS=$clocks SDC=${SDC:-flow/gorai_fftc.sdc} \
+      CELL_LIBS="$(cell_libs "$corner")" MACRO_LIBS="$srams" \
+      ENGINE_NETLIST=$engine_netlist TOP_NETLIST=$top_netlist \
+      ENGINE_SPEF=${engine_spef//CORNER/$corner} TOP_SPEF=${top_spef//CORNER/$corner} \
+      $LAYOUT scripts/flat_timing.tcl >"$log" 2>&1
+    status=$?
+    if ! grep "^Flat: $mode $corner" "$log"; then
+      echo "flat_timing: $mode at $corner gave no figures, see $log"
+    fi
+    if [ "$status" -ne 0 ] || ! grep -q "^Flat timing of $mode at $corner: PASS$" "$log"; then
+      failed+=("$mode at $corner")
+    fi
+  done
+done
+
+if [ "${#failed[@]}" -ne 0 ]; then
+  for miss in "${failed[@]}"; do
+    echo "flat_timing: missed $miss"
+  done
+  echo "flat_timing: FAIL"
+  exit 1
+fi
+echo "flat_timing: PASS"

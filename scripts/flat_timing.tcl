@@ -1,0 +1,49 @@
+# Flat timing of the top with its engines
+
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(CORNER)
+
+# Read one corner's views and both levels' netlists
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_verilog $::env(ENGINE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design gorai_fftc
+read_sdc $::env(SDC)
+
+# Derate the SRAMs inside the engines, which have a typical view only
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# Annotate each engine at its own instance, then the top
+set engines [get_cells -filter "ref_name == gorai_engine" *]
+if {[llength $engines] != 8} {
+    puts "Flat: [llength $engines] engine instances, expected 8"
+    exit 1
+}
+foreach engine $engines {
+    read_spef -path [get_full_name $engine] $::env(ENGINE_SPEF)
+}
+read_spef $::env(TOP_SPEF)
+if {$::env(CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# Report the worst setup and hold ends across both levels
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+puts [format "Flat: %s %s, %s clocks: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $mode $corner \
+    $::env(CLOCKS) $setup $setup_tns $hold $hold_tns]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {fanout}
+report_checks -path_delay min
+if {$setup < 0 || $hold < 0} {
+    puts "Flat timing of $mode at $corner: FAIL"
+    exit 1
+}
+puts "Flat timing of $mode at $corner: PASS"
