@@ -1,0 +1,51 @@
+# Project checks beside sign-off
+#
+# The Makefile includes tools/checks.mk and this file after tools/tools.mk.
+# Each check reads the placed layouts by default; give it the final ones, or
+# the sign-off runs, through the variables below.
+
+CHECK_ENGINE_NETLIST ?= $(ENGINE)/3_place.v
+CHECK_TOP_NETLIST ?= $(TOP)/3_place.v
+CHECK_ENGINE_DEF ?= $(ENGINE)/3_place.def
+CHECK_TOP_DEF ?= $(TOP)/3_place.def
+CHECK_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
+CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
+
+.PHONY: checks check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir
+
+checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency
+
+# Scan shift through all chains of both levels
+check-scan:
+	CHECK_SIM=$(CHECK_SIM) scripts/scan_shift.sh $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
+
+# Top outputs after reset, in four states, on the RTL
+check-unknown:
+	CHECK_SIM=$(CHECK_SIM) RTL_DIR=$(RTL_DIR) scripts/reset_unknown.sh
+
+# Power-off and power-on with the engines' state lost, on the netlists
+check-power-cycle:
+	CHECK_SIM=$(CHECK_SIM) scripts/power_cycle.sh $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
+
+# Flat timing on the placed databases with placement parasitics
+check-flat:
+	LAYOUT="$(LAYOUT)" ENGINE_ODB=$(ENGINE)/3_place.odb TOP_ODB=$(TOP)/3_place.odb scripts/flat_timing.sh
+
+# Flat timing on the signed-off netlists and their extraction
+check-flat-final:
+	LAYOUT="$(LAYOUT)" OUT=$(BUILD)/checks/flat_final \
+	ENGINE_NETLIST=$(CHECK_ENGINE_RUN)/layout/final.v ENGINE_SPEF=$(CHECK_ENGINE_RUN)/parasitics/CORNER.spef \
+	TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/CORNER.spef \
+	scripts/flat_timing.sh
+
+# SLVT share, engine utilization and channels
+check-area:
+	scripts/check_area.sh $(CHECK_ENGINE_DEF) $(CHECK_TOP_DEF)
+
+# Shared-memory read latency without contention
+check-latency:
+	CHECK_SIM=$(CHECK_SIM) python3 scripts/read_latency.py
+
+# Static IR drop of both sign-off runs against the split budget, with maps
+check-ir:
+	python3 scripts/ir_budget.py --out $(BUILD)/checks/ir $(CHECK_ENGINE_RUN) $(CHECK_TOP_RUN)
