@@ -27,17 +27,21 @@ RESULT_FIFO_DEPTH = 4
 EAST_REGISTER_DEPTH = 2
 INPUT_BUFFER_BEATS = 16
 
-# Count cycles from a grant to the bank access, the credit, the landed count
-# and the data in the engine's input flop
+# Count cycles from a request to its first grant, and from a grant to the
+# bank access, the usable credit, the landed count and the data in the
+# engine's queues, one cycle after its input flop
+REQUEST_TO_GRANT = 2
 GRANT_TO_BANK = 1
 GRANT_TO_CREDIT = 2
 GRANT_TO_LANDED = 2
-GRANT_TO_DATA = 6
+GRANT_TO_DATA = 7
 
 # Size the engine buffers
 OPERAND_BUFFER = 16
 WRITE_BUFFER = 8
 DRAIN_BUFFER = 4
+MOVER_READS = 8
+INPUT_QUEUE = 2
 WRITE_LATENCY = isa.WRITE_LATENCY
 CONTROL_DELAY = 2
 
@@ -54,9 +58,12 @@ class Fault(Exception):
     pass
 
 
+STEP_OF_WORD = {isa.exchange_word(step): step for step in range(64)}
+
+
 # Program schedule
 
-def flatten(words, position, rotate):
+def flatten(words, position, order):
     """One transform's issue slots for the engine at `position`, in program order."""
     items = []
     pc = 0
@@ -74,7 +81,7 @@ def flatten(words, position, rotate):
             if op["event"] == isa.SYNC_END:
                 return items
         elif op["class"] == "pattern":
-            items.append(("op", schedule_op(op, index[0], index[1], position, rotate)))
+            items.append(("op", schedule_op(op, index[0], index[1], position, order)))
         else:
             raise Fault(f"program word {pc} has no schedule: {op['class']}")
 
@@ -91,14 +98,18 @@ def flatten(words, position, rotate):
         pc = next_pc
 
 
-def schedule_op(op, outer, inner, position, rotate):
-    # Take the exchange order of position 0 when the rotation is faulted
-    order_position = position if rotate or op["pattern"] != isa.EXCHANGE else 0
-    addresses = isa.pattern_addresses(op["pattern"], op["slot"], outer, inner, order_position, op["reg"])
-    if op["pattern"] == isa.EXCHANGE and not rotate:
+def schedule_op(op, outer, inner, position, order):
+    # Walk the exchange words in another order through position 0's pattern,
+    # keeping the engine's own place in every bank
+    pattern_position, pattern_inner = position, inner
+    if op["pattern"] == isa.EXCHANGE and order != "step":
+        pattern_position = 0
+        if order == "block":
+            pattern_inner = STEP_OF_WORD[(inner + 2 * position) & 63]
+    addresses = isa.pattern_addresses(op["pattern"], op["slot"], outer, pattern_inner, pattern_position, op["reg"])
+    if pattern_position != position:
         bank, address, exchange = addresses["sm_write"]
-        address = address - 2 * order_position + 2 * position
-        addresses["sm_write"] = (bank, address, exchange)
+        addresses["sm_write"] = (bank, address + 2 * position, exchange)
 
     # Collect register and data-memory reads
     registers = []
@@ -219,10 +230,10 @@ class Stats:
 # Engine
 
 class Engine:
-    def __init__(self, position, words, cluster, rotate):
+    def __init__(self, position, words, cluster, order):
         self.position = position
         self.cluster = cluster
-        self.items = flatten(words, position, rotate)
+        self.items = flatten(words, position, order)
         self.index = None
         self.transform = 0
         self.dm_ready = {}
@@ -259,9 +270,14 @@ class Engine:
 
         # Track the input ring and the mover
         self.take = None
+        self.take_moves = False
+        self.take_loaded = None
+        self.input_queue = deque()
+        self.turn = False
         self.ring_written = 0
         self.mover_enabled = True
         self.mover_requested = 0
+        self.mover_in_transit = 0
         self.mover_returned = {}
         self.landed = 0
 
@@ -307,6 +323,7 @@ class Engine:
                 return False
             self.landed = max(0, self.landed - AREA_WORDS)
             self.phase2 = True
+            self.mover_enabled = True
             self.operand_issued = self.operand_returned = self.operand_used = 0
             self.results_written[self.transform] = [0] * 8
             cluster.mark(f"phase2 {self.position}", self.transform, cycle)
@@ -352,7 +369,6 @@ class Engine:
         if self.index == 0:
             self.cluster.mark(f"start {self.position}", self.transform, cycle)
         if self.index == self.last_exchange:
-            self.mover_enabled = True
             self.cluster.mark(f"exchange end {self.position}", self.transform, cycle)
         self.index += 1
         return "issue"
@@ -374,8 +390,12 @@ class Engine:
     def step_port(self, cycle):
         if self.credits == 0:
             return
-        request = (self.next_write() or self.next_operand_read() or self.next_drain_read()
-                   or self.next_ring_write() or self.next_mover_read())
+
+        # Send a full input queue's word first, because it stalls the whole chain
+        if len(self.input_queue) == INPUT_QUEUE and self.ring_has_room():
+            request = self.next_ring_write()
+        else:
+            request = self.next_write() or self.next_operand_read() or self.next_mover_read() or self.next_in_turn()
         if request is None:
             return
         self.credits -= 1
@@ -412,9 +432,21 @@ class Engine:
     def operand_data(self, cycle, request):
         self.operand_returned += 1
 
+    def next_in_turn(self):
+        ring = bool(self.input_queue) and self.ring_has_room()
+        drain = self.drain_can_read()
+        if ring and (not self.turn or not drain):
+            self.turn = True
+            return self.next_ring_write()
+        if drain:
+            self.turn = False
+            return self.next_drain_read()
+        return None
+
+    def drain_can_read(self):
+        return bool(self.drain_queue) and self.drain_outstanding + len(self.drain_buffer) < DRAIN_BUFFER
+
     def next_drain_read(self):
-        if not self.drain_queue or self.drain_outstanding + len(self.drain_buffer) >= DRAIN_BUFFER:
-            return None
         transform, pair, k2 = self.drain_queue.popleft()
         self.drain_outstanding += 1
         return {"kind": "drain_read", "bank": self.position, "address": 128 + 16 * pair + k2,
@@ -426,26 +458,31 @@ class Engine:
         self.drain_buffer.append(request["tag"])
         self.cluster.stats.peak("engine drain buffer", len(self.drain_buffer) + self.drain_outstanding)
 
+    def ring_has_room(self):
+        return self.ring_written - self.mover_requested < RING_WORDS
+
     def next_ring_write(self):
-        if self.take is None or self.ring_written - self.mover_requested >= RING_WORDS:
-            return None
-        transform, row = self.take
-        self.take = None
+        transform, row = self.input_queue.popleft()
         self.ring_written += 1
         return {"kind": "ring_write", "bank": self.position, "address": row, "tag": (transform, row)}
 
     def next_mover_read(self):
-        if not self.mover_enabled or self.mover_requested >= self.ring_written:
+        if not self.mover_enabled or self.mover_requested >= self.ring_written or self.mover_in_transit >= MOVER_READS:
             return None
         row = self.mover_requested % RING_WORDS
         self.mover_requested += 1
+        self.mover_in_transit += 1
         if row == RING_WORDS - 1:
             self.mover_enabled = False
         return {"kind": "mover_read", "bank": self.position, "address": row,
                 "tag": (self.mover_requested - 1) // RING_WORDS, "on_data": self.mover_data}
 
     def mover_data(self, cycle, request):
+        self.cluster.at(cycle + 1, self.mover_write, request)
+
+    def mover_write(self, cycle, request):
         transform = request["tag"]
+        self.mover_in_transit -= 1
         slot = bitrev(request["address"], 7)
         if self.slots[slot]:
             self.cluster.stats.errors.append(f"engine {self.position} mover overwrites live slot {slot}")
@@ -459,7 +496,8 @@ class Engine:
         position = self.position
         head = link_in.head(cycle)
         head_take = head is not None and head["kind"] == "input" and self.word_count == 0
-        take_load = head_take and self.take is None
+        self.take_moves = self.take is not None and len(self.input_queue) < INPUT_QUEUE
+        take_load = head_take and (self.take is None or self.take_moves)
         owe = position != 0 and self.forward_count == position
         free = link_out.can_send()
         passing = head is not None and not head_take
@@ -477,7 +515,7 @@ class Engine:
                 else:
                     self.word_count += 1
             if take_load:
-                self.take = (word["transform"], word["row"])
+                self.take_loaded = (word["transform"], word["row"])
             else:
                 link_out.send(cycle, word)
                 if word["kind"] == "result":
@@ -488,26 +526,37 @@ class Engine:
             self.forward_count = 0
 
     def end_cycle(self):
-        clear = self.results_total == self.drain_returned
-        if self.cluster.fault == "no-barrier":
-            self.drained = clear and not self.phase2
-        else:
+        # Move the take register into the input queue
+        if self.take_moves:
+            self.input_queue.append(self.take)
+            self.take = None
+        if self.take_loaded is not None:
+            self.take = self.take_loaded
+            self.take_loaded = None
+        self.take_moves = False
+
+        # Raise drained once every result is read back, and drop it from phase 2 on
+        clear = self.results_total == self.drain_returned and not self.phase2
+        if self.cluster.barrier:
             waiting = self.index is not None and self.items[self.index] == ("sync", "drained")
             self.drained = clear and waiting
+        else:
+            self.drained = clear
 
 
 # Cluster
 
 class Cluster:
-    def __init__(self, transforms, ready_probability, seed, fault):
+    def __init__(self, transforms, ready_probability, seed, fault, barrier=False, order="step"):
         self.fault = fault
+        self.barrier = barrier
         self.stats = Stats()
         self.random = random.Random(seed)
         self.ready_probability = ready_probability
         self.transforms = transforms
         words = program.transform_program()
-        rotate = fault != "no-rotation"
-        self.engines = [Engine(p, words, self, rotate) for p in range(POSITIONS)]
+        order = "same" if fault == "no-rotation" else order
+        self.engines = [Engine(p, words, self, order) for p in range(POSITIONS)]
         self.banks = [Bank(p, self.stats) for p in range(POSITIONS)]
         self.queues = [deque() for _ in range(POSITIONS)]
         self.events = {}
@@ -515,9 +564,11 @@ class Cluster:
         self.marks = {}
 
         # Build the chain, a stage FIFO and an engine input buffer a position
-        self.stage_fifos = [Link(f"stage FIFO {p}", LINK_DEPTH, 1) for p in range(POSITIONS)]
+        # A word takes four cycles a hop: the engine's output register and the
+        # FIFO's entry, then the engine's input flop and buffer.
+        self.stage_fifos = [Link(f"stage FIFO {p}", LINK_DEPTH, 2) for p in range(POSITIONS)]
         self.skids = [Link(f"engine {p} input", LINK_DEPTH, 2) for p in range(POSITIONS)]
-        self.result_fifo = Link("result FIFO", RESULT_FIFO_DEPTH, 1)
+        self.result_fifo = Link("result FIFO", RESULT_FIFO_DEPTH, 2)
         self.east = deque()
 
         # Count input beats and words
@@ -542,7 +593,7 @@ class Cluster:
     # Crossbar
 
     def crossbar_request(self, cycle, request):
-        request["eligible"] = cycle + 1
+        request["eligible"] = cycle + REQUEST_TO_GRANT
         queue = self.queues[request["master"]]
         queue.append(request)
         self.stats.peak("crossbar master queue", len(queue))
@@ -749,6 +800,13 @@ def report(cluster, cycles, label):
                    for p in range(POSITIONS) for m in steady)
     print(f"  exchange stage           {exchange:8d} cycles at most, from the interlock to the last write")
 
+    # Time the first transform's exchange stage, which no earlier drain holds back
+    first_exchange = max(cluster.marks[f"exchange end {p}"][0] - cluster.marks[f"exchange {p}"][0]
+                         for p in range(POSITIONS))
+    first_starts = [cluster.marks[f"exchange {p}"][0] - starts[0] for p in range(POSITIONS)]
+    print(f"  first exchange stage     {first_exchange:8d} cycles at most, started {min(first_starts):+d} to "
+          f"{max(first_starts):+d} after transform 0's phase-1 start")
+
     # Find the full-issue window and phase 1 with the drain
     length, window = full_issue_window(cluster, first, last, strict=True)
     owner = max(m for m in starts if starts[m] <= window)
@@ -800,15 +858,19 @@ def main():
     parser.add_argument("--transforms", type=int, default=12, help="back-to-back transforms a run")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random r_out_ready run")
     parser.add_argument("--ready", type=float, default=0.5, help="r_out_ready probability of the random run")
-    parser.add_argument("--fault", choices=["no-rotation", "no-barrier", "greedy-insert", "no-drain-interlock"],
+    parser.add_argument("--fault", choices=["no-rotation", "greedy-insert", "no-drain-interlock"],
                         help="run a broken schedule, to see the checks fail")
+    parser.add_argument("--order", choices=["step", "block"], default="step",
+                        help="exchange order: a bank a butterfly as built, or two butterflies a bank as first planned")
+    parser.add_argument("--barrier", action="store_true",
+                        help="raise drained only while waiting at the exchange stage, so all engines start it together")
     args = parser.parse_args()
     failures = []
 
     # Run with the east port always ready, then with random back-pressure
     for label, probability in (("r_out_ready held at 1", 1.0), (f"r_out_ready random, {args.ready:.0%}", args.ready)):
         print(f"running {args.transforms} transforms, {label}", flush=True)
-        cluster = Cluster(args.transforms, probability, args.seed, args.fault)
+        cluster = Cluster(args.transforms, probability, args.seed, args.fault, args.barrier, args.order)
         try:
             cycles = cluster.run(args.transforms * 6000)
         except Fault as error:
