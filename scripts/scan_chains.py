@@ -45,6 +45,43 @@ def data_pin(graph, clamp, blocks):
     return found[0] if len(found) == 1 else None
 
 
+def root_of(graph, net):
+    """The net behind a tree of buffers and inverters, with the count of inversions modulo 2."""
+    inversions = 0
+    for _ in range(24):
+        driver = graph.driver.get(net)
+        if driver is None:
+            break
+        cell, pins = graph.module.instances[driver[0]]
+        if re.match(r"(INV|CKINV)", cell):
+            inversions += 1
+        elif not re.match(r"(BUF|HB|CKBUF)", cell):
+            break
+        net = pins["A"][0]
+    return net, inversions % 2
+
+
+def find_clamps(graph, blocks, least=16):
+    """Every AND gate that joins a hardened block's output with an isolation enable.
+
+    Returns (name, enable pin). The layout's repair may rename a clamp, clone
+    the enable's gate, or merge a clamp into the gate behind it, so clamps are
+    found by structure: an AND gate with one input from a block, whose other
+    input comes, through buffers and inverters, from a net that at least
+    `least` such gates share. A gate whose other input is a lone functional
+    signal is not a clamp.
+    """
+    candidates = []
+    for name, (cell, pins) in sorted(graph.module.instances.items()):
+        if cell.startswith("AND2"):
+            data = data_pin(graph, name, blocks)
+            if data is not None:
+                enable = "B" if data == "A" else "A"
+                candidates.append((name, enable, root_of(graph, pins[enable][0])))
+    roots = [candidate[2] for candidate in candidates]
+    return [(name, enable) for name, enable, root in candidates if roots.count(root) >= least]
+
+
 def follow(graph, start, blocks, limit=12):
     """Find the chain element behind a net, through buffers, inverters and clamps.
 
@@ -71,7 +108,7 @@ def follow(graph, start, blocks, limit=12):
                     ahead += [(bit, inversions) for bit in pins["Y"]]
                 elif re.match(r"(INV|CKINV)", cell) and pin == "A":
                     ahead += [(bit, inversions + 1) for bit in pins["Y"]]
-                elif name.endswith("u_clamp.u_and") and pin == data_pin(graph, name, blocks):
+                elif cell.startswith("AND2") and blocks and pin == data_pin(graph, name, blocks):
                     ahead += [(bit, inversions) for bit in pins["Y"]]
         frontier = ahead
         if not frontier:
@@ -196,16 +233,11 @@ def main():
             print(f"chains: {name} at position {position} of chain {index}, to hold {value}")
 
     # Find the isolation clamps, whose pass input must stay high in test mode
-    clamps = []
-    for name in sorted(name for name in top.instances if name.endswith("u_clamp.u_and")):
-        data = data_pin(graph, name, blocks)
-        if data is None:
-            print(f"chains: clamp {name} has no input from an engine")
-            faults += 1
-        else:
-            clamps.append((name, "B" if data == "A" else "A"))
+    clamps = find_clamps(graph, blocks)
     if arguments.probe:
-        print(f"chains: {len(clamps)} clamps, {sum(1 for clamp in clamps if clamp[1] == 'A')} with swapped inputs")
+        renamed = sum(1 for clamp in clamps if not clamp[0].endswith("u_clamp.u_and"))
+        print(f"chains: {len(clamps)} clamps, {sum(1 for clamp in clamps if clamp[1] == 'A')} with swapped inputs, "
+              f"{renamed} renamed by the layout")
         if not clamps:
             faults += 1
 
