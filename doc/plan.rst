@@ -60,8 +60,10 @@ and the stage FIFO index all use *p*.
 Engine
 ------
 
-Each engine has two lanes, a sequencer and four SRAMs, about 27,000 cells
-(estimate). A lane contains:
+Each engine has two lanes, a sequencer and four SRAMs. Its first synthesis
+gave 19,025 cells (run engine-place-c172638), against the 27,000 of the
+estimate, and the outline under Floorplan is sized from that count. A lane
+contains:
 
 - a complex multiply-add C ± A×B on 16-bit I/Q operands with optional
   halving, in three stages. The first two form and compress the partial
@@ -446,7 +448,8 @@ Floorplan
 
 Two rows of four engines face a central spine that runs west to east. The
 south row is mirrored (MX), so every engine's pin edge faces the spine. The
-engine outline comes from its area at 52% utilization:
+engine outline comes from the area of its first synthesis (run
+engine-place-c172638) at 52% utilization:
 
 .. list-table::
    :header-rows: 1
@@ -454,20 +457,21 @@ engine outline comes from its area at 52% utilization:
 
    * - Item
      - Area
-   * - cells, 27,000 × 0.13 µm² × 1.25 for scan, clock tree and repair
-     - 4,388 µm²
+   * - 19,025 cells, with every flop at the size of its scan twin
+     - 3,646.5 µm²
    * - two ``fakeregfile_128x64``, 8.36 × 33.6 µm
-     - 562 µm²
+     - 561.8 µm²
    * - one ``fakeram_256x64``, 16.72 × 42.0 µm
-     - 702 µm²
+     - 702.2 µm²
    * - one ``fakeram7_64x28``, 14.63 × 6.0 µm
-     - 88 µm²
-   * - core at 52%, (4,388 + 1,352) / 0.52
-     - 11,037 µm², 105.1 µm square
+     - 87.8 µm²
+   * - core at 52%, (3,646.5 + 1,351.8) / 0.52
+     - 9,612 µm², 98.06 × 98.28 µm on whole sites and rows
 
-With a 1.08 µm margin on every side the engine is about 107 µm square. The
-outline is fixed at RTL freeze from the synthesized cell count, and the macro
-sizes come from abstract views, so these figures are estimates.
+With a 1.08 µm margin on every side the engine die is 100.22 × 100.44 µm. The
+plan first sized it from the estimate of 27,000 cells, with a quarter added
+for scan, clock tree and repair, at about 107 µm square. The macro sizes come
+from abstract views, so these figures are estimates.
 
 The bank sits next to the pin edge because the spine reaches it, each data
 memory beside its lane, and the program SRAM beside the sequencer. Macro pins
@@ -478,12 +482,17 @@ The spine is sized by its wiring. The request and response buses of a master
 and a bank are 283 wires an engine, and with the chain and the ring about
 1,270 wires cross the spine beside its middle. M4 and M6 give 36.5 horizontal
 tracks a µm, and at 60% use of the tracks those wires need 58 µm, so the spine
-is 60.48 µm (224 rows). The top's own 17,000 cells (2,760 µm² with growth) fill
-about 10% of it.
+is 60.48 µm (224 rows).
+
+Synthesis gave the top 33,230 cells of its own (run top-place-c172638), almost
+twice the 17,000 of the estimate. Most of the difference is the 9,717 flops of
+the stage FIFOs, request queues and crossbar registers, together with the
+inverters that synthesis adds to flops that have only an inverted output.
 
 The channels between engines are 8.64 µm, within the specification's 12 µm.
-The die is then 4 × 107.2 + 3 × 8.64 + 2 × 4.32 = 463 µm wide and
-2 × 107.2 + 60.48 + 2 × 4.32 = 284 µm high (estimate).
+Four engine outlines and three channels across, and two outlines and the spine
+high, with a 4.32 µm margin on every side and the core rounded up to the
+placement grid, give a die of 435.51 × 270.00 µm (run top-place-c172638).
 
 .. list-table::
    :header-rows: 1
