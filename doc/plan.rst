@@ -95,10 +95,9 @@ shared memory. The top's crossbar reaches it through the engine's bank port.
 Every engine output comes from a flop and every input goes to a flop or a
 macro pin, so that the clamps and the spine's wires have the rest of the cycle.
 
-The engine's shared-memory port sends at most one request a cycle, in this
-order of priority: lane writes (exchange and results), phase-2 operand reads,
-result drain reads, input ring writes, input mover reads. It needs these
-buffers, which the cycle model assumes:
+The engine's shared-memory port sends at most one request a cycle, in the order
+of priority given in Gorai-FFTC engine (Ports and timing). It has these
+buffers, which the cycle model follows:
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +108,7 @@ buffers, which the cycle model assumes:
      - Use
    * - operand prefetch
      - 16
-     - phase-2 operands of one column pair, read ahead from the own bank
+     - phase-2 operands, 8 a lane, read ahead from the own bank
    * - lane write buffer
      - 8
      - shared-memory writes, counted from issue, so 5 are in the pipeline
@@ -119,9 +118,12 @@ buffers, which the cycle model assumes:
    * - chain input buffer
      - 4
      - chain words, with a registered ready
-   * - take register
-     - 1
-     - the engine's own input word, until its ring write is sent
+   * - take register and input queue
+     - 3
+     - the engine's own input words, until their ring writes are sent
+   * - mover reads
+     - 8
+     - ring words read and not yet written into the data memories
 
 Transform mapping
 -----------------
@@ -145,8 +147,9 @@ same *k* in the same cycle, and write-back sends the word (*y_p[k]*,
 *y_p+8[k]*) straight to the bank of the engine that reads it in phase 2, at
 one word a cycle, which is the rate of the engine's shared-memory port. Bank
 (*k* div 2) mod 8 takes word 128 + 16 (*k* div 16) + 2 *p* + (*k* mod 2). The
-engine at position *p* starts its stage-7 order *p* banks ahead, so that in a
-cycle the eight engines write eight different banks.
+engine at position *p* starts stage 7 at bank *p* and moves to the next bank
+with every butterfly, so that eight engines that run in step write eight
+different banks in every cycle.
 
 Phase 2 (stages 8 to 11) gives each engine eight column pairs. Lane 0 of the
 engine at position *p* computes column *c* = 16 *j* + 2 *p* and lane 1 column
@@ -183,12 +186,11 @@ Interlocks
 Four interlocks keep the shared areas safe. Each has a test or a model check in
 Design review.
 
-- Exchange barrier. An engine raises ``ctl_drained`` only while it waits at the
-  start of stage 7 and every result it has written has been read back from its
-  bank. It starts stage 7 when ``ctl_drained_all``, the registered AND of all
-  eight, is 1. So stage 7 never overwrites results that have not been drained,
-  and all eight engines start stage 7 in the same cycle, which the rotation
-  needs.
+- Drained. An engine's ``ctl_drained`` is 1 after reset and from the return
+  of its 128th drain read of a transform until the next transform's phase 2
+  starts. The engine starts stage 7 only when ``ctl_drained_all``, the top's
+  registered AND of all eight, is 1, so stage 7 never overwrites results that
+  have not been drained.
 - Exchange landed. Each engine counts the exchange writes that land in its
   bank, and phase 2 starts only when all 128 have landed.
 - Input ring. An engine writes ring word *m* only after the mover has read
@@ -196,9 +198,24 @@ Design review.
 - Run. Transforms start, and ``s_in_ready`` rises, only while CTRL.RUN is 1,
   which reset and power-off clear.
 
-The barrier cannot deadlock. An engine reaches stage 7 of a transform after its
-own phase 1, which needs only its input, and it drains its results without
-waiting for any other engine's stage 7.
+The wait cannot deadlock. An engine reaches stage 7 of a transform after its
+own phase 1, which needs only its input, and every engine drains its results
+without waiting for any other engine's stage 7.
+
+The RTL has this drained signal, not the stage-7 barrier of the first plan, in
+which ``ctl_drained`` was 1 only while the engine waited at the start of stage 7.
+The engines still run stage 7 in step when transforms follow each other. The
+previous transform's drain ends after phase 1, so every engine waits for
+``ctl_drained_all``, which releases all eight in the same cycle. Phase 2 then
+starts in the same cycle everywhere, because it waits for the last exchange
+word, and so do the movers and the next transform. After reset or a pause
+``ctl_drained_all`` is already 1, and each engine starts stage 7 when its phase
+1 ends, 5 cycles after the engine upstream, because its input arrived that much
+later. That first stage 7 also meets the ring writes of the next transform's
+input, which in steady operation end before stage 7, and in the cycle model it
+takes up to 223 cycles instead of 130. With the barrier (``--barrier``) the
+model gives the same steady period and a first stage 7 of 248 cycles, so the
+barrier would gain nothing.
 
 The drain runs whenever results are in the bank and never waits for the next
 transform, so the last transform before a pause or a power-off leaves too.
@@ -223,22 +240,29 @@ Design review gives the failing case behind each.
      - Each engine takes one word a row that holds both of its lanes'
        samples, so the input ring and the mover move one word per row.
    * - Column-major output order
-     - A column pair's results can leave as soon as it is finished, which
-       opens the drain 131 cycles into phase 2 instead of at its end.
-   * - Overwrite interlock and exchange barrier on ``ctl_drained``
+     - A column pair's results can leave as soon as it is finished, so the
+       first result beat leaves the east port 153 cycles into phase 2 instead
+       of after its end.
+   * - Overwrite interlock on ``ctl_drained``
      - Stage 7 of one transform writes the area that holds the results of the
-       one before. The same signal also starts stage 7 in every engine in one
-       cycle. Without the barrier, the input reaches position *p* about 4
-       cycles after position *p* − 1, which shifts each engine by one bank
-       step and cancels the rotation.
+       one before. The wait for the drain also starts stage 7 in every engine
+       in one cycle when transforms follow each other, so the planned barrier
+       was not built.
+   * - Stage 7 moves to the next bank with every butterfly instead of every
+       second one
+     - Engines that start stage 7 out of step meet less often on a bank. In
+       the cycle model the first stage 7 after reset takes 223 cycles instead
+       of 278 (``--order block``). Steady stage 7 takes 130 cycles with
+       either order.
    * - Exchange-landed counter
      - A late engine's exchange words could be read before they land.
    * - C interlock
      - The forward path holds only the last result, so a C made two
        operations earlier must come from the register file after write-back.
    * - Position 0 passes a waiting input word before it inserts a result
-     - Otherwise position 0 fills every free chain slot with results, input
-       and drain run one after the other, and the period is 2,173 cycles.
+     - Otherwise position 0 fills every free chain slot with results and
+       holds back the input behind it, and the cycle model's period is 1,769
+       cycles (``--fault greedy-insert``).
    * - Inter-phase twiddles folded into the column butterflies
      - A separate twiddle multiply would cost 128 more operations a lane.
    * - Run bit
@@ -294,56 +318,84 @@ the specification's period of 1,650 cycles at two lanes leaves 242 cycles for
 program control, waits and bubbles.
 
 The cycle model (``model/cycle.py``) runs the committed transform program on
-all eight engines, with the crossbar, the chain with registered ready, the
-input ring and mover, the drain, the east output, and every bank and
-data-memory word checked for overwrites and stale reads. The figures below come
-from ``python3 model/cycle.py``, which runs 12 back-to-back transforms and
-measures transforms 6 to 9. They rest on the engine buffers above and on
-one-cycle SRAM access, so they are estimates until the RTL runs.
+all eight engines as they were built, with the crossbar, the chain with
+registered ready, the input ring and mover, the drain, the east output, and
+every bank and data-memory word checked for overwrites and stale reads. The
+model's figures below come from ``python3 model/cycle.py``, which runs 12
+back-to-back transforms and measures transforms 6 to 9. They rest on one-cycle
+SRAM access, so they are estimates. The RTL's figures come from the runs named
+beside them, and Gorai-FFTC engine (Transform flow) splits the RTL's period by
+cause.
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 34 36 30
 
    * - Figure
-     - Value
+     - Cycle model
+     - RTL
    * - period, ``r_out_ready`` held at 1
-     - 1,460 cycles, 190 under the target
+     - 1,515 cycles
+     - 1,505 cycles (bench: test=workload)
    * - of which operations
+     - 1,408 cycles
      - 1,408 cycles
    * - of which loop and sync words and twiddle loads
      - 38 cycles
+     -
    * - of which waits
-     - 14 cycles: 7 for landed exchange words, 5 for phase-2 operands, 1 at
-       the barrier, 1 for the mover
-   * - stage 7, from the barrier to the last write
-     - 130 cycles
+     - 69 cycles: 53 for ``ctl_drained_all``, 8 for landed exchange words,
+       7 for phase-2 operands, 1 for the mover
+     -
+   * - stage 7, from the drained wait to the last write
+     - 130 cycles, started by all engines in one cycle
+     -
+   * - first stage 7 after reset
+     - 223 cycles, started 776 to 811 cycles after the phase-1 start
+     -
    * - phase 2 start, program end
-     - 915 and 1,458 cycles after the phase-1 start
+     - 968 and 1,513 cycles after the phase-1 start
+     -
    * - bank use
-     - 52.6%, 768 accesses a bank per transform
+     - 50.7%, 768 accesses a bank per transform
+     -
    * - drain window at the east port
-     - 1,046 to 2,223 cycles after the transform's phase-1 start, 1,178
+     - 1,121 to 2,368 cycles after the transform's phase-1 start, 1,248
        cycles for 1,024 beats
+     -
    * - next stage 7
-     - 2,237 cycles after the transform's phase-1 start
+     - 2,344 cycles after the transform's phase-1 start
+     -
    * - full-issue window
-     - 128 cycles, from 3 cycles after a phase-1 start, which is 417 cycles
+     - 128 cycles, from 3 cycles after a phase-1 start, which is 397 cycles
        after the first result beat of the previous transform at the east
        port
+     -
    * - phase 1 with the drain
-     - 697 cycles from the phase-1 start, all lanes issue in 98.9% of them,
-       25.5% bank use
+     - 680 cycles from the phase-1 start, all lanes issue in 98.8% of them,
+       23.8% bank use
+     - 391 cycles in which every engine is in the phase-1 group loop
+       (bench: test=workload)
    * - period, ``r_out_ready`` random at 80%
-     - 1,611 cycles (``--ready 0.8``)
+     - 1,748 cycles (``--ready 0.8``)
+     - 1,702 cycles, the mean spacing of the first result beats of
+       transforms 1 to 6 (engine development bench, ``+test=transforms
+       +transforms=8 +ready=80``)
    * - period, ``r_out_ready`` random at 50%
-     - 2,277 cycles, set by the port (2,048 cycles for 1,024 beats)
+     - 2,435 cycles
+     - 2,367 cycles, measured the same way (``+ready=50``)
 
 The 768 bank accesses are 128 each of ring writes, mover reads, exchange
 writes, phase-2 operand reads, result writes and drain reads. The full-issue
-window is one phase-1 stage, because each stage starts with its loop word. The
-drain ends 14 cycles before the next stage 7 at full rate. A slower receiver
-holds the engines at the barrier, and the period grows with it.
+window is one phase-1 stage, because each stage starts with its loop word.
+
+At full rate the drain sets the period. Every engine finishes phase 1 before
+the previous transform's last result has been read back, and waits for
+``ctl_drained_all``. A slower receiver holds the engines there longer, so with
+``r_out_ready`` at 80% the period exceeds the specification's 1,650 cycles in
+the model and in the RTL. At full rate the model's engines wait longer for the
+drain than the RTL's (Gorai-FFTC engine, Transform flow) and run the rest of
+the transform slightly faster, which leaves the model 10 cycles above the RTL.
 
 Peak occupancy against capacity:
 
@@ -367,23 +419,24 @@ Peak occupancy against capacity:
      - 16
      - 16
    * - lane write buffer
-     - 5
+     - 8
      - 8
    * - drain buffer
      - 4
      - 4
    * - crossbar queue of a master
-     - 2
+     - 4
      - 4
    * - stage FIFO
      - 4
      - 4
 
-The model fails when the period exceeds 1,650 cycles, when stage 7 takes more
-than 130 cycles, when a table overflows, when a word is overwritten or read
-stale, or when a result beat is lost, repeated or out of order. Add
-``--fault no-rotation``, ``--fault no-barrier``, ``--fault greedy-insert`` or
-``--fault no-drain-interlock`` to see it fail on a broken schedule.
+The model fails when the period exceeds
+1,650 cycles, when a steady stage 7 takes more than 130 cycles, when a table
+overflows, when a word is overwritten or read stale, or when a result beat is
+lost, repeated or out of order. Add ``--fault no-rotation``,
+``--fault greedy-insert`` or ``--fault no-drain-interlock`` to see it fail on a
+broken schedule.
 
 Shared memory
 -------------
@@ -424,7 +477,9 @@ in exactly 7 cycles, one for each register on its path:
      - from the spine to the engine, under 60 µm
 
 Only legs 2 and 6 cross the spine's length, so they set the spine's wiring. A
-cycle that a request waits in its queue adds one cycle.
+cycle that a request waits in its queue adds one cycle. The crossbar's unit
+test (``tests/unit_top/run.sh crossbar``) checks the 7-cycle latency and the
+round-robin order.
 
 Chain
 -----
@@ -437,8 +492,8 @@ a cycle. Position 7 feeds a four-entry result FIFO and a two-entry register at
 the east edge.
 
 Each link carries 1,024 words a transform, input words for the positions
-downstream and result beats from the positions upstream. That is 70% of a link
-at 1,460 cycles. Position *p* > 0 inserts its beat of a group right after it
+downstream and result beats from the positions upstream. That is 68% of a link
+at the measured period. Position *p* > 0 inserts its beat of a group right after it
 passes the beat of position *p* − 1, and holds the chain while it owes a beat
 that is not ready. Position 0 inserts a beat whenever it has one and no input
 word is waiting.
@@ -606,8 +661,9 @@ Known risks
 - Legs 2 and 6 of a shared-memory read cross up to 348 µm of spine through
   narrow channels and a clamp, and must each fit one cycle.
 - The sample input leaves 411 ps, 35% of the period.
-- The drain ends 14 cycles before the next stage 7, so any slowdown of the
-  result path shows at once in the period, up to the 190 spare cycles.
+- The drain sets the period, so any slowdown of the result path shows at once
+  in it. The measured period leaves 145 cycles to the specification's 1,650,
+  and a receiver that takes a beat in only 80% of the cycles uses them up.
 - Split M8 and M9 thin the power metal over every engine.
 - The SRAMs have only abstract and typical views, so the outline, the one-cycle
   SRAM access and the 2.5 mW per SRAM are estimates.
