@@ -20,9 +20,13 @@ module gorai_flop_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
 
   // Store and advance
+  // Entries are chosen by comparing the pointer with each index, so that a
+  // depth other than a power of two never addresses past the last entry.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && (write_pointer == POINTER_BITS'(i))) begin
+        entries[i] <= push_data;
+      end
     end
   end
 
@@ -42,7 +46,16 @@ module gorai_flop_fifo #(
     end
   end
 
-  assign head_data = entries[read_pointer];
+  // Select the head entry
+  always_comb begin
+    head_data = entries[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head_data = entries[i];
+      end
+    end
+  end
+
   assign empty = (count == '0);
 
 endmodule
