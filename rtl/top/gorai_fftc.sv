@@ -28,8 +28,8 @@ module gorai_fftc (
   localparam int STATIONS = ENGINES + 1;
   localparam int CLAMPED_BITS = 251;
 
-  // Pack chain positions, engine e in bits 3e+2:3e
-  localparam logic [23:0] ENGINE_POSITIONS = 24'hF59D10;
+  // Chain position of each engine
+  localparam logic [ENGINES-1:0][2:0] POSITION = 24'hF59D10;
 
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
@@ -148,6 +148,27 @@ module gorai_fftc (
   logic [ENGINES-1:0][31:0] cfg_req_wdata;
   logic [ENGINES-1:0]       cfg_rsp_valid;
   logic [ENGINES-1:0][31:0] cfg_rsp_rdata;
+
+  // Engine outputs ahead of the clamps by engine number
+  logic [ENGINES-1:0]       busy_raw;
+  logic [ENGINES-1:0]       drained_raw;
+  logic [ENGINES-1:0]       error_raw;
+  logic [ENGINES-1:0]       cfg_rsp_valid_raw;
+  logic [ENGINES-1:0][31:0] cfg_rsp_rdata_raw;
+  logic [ENGINES-1:0]       smm_req_valid_raw;
+  logic [ENGINES-1:0]       smm_req_write_raw;
+  logic [ENGINES-1:0]       smm_req_exchange_raw;
+  logic [ENGINES-1:0][2:0]  smm_req_bank_raw;
+  logic [ENGINES-1:0][7:0]  smm_req_addr_raw;
+  logic [ENGINES-1:0][63:0] smm_req_wdata_raw;
+  logic [ENGINES-1:0]       smb_rsp_valid_raw;
+  logic [ENGINES-1:0][63:0] smb_rsp_rdata_raw;
+  logic [ENGINES-1:0]       fifo_in_ready_raw;
+  logic [ENGINES-1:0]       fifo_out_valid_raw;
+  logic [ENGINES-1:0][63:0] fifo_out_data_raw;
+  logic [ENGINES-1:0]       fifo_out_result_raw;
+  logic [ENGINES-1:0]       fifo_out_last_raw;
+  logic [ENGINES-1:0][3:0]  scan_out_raw;
 
   // Synchronize both resets
   gorai_reset_sync u_core_reset (
@@ -481,90 +502,394 @@ module gorai_fftc (
     .result_last_error   (result_last_error),
     .delivered_count     (delivered_count),
     .dropped_count       (dropped_count),
-    .engine_positions    (ENGINE_POSITIONS)
+    .engine_positions    (POSITION)
   );
 
-  // Engines and their clamps
-  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    localparam int P = int'(ENGINE_POSITIONS[3*e +: 3]);
+  // Instantiate the north row, west to east
+  gorai_engine u_engine_0 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[0]),
+    .ctl_position     (POSITION[0]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[0]),
+    .ctl_drained      (drained_raw[0]),
+    .ctl_error        (error_raw[0]),
+    .cfg_req_valid    (cfg_req_valid[0]),
+    .cfg_req_write    (cfg_req_write[0]),
+    .cfg_req_addr     (cfg_req_addr[0][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[0]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[0]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[0]),
+    .smm_req_valid    (smm_req_valid_raw[0]),
+    .smm_req_write    (smm_req_write_raw[0]),
+    .smm_req_exchange (smm_req_exchange_raw[0]),
+    .smm_req_bank     (smm_req_bank_raw[0]),
+    .smm_req_addr     (smm_req_addr_raw[0]),
+    .smm_req_wdata    (smm_req_wdata_raw[0]),
+    .smm_req_credit   (smm_req_credit[POSITION[0]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[0]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[0]]),
+    .smb_req_valid    (smb_req_valid[POSITION[0]]),
+    .smb_req_write    (smb_req_write[POSITION[0]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[0]]),
+    .smb_req_addr     (smb_req_addr[POSITION[0]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[0]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[0]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[0]),
+    .fifo_in_valid    (stage_out_valid[POSITION[0]]),
+    .fifo_in_data     (stage_out_data[POSITION[0]]),
+    .fifo_in_result   (stage_out_result[POSITION[0]]),
+    .fifo_in_last     (stage_out_last[POSITION[0]]),
+    .fifo_in_ready    (fifo_in_ready_raw[0]),
+    .fifo_out_valid   (fifo_out_valid_raw[0]),
+    .fifo_out_data    (fifo_out_data_raw[0]),
+    .fifo_out_result  (fifo_out_result_raw[0]),
+    .fifo_out_last    (fifo_out_last_raw[0]),
+    .fifo_out_ready   (chain_ready[POSITION[0]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (scan_out_raw[0])
+  );
 
-    logic        busy_raw;
-    logic        drained_raw;
-    logic        error_raw;
-    logic        cfg_rsp_valid_raw;
-    logic [31:0] cfg_rsp_rdata_raw;
-    logic        smm_req_valid_raw;
-    logic        smm_req_write_raw;
-    logic        smm_req_exchange_raw;
-    logic [2:0]  smm_req_bank_raw;
-    logic [7:0]  smm_req_addr_raw;
-    logic [63:0] smm_req_wdata_raw;
-    logic        smb_rsp_valid_raw;
-    logic [63:0] smb_rsp_rdata_raw;
-    logic        fifo_in_ready_raw;
-    logic        fifo_out_valid_raw;
-    logic [63:0] fifo_out_data_raw;
-    logic        fifo_out_result_raw;
-    logic        fifo_out_last_raw;
-    logic [3:0]  scan_out_raw;
+  gorai_engine u_engine_1 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[1]),
+    .ctl_position     (POSITION[1]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[1]),
+    .ctl_drained      (drained_raw[1]),
+    .ctl_error        (error_raw[1]),
+    .cfg_req_valid    (cfg_req_valid[1]),
+    .cfg_req_write    (cfg_req_write[1]),
+    .cfg_req_addr     (cfg_req_addr[1][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[1]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[1]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[1]),
+    .smm_req_valid    (smm_req_valid_raw[1]),
+    .smm_req_write    (smm_req_write_raw[1]),
+    .smm_req_exchange (smm_req_exchange_raw[1]),
+    .smm_req_bank     (smm_req_bank_raw[1]),
+    .smm_req_addr     (smm_req_addr_raw[1]),
+    .smm_req_wdata    (smm_req_wdata_raw[1]),
+    .smm_req_credit   (smm_req_credit[POSITION[1]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[1]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[1]]),
+    .smb_req_valid    (smb_req_valid[POSITION[1]]),
+    .smb_req_write    (smb_req_write[POSITION[1]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[1]]),
+    .smb_req_addr     (smb_req_addr[POSITION[1]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[1]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[1]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[1]),
+    .fifo_in_valid    (stage_out_valid[POSITION[1]]),
+    .fifo_in_data     (stage_out_data[POSITION[1]]),
+    .fifo_in_result   (stage_out_result[POSITION[1]]),
+    .fifo_in_last     (stage_out_last[POSITION[1]]),
+    .fifo_in_ready    (fifo_in_ready_raw[1]),
+    .fifo_out_valid   (fifo_out_valid_raw[1]),
+    .fifo_out_data    (fifo_out_data_raw[1]),
+    .fifo_out_result  (fifo_out_result_raw[1]),
+    .fifo_out_last    (fifo_out_last_raw[1]),
+    .fifo_out_ready   (chain_ready[POSITION[1]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (scan_out_raw[1])
+  );
+
+  gorai_engine u_engine_2 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[2]),
+    .ctl_position     (POSITION[2]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[2]),
+    .ctl_drained      (drained_raw[2]),
+    .ctl_error        (error_raw[2]),
+    .cfg_req_valid    (cfg_req_valid[2]),
+    .cfg_req_write    (cfg_req_write[2]),
+    .cfg_req_addr     (cfg_req_addr[2][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[2]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[2]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[2]),
+    .smm_req_valid    (smm_req_valid_raw[2]),
+    .smm_req_write    (smm_req_write_raw[2]),
+    .smm_req_exchange (smm_req_exchange_raw[2]),
+    .smm_req_bank     (smm_req_bank_raw[2]),
+    .smm_req_addr     (smm_req_addr_raw[2]),
+    .smm_req_wdata    (smm_req_wdata_raw[2]),
+    .smm_req_credit   (smm_req_credit[POSITION[2]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[2]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[2]]),
+    .smb_req_valid    (smb_req_valid[POSITION[2]]),
+    .smb_req_write    (smb_req_write[POSITION[2]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[2]]),
+    .smb_req_addr     (smb_req_addr[POSITION[2]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[2]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[2]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[2]),
+    .fifo_in_valid    (stage_out_valid[POSITION[2]]),
+    .fifo_in_data     (stage_out_data[POSITION[2]]),
+    .fifo_in_result   (stage_out_result[POSITION[2]]),
+    .fifo_in_last     (stage_out_last[POSITION[2]]),
+    .fifo_in_ready    (fifo_in_ready_raw[2]),
+    .fifo_out_valid   (fifo_out_valid_raw[2]),
+    .fifo_out_data    (fifo_out_data_raw[2]),
+    .fifo_out_result  (fifo_out_result_raw[2]),
+    .fifo_out_last    (fifo_out_last_raw[2]),
+    .fifo_out_ready   (chain_ready[POSITION[2]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[11:8]),
+    .scan_out         (scan_out_raw[2])
+  );
+
+  gorai_engine u_engine_3 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[3]),
+    .ctl_position     (POSITION[3]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[3]),
+    .ctl_drained      (drained_raw[3]),
+    .ctl_error        (error_raw[3]),
+    .cfg_req_valid    (cfg_req_valid[3]),
+    .cfg_req_write    (cfg_req_write[3]),
+    .cfg_req_addr     (cfg_req_addr[3][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[3]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[3]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[3]),
+    .smm_req_valid    (smm_req_valid_raw[3]),
+    .smm_req_write    (smm_req_write_raw[3]),
+    .smm_req_exchange (smm_req_exchange_raw[3]),
+    .smm_req_bank     (smm_req_bank_raw[3]),
+    .smm_req_addr     (smm_req_addr_raw[3]),
+    .smm_req_wdata    (smm_req_wdata_raw[3]),
+    .smm_req_credit   (smm_req_credit[POSITION[3]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[3]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[3]]),
+    .smb_req_valid    (smb_req_valid[POSITION[3]]),
+    .smb_req_write    (smb_req_write[POSITION[3]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[3]]),
+    .smb_req_addr     (smb_req_addr[POSITION[3]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[3]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[3]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[3]),
+    .fifo_in_valid    (stage_out_valid[POSITION[3]]),
+    .fifo_in_data     (stage_out_data[POSITION[3]]),
+    .fifo_in_result   (stage_out_result[POSITION[3]]),
+    .fifo_in_last     (stage_out_last[POSITION[3]]),
+    .fifo_in_ready    (fifo_in_ready_raw[3]),
+    .fifo_out_valid   (fifo_out_valid_raw[3]),
+    .fifo_out_data    (fifo_out_data_raw[3]),
+    .fifo_out_result  (fifo_out_result_raw[3]),
+    .fifo_out_last    (fifo_out_last_raw[3]),
+    .fifo_out_ready   (chain_ready[POSITION[3]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[15:12]),
+    .scan_out         (scan_out_raw[3])
+  );
+
+  // Instantiate the south row, west to east
+  gorai_engine u_engine_4 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[4]),
+    .ctl_position     (POSITION[4]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[4]),
+    .ctl_drained      (drained_raw[4]),
+    .ctl_error        (error_raw[4]),
+    .cfg_req_valid    (cfg_req_valid[4]),
+    .cfg_req_write    (cfg_req_write[4]),
+    .cfg_req_addr     (cfg_req_addr[4][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[4]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[4]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[4]),
+    .smm_req_valid    (smm_req_valid_raw[4]),
+    .smm_req_write    (smm_req_write_raw[4]),
+    .smm_req_exchange (smm_req_exchange_raw[4]),
+    .smm_req_bank     (smm_req_bank_raw[4]),
+    .smm_req_addr     (smm_req_addr_raw[4]),
+    .smm_req_wdata    (smm_req_wdata_raw[4]),
+    .smm_req_credit   (smm_req_credit[POSITION[4]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[4]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[4]]),
+    .smb_req_valid    (smb_req_valid[POSITION[4]]),
+    .smb_req_write    (smb_req_write[POSITION[4]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[4]]),
+    .smb_req_addr     (smb_req_addr[POSITION[4]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[4]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[4]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[4]),
+    .fifo_in_valid    (stage_out_valid[POSITION[4]]),
+    .fifo_in_data     (stage_out_data[POSITION[4]]),
+    .fifo_in_result   (stage_out_result[POSITION[4]]),
+    .fifo_in_last     (stage_out_last[POSITION[4]]),
+    .fifo_in_ready    (fifo_in_ready_raw[4]),
+    .fifo_out_valid   (fifo_out_valid_raw[4]),
+    .fifo_out_data    (fifo_out_data_raw[4]),
+    .fifo_out_result  (fifo_out_result_raw[4]),
+    .fifo_out_last    (fifo_out_last_raw[4]),
+    .fifo_out_ready   (chain_ready[POSITION[4]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[19:16]),
+    .scan_out         (scan_out_raw[4])
+  );
+
+  gorai_engine u_engine_5 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[5]),
+    .ctl_position     (POSITION[5]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[5]),
+    .ctl_drained      (drained_raw[5]),
+    .ctl_error        (error_raw[5]),
+    .cfg_req_valid    (cfg_req_valid[5]),
+    .cfg_req_write    (cfg_req_write[5]),
+    .cfg_req_addr     (cfg_req_addr[5][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[5]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[5]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[5]),
+    .smm_req_valid    (smm_req_valid_raw[5]),
+    .smm_req_write    (smm_req_write_raw[5]),
+    .smm_req_exchange (smm_req_exchange_raw[5]),
+    .smm_req_bank     (smm_req_bank_raw[5]),
+    .smm_req_addr     (smm_req_addr_raw[5]),
+    .smm_req_wdata    (smm_req_wdata_raw[5]),
+    .smm_req_credit   (smm_req_credit[POSITION[5]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[5]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[5]]),
+    .smb_req_valid    (smb_req_valid[POSITION[5]]),
+    .smb_req_write    (smb_req_write[POSITION[5]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[5]]),
+    .smb_req_addr     (smb_req_addr[POSITION[5]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[5]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[5]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[5]),
+    .fifo_in_valid    (stage_out_valid[POSITION[5]]),
+    .fifo_in_data     (stage_out_data[POSITION[5]]),
+    .fifo_in_result   (stage_out_result[POSITION[5]]),
+    .fifo_in_last     (stage_out_last[POSITION[5]]),
+    .fifo_in_ready    (fifo_in_ready_raw[5]),
+    .fifo_out_valid   (fifo_out_valid_raw[5]),
+    .fifo_out_data    (fifo_out_data_raw[5]),
+    .fifo_out_result  (fifo_out_result_raw[5]),
+    .fifo_out_last    (fifo_out_last_raw[5]),
+    .fifo_out_ready   (chain_ready[POSITION[5]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[23:20]),
+    .scan_out         (scan_out_raw[5])
+  );
+
+  gorai_engine u_engine_6 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[6]),
+    .ctl_position     (POSITION[6]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[6]),
+    .ctl_drained      (drained_raw[6]),
+    .ctl_error        (error_raw[6]),
+    .cfg_req_valid    (cfg_req_valid[6]),
+    .cfg_req_write    (cfg_req_write[6]),
+    .cfg_req_addr     (cfg_req_addr[6][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[6]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[6]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[6]),
+    .smm_req_valid    (smm_req_valid_raw[6]),
+    .smm_req_write    (smm_req_write_raw[6]),
+    .smm_req_exchange (smm_req_exchange_raw[6]),
+    .smm_req_bank     (smm_req_bank_raw[6]),
+    .smm_req_addr     (smm_req_addr_raw[6]),
+    .smm_req_wdata    (smm_req_wdata_raw[6]),
+    .smm_req_credit   (smm_req_credit[POSITION[6]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[6]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[6]]),
+    .smb_req_valid    (smb_req_valid[POSITION[6]]),
+    .smb_req_write    (smb_req_write[POSITION[6]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[6]]),
+    .smb_req_addr     (smb_req_addr[POSITION[6]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[6]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[6]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[6]),
+    .fifo_in_valid    (stage_out_valid[POSITION[6]]),
+    .fifo_in_data     (stage_out_data[POSITION[6]]),
+    .fifo_in_result   (stage_out_result[POSITION[6]]),
+    .fifo_in_last     (stage_out_last[POSITION[6]]),
+    .fifo_in_ready    (fifo_in_ready_raw[6]),
+    .fifo_out_valid   (fifo_out_valid_raw[6]),
+    .fifo_out_data    (fifo_out_data_raw[6]),
+    .fifo_out_result  (fifo_out_result_raw[6]),
+    .fifo_out_last    (fifo_out_last_raw[6]),
+    .fifo_out_ready   (chain_ready[POSITION[6]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[27:24]),
+    .scan_out         (scan_out_raw[6])
+  );
+
+  gorai_engine u_engine_7 (
+    .core_clk         (core_clk),
+    .core_rst_n       (engine_rst_n[7]),
+    .ctl_position     (POSITION[7]),
+    .ctl_run          (ctl_run),
+    .ctl_drained_all  (ctl_drained_all),
+    .ctl_busy         (busy_raw[7]),
+    .ctl_drained      (drained_raw[7]),
+    .ctl_error        (error_raw[7]),
+    .cfg_req_valid    (cfg_req_valid[7]),
+    .cfg_req_write    (cfg_req_write[7]),
+    .cfg_req_addr     (cfg_req_addr[7][11:0]),
+    .cfg_req_wdata    (cfg_req_wdata[7]),
+    .cfg_rsp_valid    (cfg_rsp_valid_raw[7]),
+    .cfg_rsp_rdata    (cfg_rsp_rdata_raw[7]),
+    .smm_req_valid    (smm_req_valid_raw[7]),
+    .smm_req_write    (smm_req_write_raw[7]),
+    .smm_req_exchange (smm_req_exchange_raw[7]),
+    .smm_req_bank     (smm_req_bank_raw[7]),
+    .smm_req_addr     (smm_req_addr_raw[7]),
+    .smm_req_wdata    (smm_req_wdata_raw[7]),
+    .smm_req_credit   (smm_req_credit[POSITION[7]]),
+    .smm_rsp_valid    (smm_rsp_valid[POSITION[7]]),
+    .smm_rsp_rdata    (smm_rsp_rdata[POSITION[7]]),
+    .smb_req_valid    (smb_req_valid[POSITION[7]]),
+    .smb_req_write    (smb_req_write[POSITION[7]]),
+    .smb_req_exchange (smb_req_exchange[POSITION[7]]),
+    .smb_req_addr     (smb_req_addr[POSITION[7]]),
+    .smb_req_wdata    (smb_req_wdata[POSITION[7]]),
+    .smb_rsp_valid    (smb_rsp_valid_raw[7]),
+    .smb_rsp_rdata    (smb_rsp_rdata_raw[7]),
+    .fifo_in_valid    (stage_out_valid[POSITION[7]]),
+    .fifo_in_data     (stage_out_data[POSITION[7]]),
+    .fifo_in_result   (stage_out_result[POSITION[7]]),
+    .fifo_in_last     (stage_out_last[POSITION[7]]),
+    .fifo_in_ready    (fifo_in_ready_raw[7]),
+    .fifo_out_valid   (fifo_out_valid_raw[7]),
+    .fifo_out_data    (fifo_out_data_raw[7]),
+    .fifo_out_result  (fifo_out_result_raw[7]),
+    .fifo_out_last    (fifo_out_last_raw[7]),
+    .fifo_out_ready   (chain_ready[POSITION[7]]),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[31:28]),
+    .scan_out         (scan_out_raw[7])
+  );
+
+  // Clamp every engine output
+  for (genvar e = 0; e < ENGINES; e++) begin : g_clamp
+    localparam int P = int'(POSITION[e]);
+
     logic [CLAMPED_BITS-1:0] outputs_raw;
     logic [CLAMPED_BITS-1:0] outputs_clamped;
 
-    gorai_engine u_engine (
-      .core_clk         (core_clk),
-      .core_rst_n       (engine_rst_n[e]),
-      .ctl_position     (3'(P)),
-      .ctl_run          (ctl_run),
-      .ctl_drained_all  (ctl_drained_all),
-      .ctl_busy         (busy_raw),
-      .ctl_drained      (drained_raw),
-      .ctl_error        (error_raw),
-      .cfg_req_valid    (cfg_req_valid[e]),
-      .cfg_req_write    (cfg_req_write[e]),
-      .cfg_req_addr     (cfg_req_addr[e][11:0]),
-      .cfg_req_wdata    (cfg_req_wdata[e]),
-      .cfg_rsp_valid    (cfg_rsp_valid_raw),
-      .cfg_rsp_rdata    (cfg_rsp_rdata_raw),
-      .smm_req_valid    (smm_req_valid_raw),
-      .smm_req_write    (smm_req_write_raw),
-      .smm_req_exchange (smm_req_exchange_raw),
-      .smm_req_bank     (smm_req_bank_raw),
-      .smm_req_addr     (smm_req_addr_raw),
-      .smm_req_wdata    (smm_req_wdata_raw),
-      .smm_req_credit   (smm_req_credit[P]),
-      .smm_rsp_valid    (smm_rsp_valid[P]),
-      .smm_rsp_rdata    (smm_rsp_rdata[P]),
-      .smb_req_valid    (smb_req_valid[P]),
-      .smb_req_write    (smb_req_write[P]),
-      .smb_req_exchange (smb_req_exchange[P]),
-      .smb_req_addr     (smb_req_addr[P]),
-      .smb_req_wdata    (smb_req_wdata[P]),
-      .smb_rsp_valid    (smb_rsp_valid_raw),
-      .smb_rsp_rdata    (smb_rsp_rdata_raw),
-      .fifo_in_valid    (stage_out_valid[P]),
-      .fifo_in_data     (stage_out_data[P]),
-      .fifo_in_result   (stage_out_result[P]),
-      .fifo_in_last     (stage_out_last[P]),
-      .fifo_in_ready    (fifo_in_ready_raw),
-      .fifo_out_valid   (fifo_out_valid_raw),
-      .fifo_out_data    (fifo_out_data_raw),
-      .fifo_out_result  (fifo_out_result_raw),
-      .fifo_out_last    (fifo_out_last_raw),
-      .fifo_out_ready   (chain_ready[P]),
-      .scan_en          (scan_en),
-      .scan_in          (scan_in[4*e +: 4]),
-      .scan_out         (scan_out_raw)
-    );
-
-    // Clamp every engine output
-    assign outputs_raw = {busy_raw, drained_raw, error_raw,
-                          cfg_rsp_valid_raw, cfg_rsp_rdata_raw,
-                          smm_req_valid_raw, smm_req_write_raw, smm_req_exchange_raw,
-                          smm_req_bank_raw, smm_req_addr_raw, smm_req_wdata_raw,
-                          smb_rsp_valid_raw, smb_rsp_rdata_raw,
-                          fifo_in_ready_raw,
-                          fifo_out_valid_raw, fifo_out_data_raw, fifo_out_result_raw, fifo_out_last_raw,
-                          scan_out_raw};
+    assign outputs_raw = {busy_raw[e], drained_raw[e], error_raw[e],
+                          cfg_rsp_valid_raw[e], cfg_rsp_rdata_raw[e],
+                          smm_req_valid_raw[e], smm_req_write_raw[e], smm_req_exchange_raw[e],
+                          smm_req_bank_raw[e], smm_req_addr_raw[e], smm_req_wdata_raw[e],
+                          smb_rsp_valid_raw[e], smb_rsp_rdata_raw[e],
+                          fifo_in_ready_raw[e],
+                          fifo_out_valid_raw[e], fifo_out_data_raw[e], fifo_out_result_raw[e], fifo_out_last_raw[e],
+                          scan_out_raw[e]};
 
     gorai_clamp_bank #(
       .WIDTH (CLAMPED_BITS)

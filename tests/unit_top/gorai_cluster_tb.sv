@@ -326,8 +326,8 @@ module gorai_cluster_tb;
   // No unknown leaves a clamp outside test mode
   always @(posedge core_clk) begin
     if (core_rst_n && !scan_mode) begin
-      if ($isunknown(dut.g_engine[0].outputs_clamped) || $isunknown(dut.g_engine[3].outputs_clamped)
-          || $isunknown(dut.g_engine[7].outputs_clamped)) begin
+      if ($isunknown(dut.g_clamp[0].outputs_clamped) || $isunknown(dut.g_clamp[3].outputs_clamped)
+          || $isunknown(dut.g_clamp[7].outputs_clamped)) begin
         $display("ERROR unknown value past a clamp at %0t", $time);
         errors++;
       end
@@ -743,6 +743,12 @@ module gorai_cluster_tb;
     rail_may_drop = 1'b1;
     write_ok(8, 16'h0000, 32'h2);
     wait_power_state(STATE_OFF, 20000);
+    if ({dut.u_engine_7.core_rst_n, dut.u_engine_6.core_rst_n, dut.u_engine_5.core_rst_n,
+         dut.u_engine_4.core_rst_n, dut.u_engine_3.core_rst_n, dut.u_engine_2.core_rst_n,
+         dut.u_engine_1.core_rst_n, dut.u_engine_0.core_rst_n} !== 8'h00) begin
+      $display("ERROR an engine is out of reset while off");
+      errors++;
+    end
     reg_read(4, 16'h0800, data, status);
     if (status != 2'd1) begin
       $display("ERROR engine read while off: status %0d", status);
