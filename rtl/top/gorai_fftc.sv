@@ -33,6 +33,8 @@ module gorai_fftc (
 
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
+  logic sample_rst_sync_n;
+  logic ring_input_rst_sync_n;
 
   // Power control
   logic       rail_request;
@@ -183,6 +185,23 @@ module gorai_fftc (
     .sync_rst_n  (ring_rst_sync_n)
   );
 
+  // Give s_in_ready and the ring input a reset copy of their own
+  // The copies keep the ready gates off the main copies' buffer trees. Either
+  // copy can release a cycle apart from its main one, which is harmless because
+  // s_in_ready also waits for RUN and a frame spends a cycle in the ring input
+  // buffer before station 0 can take it.
+  gorai_reset_sync u_sample_reset (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .sync_rst_n  (sample_rst_sync_n)
+  );
+
+  gorai_reset_sync u_ring_input_reset (
+    .clk         (ring_clk),
+    .async_rst_n (ring_rst_n),
+    .sync_rst_n  (ring_input_rst_sync_n)
+  );
+
   // Power sequencing
   gorai_power_handshake u_power_handshake (
     .core_clk        (core_clk),
@@ -251,7 +270,7 @@ module gorai_fftc (
   gorai_sample_input u_sample_input (
     .clk               (core_clk),
     .rst_n             (datapath_rst_n),
-    .core_rst_sync_n   (core_rst_sync_n),
+    .core_rst_sync_n   (sample_rst_sync_n),
     .s_in_data         (s_in_data),
     .s_in_valid        (s_in_valid),
     .s_in_ready        (s_in_ready),
@@ -360,7 +379,7 @@ module gorai_fftc (
   // Register ring on ring_clk
   gorai_ring_input u_ring_input (
     .clk           (ring_clk),
-    .rst_n         (ring_rst_sync_n),
+    .rst_n         (ring_input_rst_sync_n),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
     .ring_in_ready (ring_in_ready),
