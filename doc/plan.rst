@@ -664,6 +664,8 @@ Known risks
 - The drain sets the period, so any slowdown of the result path shows at once
   in it. The measured period leaves 145 cycles to the specification's 1,650,
   and a receiver that takes a beat in only 80% of the cycles uses them up.
+- The engine's utilization is 54.1% after placement and 56.7% after routing
+  in run project-checks-1, above the specification's 52%.
 - Split M8 and M9 thin the power metal over every engine.
 - The SRAMs have only abstract and typical views, so the outline, the one-cycle
   SRAM access and the 2.5 mW per SRAM are estimates.
