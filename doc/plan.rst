@@ -339,7 +339,7 @@ cause.
      - 1,505 cycles (bench: test=workload)
    * - of which operations
      - 1,408 cycles
-     - 1,408 cycles
+     -
    * - of which loop and sync words and twiddle loads
      - 38 cycles
      -
@@ -374,8 +374,8 @@ cause.
    * - phase 1 with the drain
      - 680 cycles from the phase-1 start, all lanes issue in 98.8% of them,
        23.8% bank use
-     - 391 cycles in which every engine is in the phase-1 group loop
-       (bench: test=workload)
+     - 391 cycles in which every engine is in the phase-1 group loop while
+       results drain (bench: test=workload)
    * - period, ``r_out_ready`` random at 80%
      - 1,748 cycles (``--ready 0.8``)
      - 1,702 cycles, the mean spacing of the first result beats of
@@ -393,9 +393,9 @@ At full rate the drain sets the period. Every engine finishes phase 1 before
 the previous transform's last result has been read back, and waits for
 ``ctl_drained_all``. A slower receiver holds the engines there longer, so with
 ``r_out_ready`` at 80% the period exceeds the specification's 1,650 cycles in
-the model and in the RTL. At full rate the model's engines wait longer for the
-drain than the RTL's (Gorai-FFTC engine, Transform flow) and run the rest of
-the transform slightly faster, which leaves the model 10 cycles above the RTL.
+the model and in the RTL. The model's engines wait longer for the drain than
+the RTL's (Gorai-FFTC engine, Transform flow) and run the rest of the
+transform slightly faster, which leaves the model 10 cycles above the RTL.
 
 Peak occupancy against capacity:
 
@@ -431,10 +431,9 @@ Peak occupancy against capacity:
      - 4
      - 4
 
-The model fails when the period exceeds
-1,650 cycles, when a steady stage 7 takes more than 130 cycles, when a table
-overflows, when a word is overwritten or read stale, or when a result beat is
-lost, repeated or out of order. Add ``--fault no-rotation``,
+The model fails when the period exceeds 1,650 cycles, when a steady stage 7
+takes more than 130 cycles, when a table overflows, when a word is overwritten
+or read stale, or when a result beat is lost, repeated or out of order. Add ``--fault no-rotation``,
 ``--fault greedy-insert`` or ``--fault no-drain-interlock`` to see it fail on a
 broken schedule.
 
