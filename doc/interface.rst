@@ -21,27 +21,47 @@ the stage chain. The chain runs through the engines in the order 0, 4, 1, 5, 2,
 .. list-table::
    :header-rows: 1
 
-   * - engine *e*
+   * - Engine *e*
+     - Instance
+     - Place
+     - Position *p*
+   * - 0
+     - ``u_engine_0``
+     - north row, west end
      - 0
-     - 1
+   * - 1
+     - ``u_engine_1``
+     - north row, second from west
      - 2
-     - 3
+   * - 2
+     - ``u_engine_2``
+     - north row, third from west
      - 4
-     - 5
+   * - 3
+     - ``u_engine_3``
+     - north row, east end
      - 6
-     - 7
-   * - position *p*
-     - 0
-     - 2
-     - 4
-     - 6
+   * - 4
+     - ``u_engine_4``
+     - south row, west end
      - 1
+   * - 5
+     - ``u_engine_5``
+     - south row, second from west
      - 3
+   * - 6
+     - ``u_engine_6``
+     - south row, third from west
      - 5
+   * - 7
+     - ``u_engine_7``
+     - south row, east end
      - 7
 
-The transform mapping, the crossbar's bank index and the stage FIFO index all
-use *p*. The top ties each engine's ``ctl_position`` to its *p*.
+Every engine instance sits directly under ``gorai_fftc``, so a testbench that
+names the top ``dut`` reaches engine *e* as ``dut.u_engine_e``. The transform
+mapping, the crossbar's bank index and the stage FIFO index all use *p*. The
+top ties each engine's ``ctl_position`` to its *p*.
 
 Clocks and resets
 -----------------
@@ -63,7 +83,11 @@ Clocks and resets
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop reset synchronizer in its own
 domain, so the logic behind it leaves reset at the second rising edge of its
-clock after the release. Every other flop has a synchronous reset.
+clock after the release. The gate of ``s_in_ready`` and the ring input buffer
+behind ``ring_in`` each have a synchronizer of their own beside their ports, so
+that the ready ports do not wait for the wide reset trees. These copies can
+release one cycle apart from the main ones. Every other flop has a synchronous
+reset.
 
 Top ports
 ---------
@@ -463,7 +487,13 @@ STATUS
      - bit 16 + *e*: engine *e*'s ``ctl_busy``
    * - 31:24
      - DRAINED
-     - bit 24 + *e*: engine *e*'s ``ctl_drained``
+     - bit 24 + *e*: engine *e*'s ``ctl_drained``, 0 from the start of a
+       transform's phase 2 until all 128 of its result words have been read
+       from the bank, 1 otherwise and after reset
+
+BUSY and DRAINED pass the isolation clamps, so they read 0 while the engines
+are isolated. DRAINED rises when the engine has read its last result word, which
+can then still be in the engine's drain buffer or on its way to the east port.
 
 ERRORS
 ~~~~~~
@@ -680,7 +710,9 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
    * - ``ctl_drained``
      - out
      - 1
-     - no undrained results in this engine's bank
+     - 1 after reset. Falls in the cycle after phase 2 of a transform starts
+       and rises in the cycle after the last of that transform's 128 drain
+       reads has returned.
    * - ``ctl_error``
      - out
      - 1
@@ -843,20 +875,34 @@ Chain links
 ~~~~~~~~~~~
 
 Every chain link, from a stage FIFO to an engine and from an engine to the
-next stage FIFO or the result output, uses the same flow control. The
-receiver's ready is a flop, and the sender registers it before use. A word
-moves in a cycle in which the sender's valid is 1 and the receiver's ready was
-1 in the cycle before, which is the value the sender holds in its own ready
-register. The sender keeps the word and valid until such a cycle. The receiver
-sees valid through its own input flop and takes the word only if its ready two
-edges earlier was 1. It raises ready only while it has room for every word that
-can still arrive before the sender sees ready fall.
+next stage FIFO or the result output, uses the same flow control, which
+differs from the rule at the top's ports. Ready is a flop and acts one cycle
+late. A word moves at the end of a cycle in which valid is 1 and ready was 1 in
+the cycle before. Each side keeps a copy of ready from the cycle before, so no
+path runs from ready to valid within a cycle.
+
+If your testbench drives or stands in for one side of a link, follow the same
+rule:
+
+- As the sender, hold the word and valid until the end of a cycle in which
+  valid is 1 and the receiver's ready was 1 in the cycle before. A stage FIFO
+  holds its head this way until it sees the engine's ready.
+- As the receiver, take the word at the end of such a cycle and in no other. A
+  stage FIFO takes a word only if its ready was 1 in the cycle before.
+- As the receiver, keep ready at 1 only while you have room for two more
+  words, because a word can still move in the cycle in which ready falls.
+
+For example, if the receiver's ready is 1 in cycle 4 and 0 from cycle 5 on, a
+word with valid in cycle 5 moves at the end of cycle 5, and a word with valid
+in cycle 6 waits.
 
 The top's stage FIFO *k* takes chain words from the engine at position *k* - 1
 (from the sample input for *k* = 0) and feeds the engine at position *k*. Each
 holds four 66-bit entries (data, result tag, last) in flops. Its head drives the
 engine's ``fifo_in_`` signals, and ``fifo_in_valid`` is 1 whenever the FIFO is
-not empty. With both neighbours free, a link carries one word per cycle. The
+not empty. The engine sees ``fifo_in_`` through its own input flops, one cycle
+later, and judges each word by its ready of the cycle before the word was
+offered. With both neighbours free, a link carries one word per cycle. The
 result output behind position 7 takes words by the same rule into its own
 four-entry FIFO.
 
