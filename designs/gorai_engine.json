@@ -76,7 +76,7 @@
   "plusargs": [
    "+test=workload"
   ],
-  "instance": "dut.g_engine[0].u_engine"
+  "instance": "dut.u_engine_0"
  },
  "spec": "doc/plan.rst",
  "model": "model/transform.py",
