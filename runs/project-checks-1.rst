@@ -28,7 +28,7 @@ SLVT share                   ``3_place.def`` of both levels                   pa
 channels                     top ``3_place.def``                              pass      8.57 to 8.71 um
 engine utilization           engine ``3_place.def`` / ``6_final.def``         fail      54.1% / 56.7% against 52%
 read latency                 crossbar unit test                               pass      7 cycles on 65 uncontended reads
-IR budget                    no sign-off run with an ir check yet             not run
+IR budget                    sign-off runs engine-full-2 and top-slack-1      fail      no drop measured at either level
 ============================ ================================================ ========= ==========================================
 
 The engine's chains are 1,497 and 1,498 flops long with 0 to 4 repair
@@ -84,10 +84,19 @@ What failed or went unchecked
 - The top's own chain outputs (``scan_out[37:32]``) are unknown in functional
   operation, because their last flops have no reset. No clamp is involved and
   the check does not judge them.
-- The IR budget check has been run only on the hand-made runs in
-  ``tests/cases/ir_budget_over``; neither level has a sign-off run with power
-  and IR yet. Flat timing has not seen a routed top, propagated clocks or the
-  top's extraction.
+- The IR budget check could not run on real data. In the engine's sign-off
+  run ``engine-full-2`` the power and ir checks stopped with "the workload
+  test=workload fails on the final netlist: it is not in the bench", and the
+  top's run ``top-slack-1`` left ir out, so the check failed with::
+
+      ir_budget: missed build/signoff/engine-full-2/report.json: the ir check has no drop per net (error)
+      ir_budget: missed build/signoff/top-slack-1/report.json has no ir check (not run: True)
+
+  It has been seen to work only on the hand-made runs in
+  ``tests/cases/ir_budget_over``. The engine's report does carry the bench's
+  full-issue window (38,718.1 to 39,178.1 ns), which the check holds the
+  power window to. Flat timing has not seen a routed top, propagated clocks
+  or the top's extraction.
 
 Each check failed once on its bad input in ``tests/cases``: the scan check on
 ``scan_shift_stuck_enable.sed`` (engine chain 1 and every top chain through
