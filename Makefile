@@ -33,6 +33,7 @@ ENGINE_RTL := $(COMMON_RTL) $(wildcard $(RTL_DIR)/engine/*.sv)
 TOP_RTL := $(ENGINE_RTL) $(wildcard $(RTL_DIR)/top/*.sv)
 
 include tools/tools.mk
+include tools/checks.mk
 
 ENGINE := $(BUILD)/gorai_engine
 TOP := $(BUILD)/gorai_fftc
@@ -253,3 +254,6 @@ clean-engine:
 
 clean-top:
 	rm -rf $(TOP)
+
+# The project's own checks of what sign-off doesn't measure
+include mk/checks.mk
