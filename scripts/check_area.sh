@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Threshold voltage share, engine utilization and channels of both levels
 #
-# Usage: scripts/check_area.sh [ENGINE_DEF [TOP_DEF]]
+# Usage: scripts/check_area.sh [ENGINE_DEF [TOP_DEF [ENGINE_FLOORPLAN_DEF]]]
 # Reads the placed or final layouts as DEF, with the kit's LEFs and the
 # engine's abstract from build/gorai_engine/views.
 set -uo pipefail
@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 
 engine=${1:-build/gorai_engine/3_place.def}
 top=${2:-build/gorai_fftc/3_place.def}
+engine_floorplan=${3:-build/gorai_engine/1_floorplan.def}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 export TECH_LEF=$platform/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS="$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
@@ -28,12 +29,13 @@ level() {
 }
 
 mkdir -p build/checks/area
-level gorai_engine build/checks/area/gorai_engine.log LEVEL=gorai_engine DEF="$engine" MACRO_LEFS="$sram_lefs" OUTLINE=1
+level gorai_engine build/checks/area/gorai_engine_outline.log LEVEL=gorai_engine DEF="$engine_floorplan" MACRO_LEFS="$sram_lefs" OUTLINE=judge
+level gorai_engine build/checks/area/gorai_engine.log LEVEL=gorai_engine DEF="$engine" MACRO_LEFS="$sram_lefs" OUTLINE=report
 level gorai_fftc build/checks/area/gorai_fftc.log LEVEL=gorai_fftc DEF="$top" \
   MACRO_LEFS="$sram_lefs build/gorai_engine/views/gorai_engine.lef" PARTITION=gorai_engine BLOCKS=8
 
 if [ "$failed" -ne 0 ]; then
-  echo "check_area: FAIL ($failed of 2 levels)"
+  echo "check_area: FAIL ($failed of 3 layouts)"
   exit 1
 fi
 echo "check_area: PASS"

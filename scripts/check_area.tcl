@@ -65,7 +65,9 @@ if {[info exists ::env(OUTLINE)]} {
     puts [format "Area: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%% (target %.0f%%, within %.0f point)" \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $cell_area $macro_area \
         [expr {100 * $used}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
-    if {abs($used - $utilization_target) > $utilization_tolerance} {
+    # Judge the outline where it is sized, on the scan netlist before the tree
+    # and repair buffers, which add some points by the routed stage
+    if {$::env(OUTLINE) eq "judge" && abs($used - $utilization_target) > $utilization_tolerance} {
         lappend faults [format "utilization %.1f%% is not within %.0f point of %.0f%%" [expr {100 * $used}] \
             [expr {100 * $utilization_tolerance}] [expr {100 * $utilization_target}]]
     }
