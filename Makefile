@@ -257,3 +257,6 @@ clean-top:
 
 # The project's own checks of what sign-off doesn't measure
 include mk/checks.mk
+
+# Checks of every landing
+include mk/ci.mk
