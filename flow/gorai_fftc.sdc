@@ -24,6 +24,16 @@ if {$mode eq "shift"} {
     set core_period 1176
     set ring_period 10000
 }
+# Give the ring clock's port a second clock in the flow's own mode, at the
+# core period and edge, for hold alone: in shift one clock drives both trees,
+# so the tree builder and hold repair must see the paths between the two
+# domains as the shift clock times them.
+if {$mode eq "flow"} {
+    create_clock -name ring_shift -period 1176 -add [get_ports ring_clk]
+    set_clock_groups -physically_exclusive -group ring_clk -group ring_shift
+    set_false_path -setup -from [get_clocks ring_shift]
+    set_false_path -setup -to [get_clocks ring_shift]
+}
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

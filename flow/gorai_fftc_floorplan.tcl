@@ -56,23 +56,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
-# Fence each engine's clamps and the crossbar's master and bank registers of
-# its chain position into a strip of the spine in front of it, so that the
-# engine's shared-memory ports meet their registers at its pin edge. The
-# position is read off the ties on the engine's ctl_position pins.
+# Fence each engine's clamps into a strip of the spine in front of it, so
+# that every engine output is clamped at its pin edge. The crossbar stays one
+# block in the middle of the spine: fenced by chain position at each engine,
+# its registers drew 64-bit buses from every master to every bank along the
+# spine, which global routing could not fit.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "gorai_engine"} {
         continue
     }
     regexp {(?:u_engine_|g_engine\\?\[)([0-9]+)} [$inst getName] -> number
-    set position 0
-    for {set bit 0} {$bit < 3} {incr bit} {
-        foreach pin [[[$inst findITerm "ctl_position\[$bit\]"] getNet] getITerms] {
-            if {[$pin isOutputSignal] && [string match TIEHI* [[[$pin getInst] getMaster] getName]]} {
-                incr position [expr {1 << $bit}]
-            }
-        }
-    }
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - round($channel / 2 * $dbu)}]
     set x1 [expr {[$box xMax] + round($channel / 2 * $dbu)}]
@@ -83,19 +76,17 @@ foreach inst [$block getInsts] {
         set y0 [$box yMax]
         set y1 [expr {[$box yMax] + round($fence_depth * $dbu)}]
     }
-    set region [odb::dbRegion_create $block engine_${number}_ports]
+    set region [odb::dbRegion_create $block engine_${number}_clamps]
     odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region engine_${number}_ports]
+    set group [odb::dbGroup_create $region engine_${number}_clamps]
     set members 0
     foreach cell [$block getInsts] {
-        set name [$cell getName]
-        if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_clamps\\." $name]
-            || [regexp "^u_crossbar\\.g_(master|bank)\\\\?\\\[$position\\\\?\\\]\\." $name]} {
+        if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_clamps\\." [$cell getName]]} {
             $group addInst $cell
             incr members
         }
     }
-    puts "Floorplan: engine $number at position $position, $members cells fenced in front of it"
+    puts "Floorplan: $members clamps of engine $number fenced in front of it"
 }
 
 # Put the ports on their sides: the sample input west and the results east,

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Swap every flop that has a scan twin; its data, clock and output stay
+# Swap every flop that has a scan twin; its data, clock, output and fence stay
 set swapped 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
@@ -14,6 +14,7 @@ foreach inst [$block getInsts] {
     set twin [$db findMaster SDF${edge}x${size}${flavour}]
     set inst_name [$inst getName]
     set location [$inst getLocation]
+    set group [$inst getGroup]
     set nets {}
     foreach pin {D CLK QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -25,6 +26,9 @@ foreach inst [$block getInsts] {
         [$scan findITerm $pin] connect $net
     }
     [$scan findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
     incr swapped
 }
 puts "Scan: $swapped flops swapped for their scan twins"
