@@ -146,7 +146,7 @@ $(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/go
 	$(call layout,gorai_fftc,flow/place.tcl)
 	@test -s $@
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/cts.tcl flow/corners.tcl flow/gorai_fftc_settings.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(ENGINE_VIEWS)/gorai_engine_FF.lib flow/cts.tcl flow/corners.tcl flow/gorai_fftc_settings.tcl
 	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/cts.tcl)
 	@test -s $@
 

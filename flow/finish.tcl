@@ -17,6 +17,24 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# Join every cell's supply pin that is still on no net to the rail of its
+# name. The top's connection rules name the engines alone, so that they get
+# the switched rail, and the cells that came after the grid need this.
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            $pin connect [$block findNet [[$pin getMTerm] getName]]
+            incr joined
+        }
+    }
+}
+puts "Fill: $joined supply pins joined by name"
+
 # Save the final database, its DEF and netlist before extraction
 write_db $out/6_final.odb
 write_def $out/6_final.def
