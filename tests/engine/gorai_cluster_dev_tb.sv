@@ -10,7 +10,7 @@ module gorai_cluster_dev_tb;
   localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
   localparam int TWIDDLES = 96;
   localparam int HAZARD_SLOTS = 32;
-  localparam int HAZARD_OPERATIONS = 33;
+  localparam int HAZARD_OPERATIONS = 81;
 
   // Clock, reset and watchdog
   logic core_clk;
