@@ -70,11 +70,15 @@
    "tests/cases/transform_random_quarter_in.hex",
    "tests/cases/transform_random_quarter_out.hex",
    "tests/cases/program.hex",
-   "tests/cases/twiddles.hex"
+   "tests/cases/twiddles.hex",
+   "tests/cases/hazard_program.hex",
+   "tests/cases/hazard_data.hex"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=forward_hazard",
+   "+test=program_fault"
   ],
   "instance": "dut.u_engine_0"
  },
