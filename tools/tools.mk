@@ -13,4 +13,5 @@ LAYOUT = laypnr -exit
 EQUIV = eqcheck --config
 
 # Simulation
-SIM = poppy sim
+SIM = tools/sim.sh
+EQUIV_MAKE = tools/eqcheck.mk
