@@ -42,7 +42,7 @@ ENGINE_VIEWS := $(ENGINE)/views
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-    signoff-engine signoff-top signoff report-place ci-flow eqcheck-engine early check-floorplan pictures clean-engine clean-top
+    signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan pictures clean-engine clean-top
 
 # Synthesis
 synth-engine: $(ENGINE)/synth.v
@@ -215,8 +215,8 @@ report-place: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
 	done
 
 # Equivalence of the engine's netlists with its RTL
-eqcheck-engine: $(ENGINE)/3_place.odb
-	$(MAKE) -f tools/eqcheck.mk ENGINE=$(ENGINE) RTL="$(ENGINE_RTL)" CELL_LIBS="$(call cell_libs,SS)" eqcheck
+equiv-engine: $(ENGINE)/3_place.odb
+	$(MAKE) -f $(EQUIV_MAKE) ENGINE=$(ENGINE) RTL="$(ENGINE_RTL)" CELL_LIBS="$(call cell_libs,SS)"
 
 # Constraints and taps of every level before routing
 early: $(ENGINE)/3_place.odb $(TOP)/3_place.odb

@@ -25,7 +25,7 @@ ci-function-engine:
 # constraints of both levels and the floorplan targets
 ci-layout:
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck-engine
+	$(MAKE) equiv-engine
 	signoff run signoff/gorai_engine.toml --early $(ENGINE)/3_place.def --out $(CI)/engine_early
 	$(MAKE) ci-early-top
 	$(call check_floorplan,gorai_engine,flow/gorai_engine_settings.tcl)

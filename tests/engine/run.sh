@@ -2,7 +2,8 @@
 # Engine development tests: model, address patterns and the cluster bench
 #
 # Usage: tests/engine/run.sh [verilator|sim|both]
-# SIM is the simulator's compile-and-run command (tools/tools.mk sets it).
+# SIM runs one bench in the simulator from a file list and a top
+# (tools/tools.mk sets it).
 # ENGINE_TEST_BUILD moves the outputs from build/engine/tests.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -93,7 +94,7 @@ if [ "$mode" != verilator ]; then
     judge "reset_unknown" "$log" 1
   else
     # shellcheck disable=SC2086
-    timeout 600 $SIM --timescale 1ns/1ps -f tests/engine/gorai_engine_reset_tb.f --top gorai_engine_reset_tb \
+    timeout 600 $SIM tests/engine/gorai_engine_reset_tb.f gorai_engine_reset_tb \
       >"$log" 2>&1
     judge "reset_unknown" "$log" $? "RESET PASS"
   fi
@@ -108,7 +109,7 @@ if [ "$mode" != verilator ]; then
     fi
     echo "engine: running $name in the simulator"
     # shellcheck disable=SC2086
-    timeout 1500 $SIM --timescale 1ns/1ps -f "$list" --top "$top" ${entry#*|} >"$log" 2>&1
+    timeout 1500 $SIM "$list" "$top" ${entry#*|} >"$log" 2>&1
     judge "sim $name" "$log" $? "DEV PASS"
   done
 fi

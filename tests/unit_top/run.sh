@@ -2,7 +2,8 @@
 # Top unit tests in Verilator and in the simulator that SIM names
 #
 # Usage: tests/unit_top/run.sh [verilator|sim|both] [TEST ...]
-# SIM is the simulator's compile-and-run command (tools/tools.mk sets it).
+# SIM runs one bench in the simulator from a file list and a top
+# (tools/tools.mk sets it).
 # TOP_TEST_BUILD moves the outputs from build/top/unit.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
@@ -91,7 +92,7 @@ for entry in "${tests[@]}"; do
     for run in "${plusargs[@]}"; do
       log=$out/${run//[+=]/_}.log
       # shellcheck disable=SC2086
-      timeout 900 $SIM --timescale 1ns/1ps -f "$list" --top "$top" $run >"$log" 2>&1
+      timeout 900 $SIM "$list" "$top" $run >"$log" 2>&1
       judge "$name sim $run" "$log" $?
     done
   fi
