@@ -80,8 +80,8 @@ reason = "four-phase request and acknowledge of a ring access"
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_station[*].u_station.access_write", "g_station[*].u_station.access_addr", "g_station[*].u_station.access_wdata", "g_station_core[*].u_station_core.ring_status", "g_station_core[*].u_station_core.ring_rdata", "u_cluster_core.ring_status", "u_cluster_core.ring_rdata"]
-reason = "access words held from before the request rises until the acknowledge falls"
+from = ["g_station[*].u_station.frame", "g_station_core[*].u_station_core.ring_status", "g_station_core[*].u_station_core.ring_rdata", "u_cluster_core.ring_status", "u_cluster_core.ring_rdata"]
+reason = "access words, taken straight from the station's held frame, held from before the request rises until the acknowledge falls"
 
 # Block flags to the ring stations and their answers
 [[crossing]]
