@@ -34,13 +34,16 @@ top-route-4             GDS              +0.066   0        +0.012   0         0 
 top-slack-2             sign-off timing  +0.100   0        -0.151   0         0         die 441.56 x 272.70 um
 top-route-5             global route     +0.006   0        -61.488  100 edges not run   die 441.56 x 272.70 um
 top-route-6             GDS              +0.085   0        +0.011   0         0         die 441.56 x 272.70 um
+engine-full-3           sign-off         +0.014   0        -0.0005  0         0         die 101.74 x 101.79 um
+top-full-2              sign-off         +0.097   0        +0.000   0         not run   die 441.56 x 272.70 um
 ======================= ================ ======== ======== ======== ========= ========= =========================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``top-place-1``), ``place-c172638.rst``, ``landing-checks-bad-input.rst``,
 ``engine-route.rst`` (runs ``engine-route-1`` to ``engine-route-8`` and
-``engine-full-2``) and ``top-route.rst`` (runs ``top-route-1`` to
-``top-route-6`` and ``top-slack-2``). The pictures ``gorai_engine_place.png``
+``engine-full-2``), ``top-route.rst`` (runs ``top-route-1`` to
+``top-route-6`` and ``top-slack-2``) and ``signoff-first.rst`` (runs
+``engine-full-3``, ``top-full-2`` and ``top-crossings-1``). The pictures ``gorai_engine_place.png``
 and ``gorai_fftc_place.png`` show the placed layouts of the c172638 runs,
 ``gorai_engine_final.png`` and ``gorai_fftc_final.png`` the routed layouts of
 ``engine-route-6`` and ``top-route-6``.

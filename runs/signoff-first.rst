@@ -83,4 +83,6 @@ changes to try. The gate-level runs fail in the engine's RTL, which this level
 simulates: an assertion that is not held off by the reset fires from a random
 start before reset has acted.
 
-The top's levels check reads the engine's own run, which failed.
+The top's levels check reads the engine's own run, which failed. The drc
+and mutants checks of ``top-full-2`` were still running when this record was
+written, so the run's verdict and its DRC count are not given here.
