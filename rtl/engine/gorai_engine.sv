@@ -83,6 +83,18 @@ module gorai_engine (
     end
   end
 
+  // Arm the checks once a reset has been seen
+  // A simulation that starts from random state would otherwise judge the
+  // power-up contents before the reset reaches this block. Synthesis drops the
+  // flag with the assertions that read it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Run the program
   logic        start;
   logic        busy;
@@ -475,7 +487,7 @@ module gorai_engine (
     );
 
     // Check the lane's write-back against the sequencer's shadow pipeline
-    result_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+    result_aligned: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                      (rf_write || dm_write || sm_write) |-> result_valid)
       else $error("result write without a lane result");
   end

@@ -679,8 +679,20 @@ module gorai_sequencer (
   assign sm_write_address = stage_address[STAGES-1];
   assign sm_write_exchange = stage_exchange[STAGES-1];
 
+  // Arm the checks once a reset has been seen
+  // A simulation that starts from random state would otherwise judge the
+  // power-up contents before the reset reaches this block. Synthesis drops the
+  // flag with the assertions that read it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no operand is read while its producer is in flight
-  operand_ready: assert property (@(posedge clk) disable iff (!rst_n) capture |-> !(a_pending || b_pending || c_pending))
+  operand_ready: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) capture |-> !(a_pending || b_pending || c_pending))
     else $error("operand read while its producer is in flight");
 
 endmodule
