@@ -10,12 +10,6 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design gorai_fftc
-read_sdc $::env(SDC)
-
-# Derate the SRAMs inside the engines, which have a typical view only
-set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_64x28}]
-set_timing_derate -early -cell_delay 0.90 $memories
-set_timing_derate -late -cell_delay 1.10 $memories
 
 # Annotate each engine at its own instance, then the top
 set engines [get_cells -filter "ref_name == gorai_engine" *]
@@ -27,9 +21,21 @@ foreach engine $engines {
     read_spef -path [get_full_name $engine] $::env(ENGINE_SPEF)
 }
 read_spef $::env(TOP_SPEF)
+
+# Read the constraints once the parasitics are in, so that the port budgets
+# count from the mean arrival of the built trees
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
+
+# Derate the SRAMs inside the engines, which have a typical view only
+set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
 
 # Report the worst setup and hold ends across both levels
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
