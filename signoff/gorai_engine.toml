@@ -6,6 +6,13 @@ synth = "build/gorai_engine/synth.v"
 def = "build/gorai_engine/6_final.def"
 gds = "build/gorai_engine/final.gds"
 
+# Power and drop over the workload's full-issue window, where all 16 lanes
+# issue and the banks are busy, not over the run's average
+[power]
+workload = "test=workload"
+from_ns = "full_issue_start_ns"
+to_ns = "full_issue_end_ns"
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
