@@ -84,7 +84,9 @@
    "tests/cases/program.hex",
    "tests/cases/twiddles.hex",
    "tests/cases/hazard_program.hex",
-   "tests/cases/hazard_data.hex"
+   "tests/cases/hazard_data.hex",
+   "tests/cases/bank_order_program.hex",
+   "tests/cases/bank_order_out.hex"
   ],
   "seconds": 40,
   "plusargs": [
@@ -97,6 +99,7 @@
    "+test=lone_transform",
    "+test=run_gate",
    "+test=contention",
+   "+test=bank_order",
    "+test=forward_hazard",
    "+test=program_fault"
   ]

@@ -1323,6 +1323,94 @@ module gorai_fftc_tb;
     check_engines(3);
   endtask
 
+  // Meet on the banks in the order that the bank order programs plan
+  logic [27:0] order_words [ENGINES * PROGRAM_WORDS];
+  logic [63:0] order_beats [BEATS];
+
+  task automatic read_order_files();
+    order_words[ENGINES * PROGRAM_WORDS - 1] = 28'hdead_bee;
+    order_beats[BEATS - 1] = UNREAD;
+    $readmemh("tests/cases/bank_order_program.hex", order_words);
+    $readmemh("tests/cases/bank_order_out.hex", order_beats);
+    if (order_words[ENGINES * PROGRAM_WORDS - 1] === 28'hdead_bee || order_beats[BEATS - 1] === UNREAD) begin
+      fail("bank order program or result file is missing or short");
+    end
+  endtask
+
+  function automatic logic [31:0] order_word(input int position, input int w);
+    return {4'h0, order_words[position * PROGRAM_WORDS + w]};
+  endfunction
+
+  task automatic load_order_programs();
+    bit shared;
+
+    // Broadcast the words that every position shares, and send the rest to each station
+    note("loading the bank order programs");
+    for (int w = 0; w < PROGRAM_WORDS; w++) begin
+      shared = 1'b1;
+      for (int p = 1; p < ENGINES; p++) begin
+        shared = shared && (order_word(p, w) === order_word(0, w));
+      end
+      if (shared) begin
+        ring_stream_write(STATION_BROADCAST, PROGRAM_BASE + 16'(w), order_word(0, w));
+      end else begin
+        for (int e = ENGINES - 1; e >= 0; e--) begin
+          ring_stream_write(4'(e), PROGRAM_BASE + 16'(w), order_word(POSITION_OF[e], w));
+        end
+      end
+    end
+
+    // Load the phase-1 twiddles that the group operations read
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < PHASE1_TWIDDLES; n++) begin
+        ring_stream_write(STATION_BROADCAST, LANE_SLOT_BASE[lane] + 16'(TWIDDLE_SLOT + n), twiddle(0, lane, n));
+      end
+    end
+    ring_stream_finish();
+  endtask
+
+  task automatic run_bank_order();
+    logic [31:0] value;
+
+    watchdog_ns = 100000.0;
+    read_order_files();
+    release_resets();
+    wait_power_state(STATE_ON, 200);
+    rail_hold = 1'b1;
+    load_order_programs();
+
+    // Hold every engine with its stop bit while the input arrives
+    ring_write(STATION_BROADCAST, ENGINE_CONTROL, 32'h1);
+    set_run();
+    queue_input(0, BEATS);
+    for (int b = 0; b < BEATS; b++) begin
+      expected_beats.push_back(order_beats[b]);
+    end
+    wait_input(BEATS, 20000);
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_read(4'(e), ENGINE_STATUS, value);
+      for (int poll = 0; !value[10]; poll++) begin
+        if (poll > 50) begin
+          fail($sformatf("engine %0d STATUS %08x, its input never reached the data memories", e, value));
+        end
+        ring_read(4'(e), ENGINE_STATUS, value);
+      end
+    end
+    note("every engine holds its input");
+
+    // Start all engines in one cycle with the run bit
+    cluster_write(CTRL, 32'h0);
+    input_open = 1'b0;
+    ring_write(STATION_BROADCAST, ENGINE_CONTROL, 32'h0);
+    set_run();
+    note("engines started together, waiting for the bank words to drain");
+    wait_transforms(1, 20000);
+    note("every bank word matches the grant order of the interface guide");
+    expect_quiet(500);
+    check_counts(1, 0);
+    check_engines(1);
+  endtask
+
   // Run a short program full of operand hazards
   logic [27:0] hazard_words [PROGRAM_WORDS];
   logic [31:0] hazard_data [2 * HAZARD_SLOTS];
@@ -1456,6 +1544,7 @@ module gorai_fftc_tb;
       "lone_transform": run_lone_transform();
       "run_gate": run_run_gate();
       "contention": run_contention();
+      "bank_order": run_bank_order();
       "forward_hazard": run_forward_hazard();
       "program_fault": run_program_fault();
       default: fail($sformatf("unknown test %s", test_name));
