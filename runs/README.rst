@@ -11,39 +11,42 @@ every mode and corner. Overflow counts tracks over the real capacity after
 global routing, and the DRC count the router's markers. Figures that cross an
 SRAM rest on its typical-only view and are estimates.
 
-======================= ================ ======== ======== ======== ========= ========= =========================
-Run                     Stage reached    WNS (ns) TNS (ns) Hold (ns) Overflow DRC count Area
-======================= ================ ======== ======== ======== ========= ========= =========================
-cmac-unit-synth         synthesis        +0.002   0        not run  not run   not run   446.6 um2 of cells
-top-place-1             placement        -0.112   -0.152   +0.022   not run   not run   die 435.89 x 270.00 um
-engine-place-c172638    placement        +0.058   0        -0.009   not run   not run   die 100.22 x 100.44 um
-top-place-c172638       placement        +0.088   0        +0.022   not run   not run   die 435.51 x 270.00 um
-engine-route-1          GDS              -0.019   -0.231   +0.002   0         0         die 101.74 x 101.79 um
-engine-route-2          GDS              -0.013   -0.165   +0.005   0         0         die 101.74 x 101.79 um
-engine-route-3          GDS              -0.003   -0.006   +0.002   0         0         die 101.74 x 101.79 um
-engine-route-4          GDS              -0.008   -0.113   -0.005   0         0         die 101.74 x 101.79 um
-engine-route-5          GDS              -0.000   -0.000   -0.007   0         0         die 101.74 x 101.79 um
-engine-route-6          GDS              +0.002   0        +0.006   0         0         die 101.74 x 101.79 um
-engine-route-7          GDS              -0.006   -0.104   +0.006   0         0         die 101.74 x 101.79 um
-engine-route-8          GDS              +0.001   0        -0.009   0         0         die 101.74 x 101.79 um
-engine-full-2           sign-off         +0.014   0        -0.0005  0         0         die 101.74 x 101.79 um
-top-route-1             global route     -0.225   -143.50  +0.008   0         not run   die 441.56 x 272.70 um
-top-route-2             GDS              +0.052   0        +0.010   0         0         die 441.56 x 272.70 um
-top-route-3             GDS              +0.033   0        +0.011   0         0         die 441.56 x 272.70 um
-top-route-4             GDS              +0.066   0        +0.012   0         0         die 441.56 x 272.70 um
-top-slack-2             sign-off timing  +0.100   0        -0.151   0         0         die 441.56 x 272.70 um
-top-route-5             global route     +0.006   0        -61.488  100 edges not run   die 441.56 x 272.70 um
-top-route-6             GDS              +0.085   0        +0.011   0         0         die 441.56 x 272.70 um
-engine-full-3           sign-off         +0.014   0        -0.0005  0         0         die 101.74 x 101.79 um
-top-full-2              sign-off         +0.097   0        +0.000   0         not run   die 441.56 x 272.70 um
-======================= ================ ======== ======== ======== ========= ========= =========================
+==================== =============== ======== ======== ========= ========= ========= ======================
+Run                  Stage reached   WNS (ns) TNS (ns) Hold (ns) Overflow  DRC count Area
+==================== =============== ======== ======== ========= ========= ========= ======================
+cmac-unit-synth      synthesis       +0.002   0        not run   not run   not run   446.6 um2 of cells
+top-place-1          placement       -0.112   -0.152   +0.022    not run   not run   die 435.89 x 270.00 um
+engine-place-c172638 placement       +0.058   0        -0.009    not run   not run   die 100.22 x 100.44 um
+top-place-c172638    placement       +0.088   0        +0.022    not run   not run   die 435.51 x 270.00 um
+engine-route-1       GDS             -0.019   -0.231   +0.002    0         0         die 101.74 x 101.79 um
+engine-route-2       GDS             -0.013   -0.165   +0.005    0         0         die 101.74 x 101.79 um
+engine-route-3       GDS             -0.003   -0.006   +0.002    0         0         die 101.74 x 101.79 um
+engine-route-4       GDS             -0.008   -0.113   -0.005    0         0         die 101.74 x 101.79 um
+engine-route-5       GDS             -0.000   -0.000   -0.007    0         0         die 101.74 x 101.79 um
+engine-route-6       GDS             +0.002   0        +0.006    0         0         die 101.74 x 101.79 um
+engine-route-7       GDS             -0.006   -0.104   +0.006    0         0         die 101.74 x 101.79 um
+engine-route-8       GDS             +0.001   0        -0.009    0         0         die 101.74 x 101.79 um
+engine-full-2        sign-off        +0.014   0        -0.0005   0         0         die 101.74 x 101.79 um
+top-route-1          global route    -0.225   -143.50  +0.008    0         not run   die 441.56 x 272.70 um
+top-route-2          GDS             +0.052   0        +0.010    0         0         die 441.56 x 272.70 um
+top-route-3          GDS             +0.033   0        +0.011    0         0         die 441.56 x 272.70 um
+top-route-4          GDS             +0.066   0        +0.012    0         0         die 441.56 x 272.70 um
+top-slack-2          sign-off timing +0.100   0        -0.151    0         0         die 441.56 x 272.70 um
+top-route-5          global route    +0.006   0        -61.488   100 edges not run   die 441.56 x 272.70 um
+top-route-6          GDS             +0.085   0        +0.011    0         0         die 441.56 x 272.70 um
+engine-full-3        sign-off        +0.014   0        -0.0005   0         0         die 101.74 x 101.79 um
+top-full-2           sign-off        +0.097   0        +0.000    0         not run   die 441.56 x 272.70 um
+ci-fresh-clone       landing checks  not run  not run  not run   not run   not run   engine placed, 52.4%
+flat-final-1         flat timing     +0.036   0        -0.018    not run   not run   8 engines and the top
+==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``top-place-1``), ``place-c172638.rst``, ``landing-checks-bad-input.rst``,
 ``engine-route.rst`` (runs ``engine-route-1`` to ``engine-route-8`` and
 ``engine-full-2``), ``top-route.rst`` (runs ``top-route-1`` to
 ``top-route-6`` and ``top-slack-2``) and ``signoff-first.rst`` (runs
-``engine-full-3``, ``top-full-2`` and ``top-crossings-1``). The pictures ``gorai_engine_place.png``
+``engine-full-3``, ``top-full-2`` and ``top-crossings-1``), ``ci-fresh-clone.rst``, ``flat-final-1.rst`` and
+``rtl-freeze.rst``. The pictures ``gorai_engine_place.png``
 and ``gorai_fftc_place.png`` show the placed layouts of the c172638 runs,
 ``gorai_engine_final.png`` and ``gorai_fftc_final.png`` the routed layouts of
 ``engine-route-6`` and ``top-route-6``.
