@@ -69,6 +69,7 @@ module gorai_fftc_tb;
 
   // Ring timing
   localparam real RING_PERIOD_NS = 10.0;
+  localparam real SLOW_CORE_PERIOD_NS = 40.0;
   localparam int RING_TIMEOUT_CYCLES = 2000;
   localparam int RING_WINDOW = 32;
 
@@ -351,9 +352,21 @@ module gorai_fftc_tb;
   end
 
   // Collect ring responses
+  int ring_released_edges = 0;
+
   always @(posedge ring_clk) begin
     if (ring_cycle > 0 && ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is high while ring_rst_n is asserted");
+    end
+
+    // Check the two edges after a release, at which the synchronized reset still holds
+    if (ring_rst_n !== 1'b1) begin
+      ring_released_edges = 0;
+    end else if (ring_released_edges < 2) begin
+      if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid is high before the synchronized ring reset is released");
+      end
+      ring_released_edges = ring_released_edges + 1;
     end
     if (ring_out_valid === 1'b1 && ring_out_ready) begin
       if (ring_out_data[63:62] == KIND_RESPONSE) begin
@@ -716,13 +729,22 @@ module gorai_fftc_tb;
     note("core_rst_n released");
   endtask
 
+  logic ring_frame_waiting;
+
   task automatic pulse_ring_reset(input int cycles, input bit after_transfer);
     do begin
       @(posedge ring_clk);
     end while (after_transfer && !(ring_in_valid && ring_in_ready === 1'b1));
     #(RING_PERIOD_NS * 0.43);
+    ring_frame_waiting = ring_out_valid;
     ring_rst_n = 1'b0;
-    note("ring_rst_n asserted");
+    note(ring_frame_waiting === 1'b1 ? "ring_rst_n asserted with a frame waiting at ring_out" : "ring_rst_n asserted");
+
+    // Check the gates before the next edge, while the ring flops still hold their frames
+    #(RING_PERIOD_NS * 0.05);
+    if (ring_out_valid !== 1'b0 || ring_in_ready !== 1'b0) begin
+      fail("ring_out_valid or ring_in_ready still high after ring_rst_n was asserted");
+    end
     repeat (cycles) @(posedge ring_clk);
     #(RING_PERIOD_NS * 0.29);
     ring_rst_n = 1'b1;
@@ -975,6 +997,7 @@ module gorai_fftc_tb;
       begin
         @(negedge ring_rst_n);
         ring_forget();
+        ring_ready_percent = 60;
         ring_post(KIND_READ, STATION_CLUSTER, STATUS, '0, tag);
       end
     join
@@ -1027,9 +1050,10 @@ module gorai_fftc_tb;
       ring_requests.push_back(ring_frame(KIND_READ, 4'd12, 8'(f), STATUS, '0));
     end
     wait (ring_out_valid === 1'b1);
-    note("ring reset with a frame waiting at ring_out");
-    ring_ready_percent = 60;
     reset_ring_and_read(1'b0);
+    if (ring_frame_waiting !== 1'b1) begin
+      fail("no frame waited at ring_out when the ring reset asserted");
+    end
     check_pass_through();
     note("frames for no station passed unchanged");
 
@@ -1037,6 +1061,48 @@ module gorai_fftc_tb;
     expect_quiet(500);
     check_counts(3, 0);
     check_engines(3);
+    read_with_slow_core();
+  endtask
+
+  // Read every station back to back with the core clock slower than the ring clock
+  //
+  // Each station's acknowledge then falls several ring_clk cycles after its
+  // response leaves, so a station that starts the next access before the
+  // handshake has returned to zero answers it with the old data.
+  task automatic read_with_slow_core();
+    int tags [ENGINES + 1][READBACK_WORDS];
+    logic [15:0] cluster_address [READBACK_WORDS] = '{POSITION, TRANSFORMS, POSITION, ERRORS};
+    logic [31:0] cluster_value [READBACK_WORDS] = '{ENGINE_POSITIONS, 32'd3, ENGINE_POSITIONS, 32'd0};
+    logic [63:0] response;
+    logic [31:0] expected;
+    real period_ns;
+
+    period_ns = core_period_ns;
+    core_period_ns = SLOW_CORE_PERIOD_NS;
+    repeat (2) @(posedge core_clk);
+    note($sformatf("core clock slowed to %0.1f ns, reading every station back to back", core_period_ns));
+    for (int e = ENGINES; e >= 0; e--) begin
+      for (int r = 0; r < READBACK_WORDS; r++) begin
+        if (e == ENGINES) begin
+          ring_post(KIND_READ, STATION_CLUSTER, cluster_address[r], '0, tags[e][r]);
+        end else begin
+          ring_post(KIND_READ, 4'(e), PROGRAM_BASE + 16'(r), '0, tags[e][r]);
+        end
+      end
+    end
+    for (int e = ENGINES; e >= 0; e--) begin
+      for (int r = 0; r < READBACK_WORDS; r++) begin
+        ring_collect(tags[e][r], response);
+        expected = (e == ENGINES) ? cluster_value[r] : {4'h0, program_words[r]};
+        if (response[61:60] != STATUS_OK || response[31:0] !== expected) begin
+          fail($sformatf("station %0d read %0d with the slow core returned %016x, expected data %08x", e, r,
+                         response, expected));
+        end
+      end
+    end
+    core_period_ns = period_ns;
+    repeat (2) @(posedge core_clk);
+    note("every station answered each read with its own data");
   endtask
 
   // Read every engine while the cluster powers off
