@@ -12,6 +12,8 @@ module gorai_fftc_tb;
   localparam int STEADY_FROM = 4;
   localparam int ISSUE_TRANSFORM = 6;
   localparam int PERIOD_LIMIT = 1650;
+  localparam int PERIOD_MEASURED = 1505;
+  localparam int PERIOD_MARGIN = 5;
   localparam int ISSUE_WINDOW_MIN_CYCLES = 200;
   localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
 
@@ -891,6 +893,12 @@ module gorai_fftc_tb;
     end
     if (period > PERIOD_LIMIT) begin
       fail($sformatf("period of %0d cycles exceeds the specified %0d", period, PERIOD_LIMIT));
+    end
+
+    // Hold the period to the measured one, so that a change that only slows the engines shows
+    if (period > PERIOD_MEASURED + PERIOD_MARGIN) begin
+      fail($sformatf("period of %0d cycles is more than %0d above the %0d measured on this design", period,
+                     PERIOD_MARGIN, PERIOD_MEASURED));
     end
     $display("FIGURE transform_cycles %0d", period);
     $display("FIGURE lanes 2");
