@@ -108,7 +108,8 @@ says so.
      - Both ports have a ``ring_clk`` flop at the south edge, and only
        synchronizers cross to ``core_clk``.
      - signoff --early; run: top-place-c172638 (every end met at SS with
-       ideal clocks); run: top_signoff (planned)
+       ideal clocks); run: top-full-2 (slack met in func, func_off and
+       shift at every corner) and top-crossings-1 (crossings, 11 of 11)
    * - R10. Peak power is the run's average
      - The sustained workload issues in about 85% of its cycles, so a design
        that measures 2.4% on the average can exceed 3% at 1.25 times the
@@ -118,8 +119,10 @@ says so.
        which all 16 lanes issue every cycle while the drain runs. The bench
        prints the window's bounds. The split stays 0.5% for the engine and
        1.9% for the top at 1.0 times the peak.
-     - model: cycle.py; bench: test=workload (prints the window); run:
-       top_signoff (planned)
+     - model: cycle.py; bench: test=workload (prints the window). The
+       sign-off configurations take power over that window from commit
+       7eeba50; runs engine-full-3 and top-full-2 took it over the whole run,
+       so their drop figures are not yet the peak (not run over the window)
    * - A1. ``s_in_ready`` has no time left after clock tree insertion
      - None. The port budget counts from the mean clock arrival at the
        registers, so insertion delay is not charged against the 411 ps.
@@ -128,7 +131,8 @@ says so.
        limit of 5% or 30 ps. The skid and ready flops stay at the west edge
        on the balanced tree, and placed timing at the slow corner decides.
      - run: top-place-c172638 (``s_in_ready`` met by 94 ps with ideal
-       clocks); run: top_signoff (planned)
+       clocks); run: top-full-2 (the sample ports met at every corner with
+       the built tree)
    * - A2. The engine cell ceiling allows more than the outline holds
      - None. The outline is sized from the measured count at RTL freeze.
      - medium as reported, answered without a change
