@@ -10,7 +10,7 @@ gorai_engine,excepted_endpoints,0
 gorai_engine,exceptions,2
 gorai_engine,hold_slack_ns,-0.000496
 gorai_engine,period_ns,1.176
-gorai_engine,power_mw,18.5844
+gorai_engine,power_mw,19.965
 gorai_engine,setup_slack_ns,0.014021
 gorai_engine,synth_cells,19730
 gorai_engine,timed_endpoints,25716
