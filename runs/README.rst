@@ -38,6 +38,7 @@ engine-full-3        sign-off        +0.014   0        -0.0005   0         0    
 top-full-2           sign-off        +0.097   0        +0.000    0         not run   die 441.56 x 272.70 um
 ci-fresh-clone       landing checks  not run  not run  not run   not run   not run   engine placed, 52.4%
 flat-final-1         flat timing     +0.036   0        -0.018    not run   not run   8 engines and the top
+engine-full-4        sign-off        +0.014   0        -0.0005   0         0         die 101.74 x 101.79 um
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -45,8 +46,8 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``engine-route.rst`` (runs ``engine-route-1`` to ``engine-route-8`` and
 ``engine-full-2``), ``top-route.rst`` (runs ``top-route-1`` to
 ``top-route-6`` and ``top-slack-2``) and ``signoff-first.rst`` (runs
-``engine-full-3``, ``top-full-2`` and ``top-crossings-1``), ``ci-fresh-clone.rst``, ``flat-final-1.rst`` and
-``rtl-freeze.rst``. The pictures ``gorai_engine_place.png``
+``engine-full-3``, ``top-full-2`` and ``top-crossings-1``), ``ci-fresh-clone.rst``, ``flat-final-1.rst``,
+``engine-full-4.rst`` and ``rtl-freeze.rst``. The pictures ``gorai_engine_place.png``
 and ``gorai_fftc_place.png`` show the placed layouts of the c172638 runs,
 ``gorai_engine_final.png`` and ``gorai_fftc_final.png`` the routed layouts of
 ``engine-route-6`` and ``top-route-6``.
