@@ -84,7 +84,7 @@
    "tests/cases/program.hex",
    "tests/cases/twiddles.hex",
    "tests/cases/hazard_program.hex",
-   "tests/cases/hazard_data.hex",
+   "tests/cases/hazard_data_positions.hex",
    "tests/cases/bank_order_program.hex",
    "tests/cases/bank_order_out.hex"
   ],

@@ -57,13 +57,26 @@ module gorai_fftc_tb;
   localparam int PHASE1_TWIDDLES = 32;
   localparam int READBACK_WORDS = 4;
   localparam int HAZARD_SLOTS = 32;
+  localparam int HAZARD_READS = 16;
+  localparam int FAULT_ROUNDS = 3;
+  localparam int FAULT_FILL_WORDS = 8;
 
   // Program words that fault: reserved class, shared-memory destination in the
-  // linear pattern, a one-word LOOP body, and the reserved sync event
+  // linear pattern, a one-word LOOP body, the reserved sync event, reserved
+  // pattern 6, the reserved C kind, and a data-memory destination in the
+  // exchange pattern
   localparam logic [27:0] FAULT_CLASS = 28'hc00_0000;
   localparam logic [27:0] FAULT_DESTINATION = 28'h000_0c00;
   localparam logic [27:0] FAULT_LOOP = 28'h801_0001;
   localparam logic [27:0] FAULT_SYNC = 28'h9c0_0000;
+  localparam logic [27:0] FAULT_PATTERN = 28'h300_0000;
+  localparam logic [27:0] FAULT_C_KIND = 28'h400_0300;
+  localparam logic [27:0] FAULT_EXCHANGE_DM = 28'h100_5800;
+
+  // A group operation in an outer loop of seven, which faults at stage 6
+  localparam logic [27:0] STAGE_LOOP = 28'h806_0002;
+  localparam logic [27:0] GROUP_OPERATION = 28'h080_5000;
+  localparam logic [27:0] NO_OPERATION = 28'h000_5000;
 
   // Chain position of each engine, and the engine at each position
   localparam int POSITION_OF [ENGINES] = '{0, 2, 4, 6, 1, 3, 5, 7};
@@ -1487,17 +1500,22 @@ module gorai_fftc_tb;
 
   // Run a short program full of operand hazards
   logic [27:0] hazard_words [PROGRAM_WORDS];
-  logic [31:0] hazard_data [2 * HAZARD_SLOTS];
+  logic [31:0] hazard_data [ENGINES * 2 * HAZARD_SLOTS];
 
   task automatic run_forward_hazard();
+    int tags [ENGINES][HAZARD_READS];
+    logic [63:0] response;
     logic [31:0] value;
+    logic [31:0] expected;
+    int lane;
+    int slot;
 
     watchdog_ns = 100000.0;
     hazard_words[PROGRAM_WORDS - 1] = 28'hdead_bee;
-    hazard_data[2 * HAZARD_SLOTS - 1] = 32'hdead_beef;
+    hazard_data[ENGINES * 2 * HAZARD_SLOTS - 1] = 32'hdead_beef;
     $readmemh("tests/cases/hazard_program.hex", hazard_words);
-    $readmemh("tests/cases/hazard_data.hex", hazard_data);
-    if (hazard_words[PROGRAM_WORDS - 1] === 28'hdead_bee || hazard_data[2 * HAZARD_SLOTS - 1] === 32'hdead_beef) begin
+    $readmemh("tests/cases/hazard_data_positions.hex", hazard_data);
+    if (hazard_words[PROGRAM_WORDS - 1] === 28'hdead_bee || hazard_data[ENGINES * 2 * HAZARD_SLOTS - 1] === 32'hdead_beef) begin
       fail("hazard program or data file is missing or short");
     end
     release_resets();
@@ -1515,86 +1533,170 @@ module gorai_fftc_tb;
     set_run();
     queue_input(0, BEATS);
     wait_input(BEATS, 20000);
-    for (int poll = 0; ; poll++) begin
-      if (poll > 200) begin
-        fail("the hazard program does not end");
-      end
-      ring_read(4'(ENGINE_AT[0]), ENGINE_TRANSFORMS, value);
-      if (value[15:0] == 1) begin
-        break;
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int poll = 0; ; poll++) begin
+        if (poll > 200) begin
+          fail($sformatf("the hazard program does not end on engine %0d", e));
+        end
+        ring_read(4'(e), ENGINE_TRANSFORMS, value);
+        if (value[15:0] == 1) begin
+          break;
+        end
       end
     end
     cluster_write(CTRL, 32'h0);
     input_open = 1'b0;
-    note("hazard program ended on position 0");
+    note("hazard program ended on every engine");
 
-    // Compare position 0's data memory with the model
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int n = 0; n < HAZARD_SLOTS; n++) begin
-        ring_read(4'(ENGINE_AT[0]), LANE_SLOT_BASE[lane] + 16'(n), value);
-        if (value !== hazard_data[lane * HAZARD_SLOTS + n]) begin
-          fail($sformatf("lane %0d slot %0d is %08x, expected %08x", lane, n, value, hazard_data[lane * HAZARD_SLOTS + n]));
+    // Compare every engine's data memory with the model, sixteen slots of each at a time
+    for (int first = 0; first < 2 * HAZARD_SLOTS; first += HAZARD_READS) begin
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        for (int r = 0; r < HAZARD_READS; r++) begin
+          lane = (first + r) / HAZARD_SLOTS;
+          slot = (first + r) % HAZARD_SLOTS;
+          ring_post(KIND_READ, 4'(e), LANE_SLOT_BASE[lane] + 16'(slot), '0, tags[e][r]);
+        end
+      end
+      for (int e = ENGINES - 1; e >= 0; e--) begin
+        for (int r = 0; r < HAZARD_READS; r++) begin
+          lane = (first + r) / HAZARD_SLOTS;
+          slot = (first + r) % HAZARD_SLOTS;
+          ring_collect(tags[e][r], response);
+          expected = hazard_data[POSITION_OF[e] * 2 * HAZARD_SLOTS + first + r];
+          if (response[61:60] != STATUS_OK || response[31:0] !== expected) begin
+            fail($sformatf("position %0d lane %0d slot %0d returned %016x, expected %08x", POSITION_OF[e], lane,
+                           slot, response, expected));
+          end
         end
       end
     end
-    ring_read(4'(ENGINE_AT[0]), ENGINE_STATUS, value);
-    if (value[4] || value[19:16] != 0) begin
-      fail($sformatf("position 0 STATUS %08x after the hazard program", value));
+    for (int e = 0; e < ENGINES; e++) begin
+      ring_read(4'(e), ENGINE_STATUS, value);
+      if (value[4] || value[19:16] != 0) begin
+        fail($sformatf("engine %0d STATUS %08x after the hazard program", e, value));
+      end
     end
-    note("data memory matches the model");
+    note("every engine's data memory matches the model");
   endtask
 
   // Fault every engine's program and clear the faults
-  task automatic run_program_fault();
-    logic [27:0] fault_word [4] = '{FAULT_CLASS, FAULT_DESTINATION, FAULT_LOOP, FAULT_SYNC};
-    logic [3:0] fault_bits [4] = '{4'b0001, 4'b0010, 4'b0100, 4'b0001};
-    logic [31:0] value;
+  //
+  // A faulted engine starts no other transform until it is reset, so a core
+  // reset separates the rounds. Over the rounds every engine meets a fault of
+  // the address patterns, besides one of the others.
+  typedef enum int {
+    KIND_CLASS,
+    KIND_DESTINATION,
+    KIND_LOOP,
+    KIND_SYNC,
+    KIND_PATTERN,
+    KIND_STAGE,
+    KIND_C_KIND,
+    KIND_EXCHANGE_DM
+  } fault_kind_t;
 
-    watchdog_ns = 100000.0;
+  localparam fault_kind_t FAULT_PLAN [FAULT_ROUNDS][ENGINES] = '{
+    '{KIND_CLASS, KIND_CLASS, KIND_DESTINATION, KIND_DESTINATION, KIND_LOOP, KIND_LOOP, KIND_SYNC, KIND_SYNC},
+    '{KIND_PATTERN, KIND_STAGE, KIND_PATTERN, KIND_STAGE, KIND_PATTERN, KIND_STAGE, KIND_PATTERN, KIND_STAGE},
+    '{KIND_C_KIND, KIND_EXCHANGE_DM, KIND_C_KIND, KIND_EXCHANGE_DM, KIND_C_KIND, KIND_EXCHANGE_DM, KIND_C_KIND,
+      KIND_EXCHANGE_DM}
+  };
+
+  function automatic logic [3:0] fault_bits(input fault_kind_t kind);
+    case (kind)
+      KIND_DESTINATION, KIND_EXCHANGE_DM: return 4'b0010;
+      KIND_LOOP: return 4'b0100;
+      default: return 4'b0001;
+    endcase
+  endfunction
+
+  task automatic load_fault(input int e, input fault_kind_t kind);
+    case (kind)
+      KIND_CLASS: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_CLASS});
+      KIND_DESTINATION: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_DESTINATION});
+      KIND_LOOP: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_LOOP});
+      KIND_SYNC: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_SYNC});
+      KIND_PATTERN: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_PATTERN});
+      KIND_C_KIND: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_C_KIND});
+      KIND_EXCHANGE_DM: ring_write(4'(e), PROGRAM_BASE, {4'h0, FAULT_EXCHANGE_DM});
+      default: begin
+        ring_write(4'(e), PROGRAM_BASE, {4'h0, STAGE_LOOP});
+        ring_write(4'(e), PROGRAM_BASE + 16'd1, {4'h0, GROUP_OPERATION});
+      end
+    endcase
+  endtask
+
+  task automatic run_program_fault();
+    logic [31:0] value;
+    logic [3:0] expected;
+
+    watchdog_ns = 150000.0;
     release_resets();
     wait_power_state(STATE_ON, 200);
     rail_hold = 1'b1;
 
-    // Give each pair of positions a program that faults in its first word
-    note("loading faulty programs");
-    for (int p = 0; p < ENGINES; p++) begin
-      ring_write(4'(ENGINE_AT[p]), PROGRAM_BASE, {4'h0, fault_word[p / 2]});
+    // Fill the first words with operations that do nothing, so that fetch never runs into unwritten words
+    for (int w = 0; w < FAULT_FILL_WORDS; w++) begin
+      ring_stream_write(STATION_BROADCAST, PROGRAM_BASE + 16'(w), {4'h0, NO_OPERATION});
     end
-    set_run();
-    queue_input(1, BEATS);
-    wait_input(BEATS, 20000);
-    for (int poll = 0; ; poll++) begin
-      if (poll > 200) begin
-        fail("engine faults never reach ERRORS");
+    ring_stream_finish();
+
+    for (int round = 0; round < FAULT_ROUNDS; round++) begin
+      // Reset the core domain between rounds, which keeps the program memories
+      if (round > 0) begin
+        input_open = 1'b0;
+        #(core_period_ns * 0.37);
+        core_rst_n = 1'b0;
+        flush_traffic();
+        repeat (20) @(posedge core_clk);
+        #(core_period_ns * 0.61);
+        core_rst_n = 1'b1;
+        note("core reset between rounds");
+        wait_power_state(STATE_ON, 200);
+      end
+
+      // Give each chain position a program whose first words fault
+      note($sformatf("loading faulty programs, round %0d", round));
+      for (int p = 0; p < ENGINES; p++) begin
+        load_fault(ENGINE_AT[p], FAULT_PLAN[round][p]);
+      end
+      set_run();
+      queue_input(1, BEATS);
+      wait_input(BEATS, 20000);
+      for (int poll = 0; ; poll++) begin
+        if (poll > 200) begin
+          fail("engine faults never reach ERRORS");
+        end
+        cluster_read(ERRORS, value);
+        if (value[7:0] == 8'hff) begin
+          break;
+        end
+      end
+      note("every engine reports its fault");
+      cluster_write(CTRL, 32'h0);
+      input_open = 1'b0;
+
+      // Check each engine's fault bits, then clear them
+      for (int p = 0; p < ENGINES; p++) begin
+        expected = fault_bits(FAULT_PLAN[round][p]);
+        ring_read(4'(ENGINE_AT[p]), ENGINE_STATUS, value);
+        if (value[19:16] != expected || !value[8] || value[4]) begin
+          fail($sformatf("position %0d STATUS %08x, expected fault bits %b and the engine idle", p, value, expected));
+        end
+        ring_write(4'(ENGINE_AT[p]), ENGINE_STATUS, 32'h000f_0000);
       end
       cluster_read(ERRORS, value);
-      if (value[7:0] == 8'hff) begin
-        break;
+      if (value != 0) begin
+        fail($sformatf("ERRORS reads %08x after the faults were cleared", value));
       end
-    end
-    note("every engine reports its fault");
-    cluster_write(CTRL, 32'h0);
-    input_open = 1'b0;
-
-    // Check each engine's fault bits, then clear them
-    for (int p = 0; p < ENGINES; p++) begin
-      ring_read(4'(ENGINE_AT[p]), ENGINE_STATUS, value);
-      if (value[19:16] != fault_bits[p / 2] || !value[8] || value[4]) begin
-        fail($sformatf("position %0d STATUS %08x, expected fault bits %b and the engine idle", p, value, fault_bits[p / 2]));
+      for (int e = 0; e < ENGINES; e++) begin
+        ring_read(4'(e), ENGINE_STATUS, value);
+        if (value[19:16] != 0 || value[8]) begin
+          fail($sformatf("engine %0d STATUS %08x after clearing", e, value));
+        end
       end
-      ring_write(4'(ENGINE_AT[p]), ENGINE_STATUS, 32'h000f_0000);
+      note("faults cleared");
     end
-    cluster_read(ERRORS, value);
-    if (value != 0) begin
-      fail($sformatf("ERRORS reads %08x after the faults were cleared", value));
-    end
-    for (int e = 0; e < ENGINES; e++) begin
-      ring_read(4'(e), ENGINE_STATUS, value);
-      if (value[19:16] != 0 || value[8]) begin
-        fail($sformatf("engine %0d STATUS %08x after clearing", e, value));
-      end
-    end
-    note("faults cleared");
   endtask
 
   // Select and run the test
