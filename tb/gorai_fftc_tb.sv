@@ -77,6 +77,7 @@ module gorai_fftc_tb;
   localparam logic [27:0] STAGE_LOOP = 28'h806_0002;
   localparam logic [27:0] GROUP_OPERATION = 28'h080_5000;
   localparam logic [27:0] NO_OPERATION = 28'h000_5000;
+  localparam logic [27:0] PROGRAM_END = 28'h980_0000;
 
   // Chain position of each engine, and the engine at each position
   localparam int POSITION_OF [ENGINES] = '{0, 2, 4, 6, 1, 3, 5, 7};
@@ -1622,6 +1623,7 @@ module gorai_fftc_tb;
       default: begin
         ring_write(4'(e), PROGRAM_BASE, {4'h0, STAGE_LOOP});
         ring_write(4'(e), PROGRAM_BASE + 16'd1, {4'h0, GROUP_OPERATION});
+        ring_write(4'(e), PROGRAM_BASE + 16'd2, {4'h0, NO_OPERATION});
       end
     endcase
   endtask
@@ -1635,9 +1637,11 @@ module gorai_fftc_tb;
     wait_power_state(STATE_ON, 200);
     rail_hold = 1'b1;
 
-    // Fill the first words with operations that do nothing, so that fetch never runs into unwritten words
+    // End every program right after its faulty words
+    // An engine that misses its fault then ends the program cleanly instead
+    // of running into unwritten words, which may hold a fault of another kind.
     for (int w = 0; w < FAULT_FILL_WORDS; w++) begin
-      ring_stream_write(STATION_BROADCAST, PROGRAM_BASE + 16'(w), {4'h0, NO_OPERATION});
+      ring_stream_write(STATION_BROADCAST, PROGRAM_BASE + 16'(w), {4'h0, PROGRAM_END});
     end
     ring_stream_finish();
 
