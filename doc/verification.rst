@@ -23,7 +23,8 @@ following agents.
    * - clocks
      - ``core_clk`` at the period given by ``+period_ns`` (1.176 ns by
        default) and ``ring_clk`` at 10 ns, started 3.1 ns later so that the
-       two clocks never share an edge.
+       two clocks never share an edge. The ``ring_reset`` run slows
+       ``core_clk`` to 40 ns for its last step.
    * - sample source
      - Offers the queued input beats on ``s_in_*``, with a random gap before
        a beat at a set percentage, and holds data and valid until the beat is
@@ -40,8 +41,9 @@ following agents.
      - Sends read and write frames with tags, keeps up to 32 writes in
        flight, matches every response to its request by tag and checks its
        status. It checks that ``ring_in_ready`` and ``ring_out_valid`` are 0
-       while ``ring_rst_n`` is asserted, and that no response arrives for a
-       tag that is not waiting.
+       while ``ring_rst_n`` is asserted and at the two ``ring_clk`` edges
+       after its release, and that no response arrives for a tag that is not
+       waiting.
    * - board regulator
      - ``tb/board_regulator.sv`` raises and drops ``pwr_ack`` a set number of
        ``ring_clk`` cycles (12 by default) after ``pwr_req`` changes. While
@@ -68,8 +70,9 @@ run.
 The golden data comes from ``tests/cases/``: ``transform_NAME_in.hex`` and
 ``transform_NAME_out.hex`` for the four cases ``random_full``,
 ``random_quarter``, ``impulse_tone`` and ``dc_nyquist`` (1,024 beats each, in
-port order), ``program.hex``, ``twiddles.hex``, ``hazard_program.hex`` and
-``hazard_data.hex``. A missing or short file fails the run.
+port order), ``program.hex``, ``twiddles.hex``, ``hazard_program.hex``,
+``hazard_data_positions.hex``, ``bank_order_program.hex`` and
+``bank_order_out.hex``. A missing or short file fails the run.
 
 At the end of a run the bench reads TRANSFORMS and ERRORS of the cluster
 station, and STATUS and TRANSFORMS of every engine. The counts must match the
@@ -106,8 +109,10 @@ and stops at the first failure. The findings are those of
    * - ``workload``
      - Loads the engines, sets RUN and streams twelve transforms back to
        back with ``r_out_ready`` held at 1. Every beat is checked. Prints the
-       steady-state period, the lane count and the full-issue window, and
-       fails if the period exceeds the specification's 1,650 cycles.
+       steady-state period, the lane count and the full-issue window. Fails
+       if the period exceeds the specification's 1,650 cycles, or the 1,505
+       cycles measured on this design by more than 5, so that a change that
+       only slows the engines shows.
      - R1, R2, R10, C1, M1, M2
    * - ``backpressure``
      - Three transforms with 10% input gaps while ``r_out_ready`` runs at
@@ -132,12 +137,17 @@ and stops at the first failure. The findings are those of
        60% and three transforms flowing. The reset asserts three cycles after
        the reads start, while an engine access is in progress, and just after
        an edge that took a frame. It then pulses it again while a frame waits at
-       ``ring_out`` with ``ring_out_ready`` at 0. ``ring_in_ready`` and
-       ``ring_out_valid`` must be 0 during each reset, and ``pwr_req`` must
-       never fall. After each release a frame offered at once must be taken
-       at the third ``ring_clk`` edge and answered with the power state ON.
-       Frames for station 12 and of kind 3 must then pass unchanged, and all
-       three transforms must come out correct.
+       ``ring_out`` with ``ring_out_ready`` at 0, and fails if no frame
+       waits. ``ring_in_ready`` and ``ring_out_valid`` must be 0 half a
+       nanosecond after each assertion, before the next edge, and until the
+       synchronized reset is released. ``pwr_req`` must never fall. After
+       each release a frame offered at once must be taken at the third
+       ``ring_clk`` edge and answered with the power state ON. Frames for
+       station 12 and of kind 3 must then pass unchanged, and all three
+       transforms must come out correct. Finally the core clock is slowed to
+       40 ns, so that each acknowledge stays high for several ``ring_clk``
+       cycles after its response has left, and four reads of every station
+       follow each other in the ring. Each must return its own word.
      - R8, C5
    * - ``power_cycle``
      - Requests power-off 300 beats into the second of three transforms while
@@ -181,29 +191,149 @@ and stops at the first failure. The findings are those of
        step and their shared-memory traffic meets on the banks. Three
        transforms must come out correct.
      - R1, C3
+   * - ``bank_order``
+     - Loads a program of its own into each chain position, holds the
+       engines with their stop bits until all eight have the input of
+       ``random_full``, and starts them in one cycle through RUN. Their
+       writes meet on the banks in a planned order (see `Bank order`_), and
+       the 1,024 result beats must equal ``bank_order_out.hex``.
+     -
    * - ``forward_hazard``
      - Loads ``hazard_program.hex`` into every engine and runs it once on the
        input of ``random_full``. The program takes C from the operation two
        before, forwards C to the next operation, reads A from the previous
        one and loads a register that an older operation still writes. Slots
-       0 to 31 of both lanes at chain position 0 must match
-       ``hazard_data.hex`` from the engine model.
+       0 to 31 of both lanes of every engine must match
+       ``hazard_data_positions.hex``, which
+       ``tests/engine/hazard_positions.py`` writes from the engine model for
+       each chain position.
      - C4
    * - ``program_fault``
-     - Gives each pair of chain positions a program whose first word faults:
-       a reserved class, a shared-memory destination in the linear pattern, a
-       one-word LOOP body and the reserved sync event. After one transform's
-       input every engine must be idle with the matching STATUS fault bit,
-       and ERRORS must show all eight engine errors. Writing the fault bits
-       back must clear STATUS and ERRORS.
+     - Runs three rounds, each ended by a core reset, because a faulted
+       engine starts no other transform. Each chain position gets a program
+       whose first words fault. In the first round each pair of positions
+       gets a reserved class, a shared-memory destination in the linear
+       pattern, a one-word LOOP body or the reserved sync event. In the
+       second, every position gets reserved pattern 6 or a group operation
+       past stage 5, and in the third the reserved C kind or a data-memory
+       destination in the exchange pattern. After each round's input every
+       engine must be idle with the matching STATUS fault bit, and ERRORS
+       must show all eight engine errors. Writing the fault bits back must
+       clear STATUS and ERRORS.
      -
 
-The interface description gives the order in which requests from several
-engines are granted on one bank, but no request of the transform program
-meets another on the same word, and no register shows the order or the
-shared-memory read latency. The ``contention`` run therefore checks that
-contention leaves the results exact, not the grant order, and the bench prints
-no ``shared_read_cycles`` figure.
+The ``contention`` run checks that engines running out of step leave the
+results exact. The order in which a bank grants requests is checked by
+``bank_order``.
+
+Bank order
+----------
+
+The transform program never lets two engines meet on one word, so the
+``bank_order`` run loads programs of its own, a different one at each chain
+position. ``tests/engine/bank_order_program.py`` writes them with the
+engine's assembler into ``tests/cases/bank_order_program.hex`` (line
+64 *p* + *w* is word *w* at position *p*), together with the result beats
+that the interface rules predict, in ``bank_order_out.hex``. Run it without
+arguments to regenerate both files. It prints every meeting on one word and
+the check below, and it fails if that check does not hold.
+
+An engine reaches a word of another bank only with an exchange write, and a
+word of its own bank only with a column-last write, and two exchange writes
+never address the same word. Two engines therefore meet on a word only when
+an exchange write reaches a bank in the same cycle as the owner's own
+column-last write to that word. The programs run these steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Step
+     - What the programs do
+   * - setup
+     - A register operation takes B from the register that the operation
+       before it writes, and must wait for that write and no longer. A group
+       operation in slot 1 reads the twiddle of groups 0 and 1 at each of the
+       six stages and writes a result to the data memory, which the fill
+       then carries to the banks.
+   * - fill
+     - Every engine writes its 128 exchange words in the rotation of the
+       transform, so every word of every bank holds a known value and no two
+       requests meet.
+   * - sweep
+     - Position *p* starts *p* rounds of 8 cycles after position 0 and
+       writes one bank per round, so in round *n* every engine that has
+       started and not yet finished writes bank *n* mod 8. Up to eight
+       requests meet on one bank.
+   * - first probes
+     - Positions 0 to 3 write other banks, and positions 4 to 7 write their
+       own banks one word further each round. Their start rounds and round
+       counts are chosen so that an owner and another engine write one word
+       in the same cycle 16 times.
+   * - second probes
+     - The same with the roles swapped, 8 more meetings on one word.
+   * - drain
+     - Each program waits for the landed exchange writes and makes 128
+       column-last writes to word 0 of each column pair. The drainer then
+       reads all 128 result words of its bank, and every bank word leaves
+       the east port.
+
+The bench holds every engine with its CONTROL stop bit while the input
+arrives, waits until STATUS shows the input in every engine, clears RUN,
+clears the stop bits and sets RUN again. All engines see ``ctl_run`` rise in
+the same cycle and start together. No operation of the programs waits for a
+register, a data-memory write or a credit, so every operation takes one cycle
+and every write reaches the crossbar the same fixed time after its operation.
+The generator takes the cycle of each write from the instruction-level model
+(one cycle for each operation, loop word and sync, as ``doc/engine.rst``
+gives them), checks that no write is held by a stall and that no engine runs
+out of credits, and grants the writes by the rule of ``doc/interface.rst``.
+Only the cycles of the writes relative to each other matter, so the run does
+not depend on the latency from an operation to the crossbar.
+
+The table shows how many result beats change when the generator grants by a
+different rule, or when the group pattern's slot 1 reads the twiddle of the
+next group. Each change fails the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Rule in place of the documented one
+     - Result beats changed
+   * - lowest master first
+     - 5
+   * - highest master first
+     - 7
+   * - pointer set to the granted master instead of the next one
+     - 9
+   * - pointer moved by one at every grant
+     - 11
+   * - pointer of one bank set to 1 while the bank is idle
+     - 1 or 2, for each of the eight banks
+   * - group pattern slot 1 reading the twiddle of group *g* + 1, at any
+       one chain position
+     - 2 at position 0, 6 at the others
+
+The run therefore shows that two writes to one word from two engines leave
+the data of the one granted last, and that a bank grants from its pointer
+upwards, moves the pointer past the master granted and keeps it while idle.
+It does not show a read and a write meeting on one word. The only reads of a
+bank are its owner's prefetch, mover and drain reads, which the engine issues
+at cycles that no document fixes, so no program can place another engine's
+write in the same cycle with a known outcome. The documented grant order does
+not depend on whether a request reads or writes.
+
+The shared-memory read latency of 7 cycles is not measured at the cluster's
+ports, and the bench prints no ``shared_read_cycles`` figure. No instruction
+issues a shared-memory read. The engine's prefetch, mover and drainer issue
+their reads on their own, at cycles that no document fixes, and neither the
+request nor the data shows at a port. Read data reaches a port only through
+the drain buffer, the chain and the result output, whose latencies are not
+fixed either, and a difference between two runs cannot isolate the read,
+because the engine keeps several reads in flight and never waits on a single
+one. ``scripts/read_latency.py`` measures the latency at the crossbar's own
+ports in its unit test.
 
 Figures
 -------
