@@ -375,7 +375,7 @@ fewer beats than half its cycles leave in it.
 Results
 -------
 
-Results of ``tools/bench.sh both`` on the committed RTL with the eleven runs
+Results of ``tools/bench.sh both`` on the committed RTL with the twelve runs
 below as the ``plusargs`` of ``design.json``. Times are wall-clock seconds of
 each run on the build machine, without the build. Both simulators print the
 same figures.
@@ -390,80 +390,129 @@ same figures.
      - Notes
    * - ``workload``
      - pass, 1.6 s
-     - pass, 2.2 s
+     - pass, 2.5 s
      - period 1,505 cycles, window 38,718.1 to 39,178.1 ns (391 cycles, 391
        result beats in it)
    * - ``backpressure +seed=1``
-     - pass, 1.4 s
-     - pass, 1.9 s
+     - pass, 1.6 s
+     - pass, 1.8 s
      -
    * - ``core_reset``
+     - pass, 2.1 s
      - pass, 2.0 s
-     - pass, 1.9 s
      -
    * - ``ring_reset``
      - pass, 1.1 s
-     - pass, 1.5 s
+     - pass, 1.7 s
      -
    * - ``power_cycle``
-     - pass, 1.9 s
-     - pass, 1.5 s
-     - 70 engine reads with data and 18 blocked around the power-off
+     - pass, 2.1 s
+     - pass, 2.1 s
+     - 66 engine reads with data and 14 blocked around the power-off
    * - ``power_abort``
-     - pass, 3.3 s
-     - pass, 1.5 s
+     - pass, 2.2 s
+     - pass, 2.0 s
      -
    * - ``lone_transform``
-     - pass, 1.4 s
-     - pass, 1.2 s
+     - pass, 1.1 s
+     - pass, 2.0 s
      -
    * - ``run_gate``
-     - pass, 1.6 s
      - pass, 1.1 s
+     - pass, 2.0 s
      -
    * - ``contention``
-     - pass, 1.3 s
-     - pass, 1.5 s
+     - pass, 1.4 s
+     - pass, 2.2 s
      -
+   * - ``bank_order``
+     - pass, 0.6 s
+     - pass, 1.8 s
+     - 24 meetings on one word, all 1,024 bank words as predicted
    * - ``forward_hazard``
-     - pass, 0.4 s
+     - pass, 1.1 s
      - pass, 1.3 s
      -
    * - ``program_fault``
-     - pass, 0.2 s
-     - pass, 1.0 s
+     - pass, 0.7 s
+     - pass, 1.4 s
      -
    * - all runs
-     - 16.0 s
-     - 16.7 s
+     - 16.9 s
+     - 22.7 s
      - limit 40 s
 
-With these runs, sign-off's own checks gave 99.1% of lines and 98.8% of
-branches covered, caught 27 of 30 mutants over all modules and 17 of 20 in
-control logic, and took 24.3 s for all runs. What the runs leave uncovered is
-the -j saturation of -32768, the sequencer's data-memory read-after-write
-stall (which the transform program never meets), a broadcast that finds some
-but not all stations blocked, and a station access abandoned by a ring reset,
-which the core side finishes within a few core cycles, well before the next
+With these runs, sign-off's own checks gave 99.2% of lines and 99.2% of
+branches covered, and took 19.5 s for all runs. What the runs leave uncovered
+is a broadcast that finds some but not all stations blocked, a request that
+reaches an engine's core side after the engine has gone unavailable but before
+its station is blocked, and a station access abandoned by a ring reset, which
+the core side finishes within a few core cycles, well before the next
 ``ring_clk`` edge could drop the request.
-The surviving mutants change only the order of grants on a bank, the start of
-a station access while the previous acknowledge is still falling (the core
-side has lowered it long before at these clock rates), a twiddle read in a
-slot that the program never uses with the group pattern, the crossbar's held
-request register, and two changes that slow an engine but keep the period
-within 1,650 cycles.
+
+The mutant draw changed when the top's RTL was frozen, so the table gives
+both draws. The first line is the run recorded before this bench's
+``bank_order`` run and its other changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Bench and RTL
+     - All modules
+     - Control logic
+   * - eleven runs, RTL before the freeze
+     - 27 of 30
+     - 17 of 20
+   * - twelve runs, frozen RTL, before the hazard and fault changes
+     - 28 of 30
+     - 14 of 20
+   * - twelve runs as committed, frozen RTL
+     - 29 of 30
+     - 16 of 20
+
+Each survivor of the earlier draw now fails a run when planted by hand (see
+`Checks seen to fail`_), except the held request register below. The five
+survivors of the current draw change nothing that the ports show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Survivor
+     - Why no run sees it
+   * - clamp of engine 7's bank read data bit 45 held open
+     - The crossbar takes bank read data only for a read in flight, and no
+       read is in flight while an engine is isolated.
+   * - engine register port loading ``cfg_rsp_rdata`` in every cycle
+       outside a read
+     - The value changes only in cycles without ``cfg_rsp_valid``, and the
+       station takes read data only with the pulse.
+   * - crossbar's held request register loaded in every cycle
+     - The engine's request outputs change only with ``smm_req_valid``, so
+       the register reloads the request it already holds.
+   * - sequencer ending a program or taking a fault while operations are
+       still in operand select or the first two stages
+     - The engine goes idle up to three cycles early while those operations
+       still finish, so no result changes. The period stays at 1,505 cycles
+       with this fault planted by hand.
+   * - request port giving drain reads priority over input words
+     - Only the order of one engine's own input writes and drain reads
+       changes. The results are the same and the period stays at 1,505
+       cycles with this fault planted by hand.
 
 Checks seen to fail
 -------------------
 
-Every check was seen to fail on a faulty design. The mutants above fail runs
+Every check was seen to fail on a faulty design. The caught mutants fail runs
 through most of the bench's checks (wrong result beats, stalled input and
 results, missing ring responses, wrong readback, ERRORS set, the power state
 not reached). The faults below were also planted by hand in a copy of the RTL.
+Where the fault names one chain position, it is planted in that engine alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 18 38
+   :widths: 40 16 44
 
    * - Fault
      - Run
@@ -473,10 +522,42 @@ not reached). The faults below were also planted by hand in a copy of the RTL.
      - ``s_in_ready is high while core_rst_n is asserted``
    * - ``ring_out_valid`` not gated by the synchronized ring reset
      - ``ring_reset``
-     - ``ring_out_valid is high while ring_rst_n is asserted``
+     - ``ring_out_valid or ring_in_ready still high after ring_rst_n was
+       asserted``
    * - ``pwr_req`` flop reset to 0 by the core reset
      - ``core_reset``
      - ``pwr_req fell while the rail must stay up``
+   * - a bank's round-robin pointer set to 1 while the bank is idle
+     - ``bank_order``
+     - ``result beat 12 of transform 0 is 428367146e8c8000, expected
+       000c26ef8000fd82``
+   * - station 4 starting an access while its synchronized acknowledge is
+       still high
+     - ``ring_reset``
+     - ``station 4 read 1 with the slow core returned 84f800010080503f,
+       expected data 08050006``
+   * - group slot 1 reading the next group's twiddle at position 3
+     - ``bank_order``
+     - ``result beat 304 of transform 0 is 80007fffa8806d96, expected
+       9b5c7fffb95b7989``
+   * - B operand held by any stage that names its register, at position 3
+     - ``bank_order``
+     - ``results stalled at beat 3 of 1024``
+   * - input words sent ahead of pipeline writes at position 0
+     - ``workload``
+     - ``period of 1519 cycles is more than 5 above the 1505 measured on
+       this design``
+   * - forwarded C lost at position 4
+     - ``forward_hazard``
+     - ``position 4 lane 0 slot 1 returned 829f04015484c3da, expected
+       5e20d8a6``
+   * - load not waiting for an older write of its register at position 7
+     - ``forward_hazard``
+     - ``position 7 lane 0 slot 5 returned 87530405ca4cf438, expected
+       d249bcb6``
+   * - reserved pattern and group stage past 5 not faulted at position 4
+     - ``program_fault``
+     - ``engine faults never reach ERRORS``
 
 Note that CTRL is written as a whole, so a write of POWER_OFF alone clears
 RUN, and the drain then ends at once with the transforms inside lost. The bench
