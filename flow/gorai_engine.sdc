@@ -51,15 +51,20 @@ set memories [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64 */fakeram7_64
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Ports toward the top: the top keeps 70% of the cycle for its wires and clamps
+# Ports toward the top: the top keeps 70% of the cycle for its wires and
+# clamps behind each output, and 65% ahead of each input, because an input
+# that goes straight to an SRAM pin needs the SRAM's setup and hold time and
+# its hold buffers inside the engine
 set inputs [all_inputs -no_clocks]
 set outside [at_mean_arrival $clock]
 if {$mode eq "shift"} {
-    set share 0.50
+    set input_share 0.50
+    set output_share 0.50
 } else {
-    set share 0.70
+    set input_share 0.65
+    set output_share 0.70
 }
-set_input_delay {*}$outside -max [expr {$share * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$input_share * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {$share * $period}] [all_outputs]
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

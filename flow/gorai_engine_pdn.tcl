@@ -18,6 +18,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Join the SRAMs' M4 supply bars from the M5 straps that cross them
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list fakeregfile_128x64 fakeram_256x64 fakeram7_64x28] \
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells [list fakeregfile_128x64 fakeram_256x64] \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# Cross the program SRAM with dense M5 straps of its own. It draws as much
+# as the bank SRAM through eight short bars, which the core straps cross only
+# twice each.
+define_pdn_grid -name program -voltage_domains CORE -macro -cells fakeram7_64x28 -halo {0 0 0 0}
+add_pdn_stripe -grid program -layer M5 -width $m5_width -spacing $m5_spacing -pitch $program_m5_pitch -offset 0.3
+add_pdn_connect -grid program -layers {M4 M5}
+add_pdn_connect -grid program -layers {M5 M6}

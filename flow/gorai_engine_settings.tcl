@@ -34,6 +34,7 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
+set program_m5_pitch 1.08
 
 # Placement
 set place_density 0.62

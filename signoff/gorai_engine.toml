@@ -40,11 +40,12 @@ name = "shift"
 sdc = ["flow/gorai_engine.sdc"]
 
 # Ports toward the top, all on the core clock: the top's wires and clamps
-# take 70% of the cycle, and every engine port has a flop behind it
+# take 70% of the cycle behind each output and 65% ahead of each input, since
+# the bank port's inputs go straight to the bank SRAM's pins
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_pct = [0, 70]
+input_pct = [0, 65]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
