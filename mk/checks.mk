@@ -33,7 +33,7 @@ check-flat:
 
 # Flat timing on the signed-off netlists and their extraction
 check-flat-final:
-	LAYOUT="$(LAYOUT)" OUT=$(BUILD)/checks/flat_final \
+	LAYOUT="$(LAYOUT)" OUT=$(BUILD)/checks/flat_final TOP_RUN=$(CHECK_TOP_RUN) \
 	ENGINE_NETLIST=$(CHECK_ENGINE_RUN)/layout/final.v ENGINE_SPEF=$(CHECK_ENGINE_RUN)/parasitics/CORNER.spef \
 	TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/CORNER.spef \
 	scripts/flat_timing.sh

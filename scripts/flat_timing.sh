@@ -2,14 +2,19 @@
 # Flat timing across both levels
 #
 # Usage: scripts/flat_timing.sh
-# LAYOUT runs OpenROAD Tcl on the router (tools/tools.mk sets it). Each level
+# LAYOUT runs OpenROAD Tcl on the router (tools/tools.mk sets it) and writes
+# the placed levels' parasitics. The timing itself runs in OpenSTA (STA), the
+# timer that sign-off uses: on the same netlist, extraction and constraints,
+# the router's timer took the larger of each clock pin's two capacitances on
+# the capture side and put a top register's shift clock 29 ps later. Each level
 # comes either as a netlist with its extracted SPEF per corner, where
 # ENGINE_NETLIST and ENGINE_SPEF (or TOP_NETLIST and TOP_SPEF) are set, with
 # CORNER in the SPEF path standing for SS or FF, or else as a placed database
 # (ENGINE_ODB, TOP_ODB) whose netlist and placement parasitics are written
 # first. Clocks are propagated only when both levels bring a SPEF. SDC
 # replaces the top's constraints, and OUT moves the outputs from
-# build/checks/flat.
+# build/checks/flat. TOP_RUN names the top's sign-off run, whose constraints
+# as resolved for each mode and corner are then read in place of SDC.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,6 +28,12 @@ failed=()
 mkdir -p "$out"
 export PLATFORM_DIR=$platform
 
+sta=${STA:-sta -no_init -threads 2 -exit}
+if ! command -v "${sta%% *}" >/dev/null; then
+  echo "flat_timing: no timer ${sta%% *}"
+  echo "flat_timing: FAIL"
+  exit 1
+fi
 if [ -z "${LAYOUT:-}" ]; then
   echo "flat_timing: LAYOUT is not set"
   echo "flat_timing: FAIL"
@@ -77,23 +88,47 @@ echo "flat_timing: engine $engine_netlist with $engine_spef"
 echo "flat_timing: top $top_netlist with $top_spef"
 echo "flat_timing: $clocks clocks"
 
-# Time every mode at the slow and the fast corner, one session each
+# Time every mode at the slow and the fast corner, one session each, all
+# sessions side by side
+runs=()
 for corner in "${corners[@]}"; do
   for mode in "${modes[@]}"; do
     log=$out/${mode}_$corner.log
-    SIGNOFF_MODE=$mode CORNER=$corner CLOCKS=$clocks SDC=${SDC:-flow/gorai_fftc.sdc} \
-      CELL_LIBS="$(cell_libs "$corner")" MACRO_LIBS="$srams" \
-      ENGINE_NETLIST=$engine_netlist TOP_NETLIST=$top_netlist \
-      ENGINE_SPEF=${engine_spef//CORNER/$corner} TOP_SPEF=${top_spef//CORNER/$corner} \
-      $LAYOUT scripts/flat_timing.tcl >"$log" 2>&1
-    status=$?
-    if ! grep "^Flat: $mode $corner" "$log"; then
-      echo "flat_timing: $mode at $corner gave no figures, see $log"
+    rm -f "$log" "$log.status"
+    constraints=()
+    if [ -n "${TOP_RUN:-}" ]; then
+      resolved=$TOP_RUN/timing/$mode/$corner/effective.sdc
+      if [ ! -s "$resolved" ]; then
+        echo "flat_timing: no constraints of $mode at $corner in $TOP_RUN"
+        failed+=("$mode at $corner")
+        continue
+      fi
+      constraints=(TOP_CONSTRAINTS="$resolved")
     fi
-    if [ "$status" -ne 0 ] || ! grep -q "^Flat timing of $mode at $corner: PASS$" "$log"; then
-      failed+=("$mode at $corner")
-    fi
+    echo "flat_timing: timing $mode at $corner"
+    (
+      env "${constraints[@]}" SIGNOFF_MODE=$mode CORNER=$corner CLOCKS=$clocks SDC=${SDC:-flow/gorai_fftc.sdc} \
+        CELL_LIBS="$(cell_libs "$corner")" MACRO_LIBS="$srams" \
+        ENGINE_NETLIST=$engine_netlist TOP_NETLIST=$top_netlist \
+        ENGINE_SPEF=${engine_spef//CORNER/$corner} TOP_SPEF=${top_spef//CORNER/$corner} \
+        $sta scripts/flat_timing.tcl >"$log" 2>&1
+      echo $? >"$log.status"
+    ) &
+    runs+=("$mode $corner")
   done
+done
+wait
+
+# Collect each session's figures and verdict
+for run in "${runs[@]}"; do
+  read -r mode corner <<<"$run"
+  log=$out/${mode}_$corner.log
+  if ! grep "^Flat: $mode $corner" "$log"; then
+    echo "flat_timing: $mode at $corner gave no figures, see $log"
+  fi
+  if [ "$(cat "$log.status" 2>/dev/null)" != 0 ] || ! grep -q "^Flat timing of $mode at $corner: PASS$" "$log"; then
+    failed+=("$mode at $corner")
+  fi
 done
 
 if [ "${#failed[@]}" -ne 0 ]; then

@@ -23,13 +23,22 @@ foreach engine $engines {
 read_spef $::env(TOP_SPEF)
 
 # Read the constraints once the parasitics are in, so that the port budgets
-# count from the mean arrival of the built trees
-if {$::env(CLOCKS) eq "propagated"} {
-    set ::clock_tree_built 1
-}
-read_sdc $::env(SDC)
-if {$::env(CLOCKS) eq "propagated"} {
-    set_propagated_clock [all_clocks]
+# count from the mean arrival of the built trees. After sign-off, take them
+# as the top's run resolved them: the flat netlist holds every engine
+# register, and a mean arrival taken over those would move the top's port
+# reference into an engine.
+if {[info exists ::env(TOP_CONSTRAINTS)]} {
+    set_cmd_units -time ns
+    read_sdc $::env(TOP_CONSTRAINTS)
+    set_cmd_units -time ps
+} else {
+    if {$::env(CLOCKS) eq "propagated"} {
+        set ::clock_tree_built 1
+    }
+    read_sdc $::env(SDC)
+    if {$::env(CLOCKS) eq "propagated"} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 # Derate the SRAMs inside the engines, which have a typical view only
