@@ -33,12 +33,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Engines: M7 and M8 straps of the switched rail over each engine, joined
-# down to the engine's M6 supply pins and up to M9
+# down to the engine's M6 supply pins and up to M9. They are twice as dense
+# as the spine's, because each engine draws its 26 mA from the two bumps of
+# the rail above it.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells gorai_engine -grid_over_boundary \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid engines -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0 \
+add_pdn_stripe -grid engines -layer M7 -width $m7_width -spacing $m7_spacing -pitch $engine_m7_pitch -offset 1.0 \
     -nets {VDD_SW VSS}
-add_pdn_stripe -grid engines -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0 \
+add_pdn_stripe -grid engines -layer M8 -width $m8_width -spacing $m8_spacing -pitch $engine_m8_pitch -offset 2.0 \
     -nets {VDD_SW VSS}
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid engines -layers {M7 M8}

@@ -32,10 +32,12 @@ set m6_pitch 5.4
 set m7_width 0.544
 set m7_spacing 0.128
 set m7_pitch 10.8
-set m8_width 1.6
+set engine_m7_pitch 5.4
+set m8_width 2.0
 set m8_spacing 1.0
 set m8_pitch 12.5
-set m9_width 1.6
+set engine_m8_pitch 6.0
+set m9_width 3.0
 set m9_spacing 1.0
 set m9_pitch 12.5
 set bump_pitch 50

@@ -37,7 +37,8 @@ foreach net {VDD VDD_SW VSS} {
         foreach box [$wire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
                 lappend straps($net) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] \
+                    [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
             }
         }
     }
@@ -60,13 +61,21 @@ for {set row 0} {$row <= $rows} {incr row} {
         set x [expr {$x0 + $column * $pitch}]
         set net [expr {($row + $column) % 2 ? "VSS" : $rail}]
 
-        # Feed the net's straps under the bump's pad
+        # Feed the net's straps along the pad's whole height, one point for
+        # each strap width, since the pad lands on every strap under it
         set fed 0
         foreach strap $straps($net) {
-            lassign $strap strap_x low high
-            if {abs($strap_x - $x) <= $pad / 2 && $y >= $low && $y <= $high} {
-                lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $y]
-                incr fed
+            lassign $strap strap_x low high strap_width
+            if {abs($strap_x - $x) > ($pad - $strap_width) / 2 || $y < $low || $y > $high} {
+                continue
+            }
+            set steps [expr {int(floor($pad / $strap_width))}]
+            for {set step 0} {$step < $steps} {incr step} {
+                set point_y [expr {$y - $pad / 2 + ($step + 0.5) * $pad / $steps}]
+                if {$point_y - $strap_width / 2 >= $low && $point_y + $strap_width / 2 <= $high} {
+                    lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+                    incr fed
+                }
             }
         }
         if {!$fed} {
