@@ -186,9 +186,17 @@ signoff-engine: $(ENGINE)/final.gds views-engine
 	signoff run signoff/gorai_engine.toml -j 4 --out $(BUILD)/signoff/gorai_engine
 
 signoff-top: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
-	signoff run signoff/gorai_fftc.toml -j 4 --out $(BUILD)/signoff/gorai_fftc
+	signoff run signoff/gorai_fftc.toml -j 8 --out $(BUILD)/signoff/gorai_fftc
 
-signoff: signoff-engine signoff-top
+# Both levels, then the project's own checks on what they signed off; every
+# part runs, and the target fails if any part did
+signoff:
+	@failed=""; \
+	for part in signoff-engine signoff-top checks-final; do \
+	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"
 
 # The engine through global placement with the checks of every landing, in
 # the flow's own mode and each sign-off mode

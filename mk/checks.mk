@@ -11,9 +11,23 @@ CHECK_TOP_DEF ?= $(TOP)/3_place.def
 CHECK_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
 CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
 
-.PHONY: checks check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir
+.PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir
 
 checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency
+
+# Every check on the signed-off layouts, after both sign-off runs; each runs
+# even when an earlier one fails, and the target fails if any did
+FINAL_CHECKS := check-scan check-unknown check-power-cycle check-flat-final check-area check-latency check-ir
+checks-final:
+	@failed=""; \
+	for check in $(FINAL_CHECKS); do \
+	    echo "checks-final: $$check"; \
+	    $(MAKE) --no-print-directory $$check \
+	        CHECK_ENGINE_NETLIST=$(CHECK_ENGINE_RUN)/layout/final.v CHECK_TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v \
+	        CHECK_ENGINE_DEF=$(ENGINE)/6_final.def CHECK_TOP_DEF=$(TOP)/6_final.def || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-final: FAIL:$$failed"; exit 1; fi; \
+	echo "checks-final: PASS"
 
 # Scan shift through all chains of both levels
 check-scan:
