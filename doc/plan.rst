@@ -573,9 +573,43 @@ The engines form one domain on VDD_SW and the top stays on VDD, with VSS
 common. Every engine output passes an AND clamp in the top, enabled from
 always-on logic. Bumps at 50 µm pitch feed M9: VDD_SW and VSS over the engines
 (two rows over each engine row) and VDD and VSS over the spine (one row).
-M8 and M9 carry VDD across the engines as well, so each rail gets only part of
-that metal over them, and the engine's own grid on M6 must spread its current
-across the outline.
+Each bump's 16 µm pad lands on every M9 strap beneath it, and the drop
+analysis feeds those straps along the pad's whole height. M8 and M9 carry VDD
+across the engines as well, so each rail gets only part of that metal over
+them, and the engine's own grid on M6 must spread its current across the
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - Spine and channels
+     - Over each engine
+     - Nets
+   * - M9
+     - 3.0 µm straps, 12.5 µm pitch
+     - the same
+     - VDD, VDD_SW, VSS
+   * - M8
+     - 2.0 µm straps, 12.5 µm pitch
+     - 2.0 µm straps, 6.0 µm pitch
+     - VDD and VSS; VDD_SW and VSS over the engines
+   * - M7
+     - 0.544 µm straps, 10.8 µm pitch
+     - 0.544 µm straps, 5.4 µm pitch
+     - VDD and VSS; VDD_SW and VSS over the engines
+   * - M6
+     - 0.288 µm straps, 5.4 µm pitch
+     - the engine's own pins
+     - VDD and VSS; VDD_SW and VSS inside the engines
+
+The straps over the engines are twice as dense as over the spine, because
+the engines draw nine tenths of the current (eight times 19.9 mW in run
+engine-full-5, against about 16 mW for the top's own cells). Inside the
+engine, the program SRAM has M5 straps every 1.08 µm across its eight M4
+supply bars, joined to M6, since it draws as much as the bank SRAM through a
+seventh of the bars.
 
 The specification allows 3% static drop at 1.25 times the peak workload, which
 is 2.4% at the peak itself. That is shared as 0.5% inside the engine and 1.9%
@@ -613,6 +647,10 @@ tree, not on a tree of their own.
    * - scan
      - 50% of ``scan_clk``
      - ``shift`` only
+   * - engine ports, inside the top
+     - 65% of ``core_clk`` ahead of each engine input, 70% behind each output
+     - the bank port's inputs go straight to the bank SRAM's pins, which need
+       its setup and hold time and the hold buffers in front of them
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps, with 5% OCV, at SS
 (0.63 V, 100 °C) and FF.
@@ -665,6 +703,8 @@ Known risks
   and a receiver that takes a beat in only 80% of the cycles uses them up.
 - The engine's utilization is 54.1% after placement and 56.7% after routing
   in run project-checks-1, above the specification's 52%.
-- Split M8 and M9 thin the power metal over every engine.
+- Split M8 and M9 thin the power metal over every engine. With one feed
+  point a bump, VDD_SW dropped 6.12% (run top-full-2); the pad-wide feed and
+  the denser straps over the engines above took it to 0.87% (run top-ir-2).
 - The SRAMs have only abstract and typical views, so the outline, the one-cycle
   SRAM access and the 2.5 mW per SRAM are estimates.

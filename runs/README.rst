@@ -39,6 +39,16 @@ top-full-2           sign-off        +0.097   0        +0.000    0         not r
 ci-fresh-clone       landing checks  not run  not run  not run   not run   not run   engine placed, 52.4%
 flat-final-1         flat timing     +0.036   0        -0.018    not run   not run   8 engines and the top
 engine-full-4        sign-off        +0.014   0        -0.0005   0         0         die 101.74 x 101.79 um
+flat-final-2         flat timing     +0.036   0        -0.029    not run   not run   8 engines and the top
+engine-route-9       GDS             +0.019   0        +0.010    0         0         die 101.74 x 101.79 um
+engine-full-5        sign-off        +0.016   0        +0.009    0         0         die 101.74 x 101.79 um
+top-route-7          GDS             +0.023   0        +0.008    0         0         die 441.56 x 272.70 um
+top-slack-3          sign-off timing +0.037   0        +0.006    0         0         die 441.56 x 272.70 um
+top-ir-1             sign-off drop   not run  not run  not run   not run   not run   engines given no power
+top-ir-2             sign-off drop   not run  not run  not run   not run   not run   VDD_SW 0.87%
+top-gatesim-1        netlist runs    not run  not run  not run   not run   not run   24 of 24 items
+flat-final-3         flat timing     +0.037   0        +0.008    not run   not run   8 engines and the top
+flat-bad-input       flat timing     -0.039   -1.460   +0.008    not run   not run   core_clk at 1.100 ns
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -47,7 +57,11 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``engine-full-2``), ``top-route.rst`` (runs ``top-route-1`` to
 ``top-route-6`` and ``top-slack-2``) and ``signoff-first.rst`` (runs
 ``engine-full-3``, ``top-full-2`` and ``top-crossings-1``), ``ci-fresh-clone.rst``, ``flat-final-1.rst``,
-``engine-full-4.rst`` and ``rtl-freeze.rst``. The pictures ``gorai_engine_place.png``
+``engine-full-4.rst``, ``rtl-freeze.rst``, ``engine-full-5.rst`` (runs
+``engine-route-9`` and ``engine-full-5``), ``top-grid.rst`` (runs
+``top-route-7``, ``top-slack-3``, ``top-ir-1``, ``top-ir-2`` and
+``top-gatesim-1``) and ``flat-final-2.rst`` (runs ``flat-final-2``,
+``flat-final-3`` and ``flat-bad-input``). The pictures ``gorai_engine_place.png``
 and ``gorai_fftc_place.png`` show the placed layouts of the c172638 runs,
 ``gorai_engine_final.png`` and ``gorai_fftc_final.png`` the routed layouts of
 ``engine-route-6`` and ``top-route-6``.
