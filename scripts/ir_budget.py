@@ -91,7 +91,8 @@ def draw(run, level, net, drop, out):
     supply = 0.0 if ground else worst_volts[0] + millivolts / 1000
     drops = 1000 * (volts - supply if ground else supply - volts)
     figure, axes = plot.subplots(figsize=(5, 4), dpi=100)
-    shown = axes.scatter(x, y, c=drops, s=2, cmap="inferno", marker="s", linewidths=0)
+    size = 2 if len(rows) > 1000 else 80
+    shown = axes.scatter(x, y, c=drops, s=size, cmap="inferno", marker="s", linewidths=0)
     figure.colorbar(shown, ax=axes, label="static drop (mV)")
     axes.set_aspect("equal")
     axes.set_xlabel("x (um)")
