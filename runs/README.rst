@@ -49,6 +49,13 @@ top-ir-2             sign-off drop   not run  not run  not run   not run   not r
 top-gatesim-1        netlist runs    not run  not run  not run   not run   not run   24 of 24 items
 flat-final-3         flat timing     +0.037   0        +0.008    not run   not run   8 engines and the top
 flat-bad-input       flat timing     -0.039   -1.460   +0.008    not run   not run   core_clk at 1.100 ns
+ci-clone-2           landing checks  not run  not run  not run   not run   not run   ci: PASS in 9 min 50 s
+engine-full-6        sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS
+top-full-3           sign-off        +0.037   0        +0.006    0         0         FAIL on record only
+checks-final-1       project checks  +0.037   0        +0.008    not run   not run   power cycle failed
+top-record-1         sign-off record +0.037   0        +0.006    0         not run   top's figures recorded
+engine-record-1      sign-off record +0.016   0        +0.009    0         not run   engine's figures renewed
+top-full-4           sign-off        +0.037   0        +0.006    0         0         SIGNOFF PASS
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -60,8 +67,13 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``engine-full-4.rst``, ``rtl-freeze.rst``, ``engine-full-5.rst`` (runs
 ``engine-route-9`` and ``engine-full-5``), ``top-grid.rst`` (runs
 ``top-route-7``, ``top-slack-3``, ``top-ir-1``, ``top-ir-2`` and
-``top-gatesim-1``) and ``flat-final-2.rst`` (runs ``flat-final-2``,
-``flat-final-3`` and ``flat-bad-input``). The pictures ``gorai_engine_place.png``
+``top-gatesim-1``), ``flat-final-2.rst`` (runs ``flat-final-2``,
+``flat-final-3`` and ``flat-bad-input``) and ``signoff-clean.rst`` (runs
+``engine-full-6``, ``top-full-3``, ``checks-final-1``, ``top-record-1`` and
+``top-full-4``, all from ``make signoff`` in a clean checkout, with
+``engine-record-1`` on the same layout in the working tree, and
+``ci-clone-2``, ``.ci/run`` in a clean clone of 5ae82bb with an empty home).
+The IR maps ``ir_gorai_*.png`` come from ``engine-full-6`` and ``top-full-3``. The pictures ``gorai_engine_place.png``
 and ``gorai_fftc_place.png`` show the placed layouts of the c172638 runs,
 ``gorai_engine_final.png`` and ``gorai_fftc_final.png`` the routed layouts of
 ``engine-route-6`` and ``top-route-6``.

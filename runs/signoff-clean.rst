@@ -25,8 +25,16 @@ in ``runs/signoff.csv``::
 
     run error runs/signoff.csv has no row for gorai_fftc: run once with --record, and commit it
 
-Run top-record-1 renewed those figures with ``--record`` on the same build,
-and the file is committed beside this record. Every other check of the top
+Run top-record-1 renewed those figures with ``--record`` on the same build
+(commit f7900cf), and the top's whole sign-off then ran again in the same
+checkout at that commit, whose flow and design are those of 5ae82bb (run
+top-full-4)::
+
+    SIGNOFF PASS gorai_fftc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of top-full-3. Run engine-record-1 renewed the
+engine's recorded figures, which were still those of engine-full-3, on the
+same layout. Every other check of the top
 passed, among them drc (258 rules, no marker), lvs (0 of 63,151 nets open),
 levels (the engine's run says PASS) and slack in ``func``, ``func_off`` and
 ``shift`` at SS, TT and FF.
