@@ -83,6 +83,10 @@ figure = "transform_lane_cycles"
 value = "bench_transform_cycles * bench_lanes"
 max = 3300
 
+[[goal]]
+figure = "die_area_um2"
+max = 120413
+
 [limits]
 ir_drop_pct = 1.9
 
