@@ -5,7 +5,9 @@ Each finding is a fault in the plan that a concrete case shows. The table
 gives the case, the fix now in the plan (or the reason for none) and the check
 that covers it. Findings R1 to R10 and A1 and A2 come from the review of the
 plan before design work. C1 to C6 come from working the plan's own cases
-through, and M1 and M2 from the cycle model.
+through, M1 and M2 from the cycle model, and S1 from the power-cycle
+simulation on the final netlists, which changed the top's clamps after RTL
+freeze.
 
 The checks are named by what runs them. ``bench: test=NAME`` is a run of the
 cluster testbench, and every one named here passes in Verilator and in the
@@ -230,3 +232,15 @@ says so.
        word in eight, which is the rate of the result groups.
      - model: cycle.py (``--fault greedy-insert`` fails); bench:
        test=workload
+   * - S1. An engine's scan output passes an unknown in function
+     - The stitching ended engine chain 0 on ``u_chain.capture_data[45]``, a
+       data flop without reset. With isolation released the clamp is open,
+       so ``scan_out[0]`` of six engines was unknown from the first checked
+       cycle (173 ns), before any power-off.
+     - high
+     - The engines' scan outputs get clamps of their own, which pass only
+       while ``scan_mode`` is 1. In function they stay at 0, whatever flop
+       ends a chain. The scan shift simulation still shifts through every
+       chain with ``scan_mode`` at 1.
+     - run: checks-final-1 (fails before the fix); run: CHECKS_AFTER
+       (power cycle and scan shift on the final netlists)

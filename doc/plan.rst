@@ -678,6 +678,17 @@ so ``scan_in`` and ``scan_out`` are 38 bits. No chain ends on a
 synchronizer's first stage. While ``scan_mode`` is 1 the clamps are held open
 and ``pwr_req`` high, so shift and capture keep both rails up.
 
+The engines' 32 scan outputs have clamps of their own, which pass only while
+``scan_mode`` is 1. The stitching orders flops by place after global
+placement, so the flop that ends a chain changes with the layout, and it may
+be a data flop that reset does not clear. Through a clamp that is open in
+function, such a flop showed an unknown on ``scan_out`` from reset on (run
+checks-final-1). In function the scan outputs carry nothing, so they stay at 0
+and no rule on the chain's last flop is needed. The top's own six chains end
+at its ports, not at a clamp, and their last flops may stay unknown after
+reset until the first capture. These ports carry nothing in function, so
+you must not read ``scan_out`` unless ``scan_mode`` is 1.
+
 Power sequence
 --------------
 
@@ -689,6 +700,13 @@ clock running once the rail is up, releases isolation and unblocks the
 stations. RUN stays 0, and you must reload programs and twiddles before you
 set it. Gorai-FFTC interfaces (Power control) gives the states and their
 order.
+
+Isolation is released only after the engines' synchronous reset has run for
+16 cycles with the rail up, so every engine output that reset clears is known
+when its clamp opens. An output that reset does not clear must never pass a
+clamp in function. The scan outputs are the only such outputs, and their
+clamps stay closed unless ``scan_mode`` is 1. The power-cycle simulation on
+the final netlists checks every clamp output in every cycle.
 
 Known risks
 -----------

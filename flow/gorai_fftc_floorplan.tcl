@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
     set group [odb::dbGroup_create $region engine_${number}_clamps]
     set members 0
     foreach cell [$block getInsts] {
-        if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_clamps\\." [$cell getName]]} {
+        if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_(scan_)?clamps\\." [$cell getName]]} {
             $group addInst $cell
             incr members
         }

@@ -26,7 +26,7 @@ module gorai_fftc (
 
   localparam int ENGINES = gorai_pkg::ENGINES;
   localparam int STATIONS = ENGINES + 1;
-  localparam int CLAMPED_BITS = 251;
+  localparam int CLAMPED_BITS = 247;
 
   // Chain position of each engine
   localparam logic [ENGINES-1:0][2:0] POSITION = 24'hF59D10;
@@ -907,8 +907,7 @@ module gorai_fftc (
                           smm_req_bank_raw[e], smm_req_addr_raw[e], smm_req_wdata_raw[e],
                           smb_rsp_valid_raw[e], smb_rsp_rdata_raw[e],
                           fifo_in_ready_raw[e],
-                          fifo_out_valid_raw[e], fifo_out_data_raw[e], fifo_out_result_raw[e], fifo_out_last_raw[e],
-                          scan_out_raw[e]};
+                          fifo_out_valid_raw[e], fifo_out_data_raw[e], fifo_out_result_raw[e], fifo_out_last_raw[e]};
 
     gorai_clamp_bank #(
       .WIDTH (CLAMPED_BITS)
@@ -924,8 +923,17 @@ module gorai_fftc (
             smm_req_bank[P], smm_req_addr[P], smm_req_wdata[P],
             smb_rsp_valid[P], smb_rsp_rdata[P],
             stage_out_ready[P],
-            chain_valid[P], chain_data[P], chain_result[P], chain_last[P],
-            scan_out[4*e +: 4]} = outputs_clamped;
+            chain_valid[P], chain_data[P], chain_result[P], chain_last[P]} = outputs_clamped;
+
+    // The scan outputs pass in test mode alone. They carry nothing in
+    // function, and a chain may end on a flop that reset does not clear.
+    gorai_clamp_bank #(
+      .WIDTH (4)
+    ) u_scan_clamps (
+      .pass     (scan_mode),
+      .data_in  (scan_out_raw[e]),
+      .data_out (scan_out[4*e +: 4])
+    );
   end
 
   // Tie off the top's own chains until stitching
