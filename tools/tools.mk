@@ -6,8 +6,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_REF = $(SYNTH) ref
 
-# Layout: OpenROAD Tcl on the router
+# Layout: OpenROAD Tcl on the router, with its own settings in a hook
 LAYOUT = laypnr -exit
+export LAYOUT_HOOK := tools/layout_hook.tcl
 
 # Equivalence
 EQUIV = eqcheck --config
