@@ -131,7 +131,7 @@ $(ENGINE_VIEWS)/gorai_engine_%.lib: $(ENGINE)/6_final.odb flow/views.tcl
 
 place-top: $(TOP)/3_place.odb
 
-$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(ENGINE_VIEWS)/gorai_engine_SS.lib flow/floorplan.tcl flow/gorai_fftc_floorplan.tcl flow/gorai_fftc_settings.tcl flow/scan_swap.tcl
+$(TOP)/1_floorplan.odb: $(TOP)/synth.v $(ENGINE_VIEWS)/gorai_engine_SS.lib flow/floorplan.tcl flow/gorai_fftc_floorplan.tcl flow/gorai_fftc_settings.tcl flow/scan_swap.tcl $(LAYOUT_HOOK)
 	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
 	$(call layout,gorai_fftc,flow/floorplan.tcl)
 	@test -s $@

@@ -134,6 +134,38 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
+# Delay a tree that shift clocks with another at its root, one buffer at a
+# time, until its registers' mean arrival at the slow corner reaches the
+# other's. Without this the shift paths between the two trees need a long
+# chain of hold buffers on every bit.
+if {[info exists shift_balance]} {
+    lassign $shift_balance early_clock late_clock
+    set target [mean_clock_arrival $late_clock slow]
+    set dbu [$block getDbUnitsPerMicron]
+    set port [$block findBTerm $early_clock]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set added 0
+    while {1} {
+        set now [mean_clock_arrival $early_clock slow]
+        set step [expr {$added ? ($now - $start) / $added : 0}]
+        if {$added == 0} {
+            set start $now
+        }
+        if {$now + $step / 2 >= $target || $added >= 40} {
+            break
+        }
+        insert_buffer -buffer_cell $shift_balance_buffer -net [[$port getNet] getName] -location $location \
+            -buffer_name ${early_clock}_shift_delay -net_name ${early_clock}_shift_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "Clock: %s delayed by %d buffers at its root, mean arrival %.1f against %.1f of %s at the slow corner, %.1f against %.1f at the fast" \
+        $early_clock $added $now $target $late_clock [mean_clock_arrival $early_clock fast] [mean_clock_arrival $late_clock fast]]
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Time the ports against the built tree
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -18,6 +18,11 @@ link_design $level
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Apply the router's own settings, which the database keeps for later stages
+if {[info exists ::env(LAYOUT_HOOK)]} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # Size the outline, place macros and pins
 source flow/${level}_floorplan.tcl
 

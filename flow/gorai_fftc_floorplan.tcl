@@ -57,7 +57,9 @@ foreach inst [$block getInsts] {
 }
 
 # Fence each engine's clamps into a strip of the spine in front of it, so
-# that every engine output is clamped at its pin edge. The crossbar stays one
+# that every engine output is clamped at its pin edge. Repair must leave the
+# clamps as the power intent names them, so they are kept from sizing and
+# from being merged into the logic behind them. The crossbar stays one
 # block in the middle of the spine: fenced by chain position at each engine,
 # its registers drew 64-bit buses from every master to every bank along the
 # spine, which global routing could not fit.
@@ -83,6 +85,7 @@ foreach inst [$block getInsts] {
     foreach cell [$block getInsts] {
         if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_(scan_)?clamps\\." [$cell getName]]} {
             $group addInst $cell
+            $cell setDoNotTouch 1
             incr members
         }
     }

@@ -60,6 +60,11 @@ set cts_cluster_size 20
 set cts_max_skew 30
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# In shift one clock drives both trees, so the ring tree is delayed at its
+# root to the core tree's mean arrival
+set shift_balance {ring_clk core_clk}
+set shift_balance_buffer BUFx4f_ASAP7_75t_L
+
 # Repair: setup margin for the routed wires, hold margin for the engines'
 # paths that their views leave out
 set setup_margin 20
