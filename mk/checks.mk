@@ -10,14 +10,16 @@ CHECK_ENGINE_DEF ?= $(ENGINE)/3_place.def
 CHECK_TOP_DEF ?= $(TOP)/3_place.def
 CHECK_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
 CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
+CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
-.PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir
+.PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir \
+    check-upf check-upf-bad
 
-checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency
+checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf
 
 # Every check on the signed-off layouts, after both sign-off runs; each runs
 # even when an earlier one fails, and the target fails if any did
-FINAL_CHECKS := check-scan check-unknown check-power-cycle check-flat-final check-area check-latency check-ir
+FINAL_CHECKS := check-scan check-unknown check-power-cycle check-flat-final check-area check-latency check-ir check-upf
 checks-final:
 	@failed=""; \
 	for check in $(FINAL_CHECKS); do \
@@ -63,3 +65,12 @@ check-latency:
 # Static IR drop of both sign-off runs against the split budget, with maps
 check-ir:
 	python3 scripts/ir_budget.py --out $(BUILD)/checks/ir $(CHECK_ENGINE_RUN) $(CHECK_TOP_RUN)
+
+# Power intent of the UPF against the top's netlist and layout
+check-upf:
+	python3 scripts/check_upf.py --lef $(CHECK_ENGINE_LEF) --out $(BUILD)/checks/upf flow/gorai_fftc.upf \
+	    $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF)
+
+# The UPF check on its bad inputs, each of which must fail
+check-upf-bad:
+	OUT=$(BUILD)/checks/upf_bad scripts/check_upf_bad.sh $(CHECK_ENGINE_LEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF)
