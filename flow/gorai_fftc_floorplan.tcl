@@ -59,7 +59,9 @@ foreach inst [$block getInsts] {
 # Fence each engine's clamps into a strip of the spine in front of it, so
 # that every engine output is clamped at its pin edge. Repair must leave the
 # clamps as the power intent names them, so they are kept from sizing and
-# from being merged into the logic behind them. The crossbar stays one
+# from being merged into the logic behind them. The wire from each engine
+# output to its clamp is kept too, since a buffer there would sit on the
+# always-on rail with its input floating while the engine is off. The crossbar stays one
 # block in the middle of the spine: fenced by chain position at each engine,
 # its registers drew 64-bit buses from every master to every bank along the
 # spine, which global routing could not fit.
@@ -86,6 +88,12 @@ foreach inst [$block getInsts] {
         if {[regexp "^g_(engine|clamp)\\\\?\\\[$number\\\\?\\\]\\.u_(scan_)?clamps\\." [$cell getName]]} {
             $group addInst $cell
             $cell setDoNotTouch 1
+            foreach pin [$cell getITerms] {
+                set net [$pin getNet]
+                if {[$pin isInputSignal] && $net ne "NULL" && [lsearch -exact [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}] gorai_engine] >= 0} {
+                    $net setDoNotTouch 1
+                }
+            }
             incr members
         }
     }

@@ -564,7 +564,7 @@ def main():
         resolved[key] = (result, source)
         return resolved[key]
 
-    # Follow every engine output bit through buffers to its loads
+    # Follow every engine output bit to its loads, which must be clamps alone
     clamps = 0
     unread = []
     cells = {}
@@ -598,7 +598,10 @@ def main():
                     nets.append(pin)
                     continue
                 cell, cell_pins = top.instances[load]
+                # A buffer ahead of the clamp sits on the always-on rail with
+                # its input floating while the engine is off
                 if BUFFER.match(cell) and pin == "A":
+                    fault("unclamped", f"{label} reaches buffer {load} ({cell}) ahead of its clamp")
                     nets += cell_pins["Y"]
                     continue
                 loads.append(load)
