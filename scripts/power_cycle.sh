@@ -56,7 +56,7 @@ $CHECK_SIM --netlist --timeout 1800 --include "$out" --top gorai_fftc_tb --top g
   tests/netlist/gorai_engine_x.sv tests/netlist/gorai_power_x.sv \
   +test=power_cycle "+period_ns=$period" >"$log" 2>&1
 status=$?
-grep -E "(rail|cluster|transform [0-9]+ delivered|power-o|unknown|comes up)|^power_x:|BENCH|POWER_X" "$log" | grep -v "^check_sim"
+grep -E "(rail|cluster|transform [0-9]+ delivered|power-o|unknown|comes up|cycle [0-9]+:)|^power_x:|BENCH|POWER_X" "$log" | grep -v "^check_sim"
 if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS$" "$log" || grep -q "BENCH FAIL" "$log"; then
   faults+=("the testbench's power_cycle on the netlists (exit $status)")
 fi

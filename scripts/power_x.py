@@ -123,6 +123,13 @@ def main():
         stream.write("string clamp_names [CLAMPS];\n")
         for position, (name, _) in enumerate(clamps):
             stream.write(f"assign clamp_out[{position}] = gorai_fftc_tb.dut.{escaped(name)}.Y;\n")
+        # Name one functional clamp's enable, for the report of the power
+        # sequence
+        enables = dict(scan_chains.find_clamps(graph, blocks))
+        functional = [name for name in enables if ".u_clamps." in name]
+        if not functional:
+            raise SystemExit("power_x: no functional clamp found by name")
+        stream.write(f"wire functional_pass = gorai_fftc_tb.dut.{escaped(functional[0])}.{enables[functional[0]]};\n")
         stream.write("initial begin\n")
         for position, (_, source) in enumerate(clamps):
             stream.write(f"  clamp_names[{position}] = \"{source}\";\n")

@@ -35,6 +35,23 @@ module gorai_power_x;
     end
   end
 
+  // Report each step of the power sequence with its core cycle
+  longint unsigned cycle = 0;
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(gorai_fftc_tb.dut.pwr_req) begin
+    $display("%0t: cycle %0d: rail request %s", $time, cycle, gorai_fftc_tb.dut.pwr_req === 1'b1 ? "raised" : "dropped");
+  end
+  always @(rail_up) begin
+    $display("%0t: cycle %0d: regulator acknowledge %b", $time, cycle, rail_up);
+  end
+  always @(functional_pass) begin
+    $display("%0t: cycle %0d: isolation %s", $time, cycle, functional_pass === 1'b1 ? "released" : "asserted");
+  end
+  always @(gorai_fftc_tb.dut.u_engine_0.core_rst_n) begin
+    $display("%0t: cycle %0d: engine reset %s", $time, cycle,
+             gorai_fftc_tb.dut.u_engine_0.core_rst_n === 1'b1 ? "released" : "asserted");
+  end
+
   // Name an unknown once, with the time it was first seen
   function automatic void report(string name);
     if (!seen.exists(name)) begin
@@ -104,6 +121,8 @@ module gorai_power_x;
              checked_cycles, clamp_cycles, output_cycles);
     $display("power_x: %0d cycles with an unknown end of the top's own chains (scan_out[37:32], not judged)",
              own_chain_cycles);
+    $display("power_x: %0d clamp outputs and 37 top outputs checked in every cycle (r_out_data and ring_out_data while valid)",
+             CLAMPS);
     foreach (seen[name]) begin
       $display("power_x: unknown %s, first at %s", name, seen[name]);
     end
