@@ -16,8 +16,20 @@ set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Buffer every port, so that the outside sees one known cell strong enough
-# for the long wires from the pin edge to the bank SRAM
+# for the long wires from the pin edge to the bank SRAM. The port buffers
+# skip an output whose driver is kept from repair, such as a clamp, so the
+# kept cells are released for this step alone.
+set kept [lsearch -all -inline -not -exact [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[$inst isDoNotTouch] ? $inst : ""}
+}] {}]
+foreach inst $kept {
+    $inst setDoNotTouch 0
+}
 buffer_ports -buffer_cell $port_buffer
+foreach inst $kept {
+    $inst setDoNotTouch 1
+}
+puts "Place: ports buffered, [llength $kept] kept cells released for it"
 
 # Place once to learn where the flops sit
 global_placement -timing_driven -density $place_density -skip_io
