@@ -266,5 +266,8 @@ clean-top:
 # The project's own checks of what sign-off doesn't measure
 include mk/checks.mk
 
+# Hand-off views from the signed-off layouts
+include mk/handoff.mk
+
 # Checks of every landing
 include mk/ci.mk
