@@ -657,11 +657,15 @@ Scan and test mode
 ------------------
 
 ``scan_in[4e+k]`` and ``scan_out[4e+k]`` are engine *e*'s scan chain *k*.
-The engine outputs pass through the isolation clamps. ``scan_in[35:32]`` and
+The engine outputs pass through clamps of their own, which pass only while
+``scan_mode`` is 1, so ``scan_out[31:0]`` is 0 in functional operation.
+``scan_in[35:32]`` and
 ``scan_out[35:32]`` are the top's four ``core_clk`` chains and
 ``scan_in[37:36]`` and ``scan_out[37:36]`` its two ``ring_clk`` chains. The
 top's chains are stitched after synthesis, so in the RTL these inputs are not
-read and these outputs are 0. ``scan_en`` goes to every engine.
+read and these outputs are 0. In a netlist, ``scan_out[37:32]`` shows the
+last flop of each top chain, which may stay unknown after reset until the
+first capture. ``scan_en`` goes to every engine.
 
 While ``scan_mode`` is 1 the clamps are held open and ``pwr_req`` is held at 1
 in always-on logic, whatever the isolation and rail request flops hold, so that
