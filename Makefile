@@ -181,12 +181,13 @@ signoff/gorai_fftc_bumps.toml: $(TOP)/6_final.odb scripts/bumps.tcl
 	@test -s $@
 
 # Sign-off of each level, the engine first since the top's levels check
-# reads its run
+# reads its run; SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 signoff-engine: $(ENGINE)/final.gds views-engine
-	signoff run signoff/gorai_engine.toml -j 4 --out $(BUILD)/signoff/gorai_engine
+	signoff run signoff/gorai_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_engine
 
 signoff-top: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
-	signoff run signoff/gorai_fftc.toml -j 8 --out $(BUILD)/signoff/gorai_fftc
+	signoff run signoff/gorai_fftc.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_fftc
 
 # Both levels, then the project's own checks on what they signed off; every
 # part runs, and the target fails if any part did
