@@ -37,9 +37,12 @@ Run ``top-route-7`` rebuilt the top with this grid and the engine of
 ``engine-route-9`` (commit 7453cca). Global routing after repair ended with no
 edge over its real capacity, and detailed routing with 0 violations. The
 flow's own timing after fill read +23.5 ps setup at SS and +8.5 ps hold at
-FF. The engines' new views and the grid made global routing's repair add
-13,674 buffers for slew into and over the engines, and hold repair 5,644
-buffers, against about 7,500 in ``top-route-6``.
+FF. Global routing's repair added 13,674 buffers for slew into and over the
+engines, and hold repair 5,644 buffers. This record first put the slew
+buffers down to the engines' new views and the grid, against about 7,500 in
+``top-route-6``, but those 7,500 were its hold buffers, and ``top-route-6``
+already held 16,353 slew buffers. The router's crosstalk cures added them
+(``top-buffers.rst``).
 
 ================ ============ ============ ============ ====================
 Run              VDD          VDD_SW       VSS          Engine power
