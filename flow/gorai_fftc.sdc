@@ -99,6 +99,14 @@ set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# Take the engines' outputs 10% sooner for hold in the flow's own mode. Their
+# timing views give each clock-to-output arc one value, and flat timing of
+# the signed-off netlists found an engine output reaching a top register
+# 19 ps sooner at FF than the view says (checks-final-2, -10.0 ps).
+if {$mode eq "flow"} {
+    set_timing_derate -early -cell_delay 0.85 [get_cells -filter "ref_name == gorai_engine" *]
+}
+
 # Sample input, west
 set outside [at_mean_arrival $core]
 set inputs [get_ports {s_in_data* s_in_valid}]
