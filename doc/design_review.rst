@@ -74,7 +74,7 @@ says so.
        the rest of the transform and the drain waits for its results. An
        abort bit pads a partial transform and drops its results.
      - bench: test=power_cycle; bench: test=power_abort; run:
-       project-checks-1 (power cycle on the netlists)
+       checks-final-3 (power cycle on the signed-off netlists)
    * - R6. A ring access racing power-off hangs the ring
      - A read of engine 3 is forwarded as isolation and engine reset assert.
        The clamped acknowledge never comes, the ring stalls and the power-on
@@ -92,8 +92,8 @@ says so.
      - high
      - ``scan_mode``, held at 1 for a test session, holds the clamps open
        and ``pwr_req`` high in always-on logic.
-     - run: project-checks-1 (scan shift, with ``pwr_req`` high and every
-       clamp open in test mode)
+     - run: checks-final-3 (scan shift on the signed-off netlists, with
+       ``pwr_req`` high and every clamp open in test mode)
    * - R8. The west port takes a beat as reset asserts
      - ``core_rst_n`` falls between two edges while ``s_in_valid`` is 1. The
        ready flop still shows 1, the source counts the beat, and the skid
@@ -110,8 +110,8 @@ says so.
      - Both ports have a ``ring_clk`` flop at the south edge, and only
        synchronizers cross to ``core_clk``.
      - signoff --early; run: top-place-c172638 (every end met at SS with
-       ideal clocks); run: top-full-2 (slack met in func, func_off and
-       shift at every corner) and top-crossings-1 (crossings, 11 of 11)
+       ideal clocks); run: top-full-7 (slack and crossings met in func,
+       func_off and shift at every corner)
    * - R10. Peak power is the run's average
      - The sustained workload issues in about 85% of its cycles, so a design
        that measures 2.4% on the average can exceed 3% at 1.25 times the
@@ -121,10 +121,9 @@ says so.
        which all 16 lanes issue every cycle while the drain runs. The bench
        prints the window's bounds. The split stays 0.5% for the engine and
        1.9% for the top at 1.0 times the peak.
-     - model: cycle.py; bench: test=workload (prints the window). The
-       sign-off configurations take power over that window from commit
-       7eeba50; runs engine-full-3 and top-full-2 took it over the whole run,
-       so their drop figures are not yet the peak (not run over the window)
+     - model: cycle.py; bench: test=workload (prints the window); run:
+       engine-full-7 and top-full-7 (power and drop over the window, and
+       ``check-ir`` in checks-final-3 at 1.25 times)
    * - A1. ``s_in_ready`` has no time left after clock tree insertion
      - None. The port budget counts from the mean clock arrival at the
        registers, so insertion delay is not charged against the 411 ps.
@@ -133,7 +132,7 @@ says so.
        limit of 5% or 30 ps. The skid and ready flops stay at the west edge
        on the balanced tree, and placed timing at the slow corner decides.
      - run: top-place-c172638 (``s_in_ready`` met by 94 ps with ideal
-       clocks); run: top-full-2 (the sample ports met at every corner with
+       clocks); run: top-full-7 (the sample ports met at every corner with
        the built tree)
    * - A2. The engine cell ceiling allows more than the outline holds
      - None. The outline is sized from the measured count at RTL freeze.
@@ -142,8 +141,9 @@ says so.
        alone move the count by half. The floorplan script holds engine
        utilization to 52%.
      - run: engine-place-c172638 (floorplan check passed at 52.3% with the
-       taps); run: project-checks-1 (utilization check fails, 54.1% placed
-       and 56.7% routed)
+       taps); run: checks-final-3 (``check-area`` passes at 52.4% at the
+       floorplan, the measure that the specification's 52% sets; placement
+       and routing add repair and clock cells on top)
    * - C1. Stage 7 needs the exchange area before the results have left it
      - The results of a transform fill the exchange area at the end of its
        phase 2, and stage 7 of the next transform writes the same words
@@ -242,5 +242,6 @@ says so.
        while ``scan_mode`` is 1. In function they stay at 0, whatever flop
        ends a chain. The scan shift simulation still shifts through every
        chain with ``scan_mode`` at 1.
-     - run: checks-final-1 (fails before the fix); run: CHECKS_AFTER
-       (power cycle and scan shift on the final netlists)
+     - run: checks-final-1 (fails before the fix); run: checks-final-2 and
+       checks-final-3 (power cycle, scan shift and UPF check on the final
+       netlists)

@@ -543,6 +543,17 @@ twice the 17,000 of the estimate. Most of the difference is the 9,717 flops of
 the stage FIFOs, request queues and crossbar registers, together with the
 inverters that synthesis adds to flops that have only an inverted output.
 
+As placed, the cluster holds 248,772 cells besides the taps and fill,
+and the 32 SRAMs: eight engines of 24,990 (run engine-full-7) and the top's
+own 48,852 (run top-full-7), against the specification's about 233,000.
+The engine comes in under its estimate of 27,000 and the top at 2.8
+times its 17,000, for the reasons above and its 12,409 hold buffers
+(``runs/top-buffers.rst``). ``LANES`` stays at 2, the count that the
+specification plans. The transform mapping spreads 2,048 points over eight
+engines of two lanes, and neither one nor three lanes map (Design review, R4).
+The count follows from that design. No logic is added to approach 233,000,
+and two lanes meet the period with 1,505 cycles against 1,650.
+
 The channels between engines are 8.64 µm, within the specification's 12 µm.
 Four engine outlines and three channels across, and two outlines and the spine
 high, with a 4.32 µm margin on every side and the core rounded up to the
@@ -564,7 +575,10 @@ placement grid, give a die of 435.51 × 270.00 µm (run top-place-c172638).
      - scan (``scan_*``)
 
 Engines route signals on M2 to M5 and their grid on M6. The top routes on M2
-to M7 and crosses the engines on M7. M8 and M9 carry VDD, VDD_SW and VSS.
+to M7 and may cross the engines on M7, though in top-route-7 none crossed
+them, 63 µm of pin stubs aside: the spine and the channels carried every
+net. M8 and M9 carry VDD,
+VDD_SW and VSS.
 
 Power
 -----

@@ -24,6 +24,7 @@ top-route-7  20,618 9,721 1,917  1,155 15,341    9,708  2,140 279   6,857 104,11
 top-route-8  20,444 9,721 2,008  1,199 15,993    12,865 473   296   6,857 99,886  169,787
 top-route-11 20,353 9,721 2,008  1,143 1,899     9,812  748   300   6,857 104,926 157,812
 top-route-13 20,431 9,721 2,008  1,323 1,889     11,724 877   332   6,857 104,375 159,582
+top-route-15 20,409 9,721 2,008  1,171 1,898     12,409 867   332   6,857 103,993 159,710
 ============ ====== ===== ====== ===== ========= ====== ===== ===== ===== ======= =======
 
 The totals include 37 or 38 tie cells and the 8 engines. ``top-route-6``
@@ -181,6 +182,9 @@ top-slack-7  top-route-11 +92.5 ps +10.1 ps not run     not run  not run not run
 top-record-5 top-route-13 +83.0 ps +10.2 ps 13.8 µW     175.1 mW 0.637%  0.867%  0.791%
 ============ ============ ======== ======== =========== ======== ======= ======= =======
 
-``top-route-13`` is the layout that ``make signoff`` rebuilt in the release
-run (top-full-6, ``release-1.0.rst``), byte for byte. Its power and drop come
-from ``top-record-6`` on the same layout.
+``top-route-13`` is the layout that ``make signoff`` rebuilt in the first
+release run (top-full-6, ``release-1.0.rst``), byte for byte. Its power and
+drop come from ``top-record-6`` on the same layout. Flat timing of that run
+then failed hold on engine outputs at FF, and the flow's own mode now repairs
+hold behind the clamps with the engines' outputs taken 10% sooner
+(``top-route-15``: 12,409 hold buffers, 685 more than ``top-route-13``).
