@@ -1,0 +1,411 @@
+Gorai-FFTC integration
+======================
+
+The cluster ``gorai_fftc`` is one hard block of 441.558 × 272.700 µm. It
+contains eight engines (``gorai_engine``, 101.736 × 101.790 µm each) on the
+switched rail VDD_SW, in two rows of four around a spine of always-on logic
+on VDD. The SoC carries eight such clusters. This guide gives what you need
+to place one on the SoC and to connect its clocks, resets, supplies and
+regulator. The ports and registers are specified in Gorai-FFTC interfaces,
+and the design in Gorai-FFTC plan.
+
+Figures name the run that made them (``runs/README.rst``). The SRAMs have only
+typical, abstract views, so every figure that rests on them is marked as an
+estimate (see `Estimates`_).
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of the signed-off layouts of both levels
+in ``build/handoff/``. ``MANIFEST.txt`` lists every file with its size, its
+SHA-256 and the sign-off run folder it came from, so you can check a copy
+against it.
+
+=============== ============================================= ==========================
+Folder          Contents                                      Run
+=============== ============================================= ==========================
+``gds``         the cluster with the eight engines' layouts   top-full-7, engine-full-7
+                merged in, and the engine alone. The 32 SRAMs
+                are empty cells.
+``lef``         abstracts of the cluster (outline, signal     top-full-7, engine-full-7
+                pins, the M9 supply pins, obstructions) and
+                of the engine
+``lib``         timing models of the cluster and of the       top-full-7, engine-full-7
+                engine at SS, TT and FF
+``netlist``     routed netlists of both levels, with and      top-full-7, engine-full-7
+                without the physical-only cells (taps, fill
+                and decaps)
+``spef``        parasitics of both levels at SS, TT and FF,   top-full-7, engine-full-7
+                the ones timing was signed off with
+``sdc``         one standalone file per level, mode and       top-full-7, engine-full-7
+                corner (``func``, ``func_off`` and ``shift``
+                for the cluster, ``func`` and ``shift`` for
+                the engine), since the port budgets count
+                from a register that differs by corner
+``upf``         the power intent, ``flow/gorai_fftc.upf``     source
+``ir``          static drop maps per rail of both levels,     top-full-7, engine-full-7
+                with the drop figures
+``power_cycle`` log and verdict of the four-state power-cycle checks-final-3
+                simulation on the hand-off netlists
+=============== ============================================= ==========================
+
+No tool in this flow reads the UPF, so check it in your own power-intent
+flow before you rely on it.
+
+Outline and pins
+----------------
+
+The cluster is placed as a whole. Inside it the engines are fixed at these
+places, measured from the cluster's lower left corner (µm):
+
+========================= ============================================ ===========
+Item                      Place                                        Orientation
+========================= ============================================ ===========
+engines 0 to 3, north row x = 4.320, 114.768, 225.072, 335.520,        R0
+                          y = 166.590
+engines 4 to 7, south row the same x, y = 4.320                        MX
+spine                     y = 106.110 to 166.590 (60.48 high)
+core                      4.32 from every die edge (432.918 × 264.060)
+========================= ============================================ ===========
+
+The south row is mirrored so that every engine's pin edge faces the spine.
+Each engine has its 518 signal pins on that edge (M3 and M5) and its supply
+pins on M6. The channels between engines are 8.57 to 8.71 µm (run
+checks-final-3), against the 12 µm of the specification, section Power domains
+and floorplan. The plan gives 8.64 µm, and the engines move a little from it
+so that their pins lie on the top's tracks.
+
+The cluster keeps these areas free:
+
+- a 1.08 µm halo around every engine, with no rows and no cells
+- a strip 10.8 µm deep in front of each engine's pin edge, half a channel
+  wider on each side, for that engine's clamps alone
+- the 4.32 µm margin inside the die edge, which holds no cells
+
+The engines use M1 to M6. The top routes signals on M2 to M7 and may cross
+the engines on M7 only, though its router kept every net in the spine and the
+channels. M8 and M9 carry the supplies over the whole die, so
+every layer from M1 to M9 is used and you cannot route over the cluster.
+
+The cluster has 348 signal pins, on every side (µm from the lower left
+corner):
+
+====== ==================================================== ====== ==================
+Side   Ports                                                Layers Span
+====== ==================================================== ====== ==================
+west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.4 to 145.1
+east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.2 to 136.4
+       (66)
+south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 104.8 to 335.5
+       ``ring_in_*``, ``ring_out_*``, ``pwr_req``,
+       ``pwr_ack`` (138)
+north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 15.1 to 405.9
+       ``scan_out`` (78)
+====== ==================================================== ====== ==================
+
+The west and east pins lie within the spine's height. The exact shapes are in
+the cluster's abstract in ``lef``. Leave a routing channel along every side
+whose pins you connect.
+
+Supplies and bumps
+------------------
+
+Three nets enter on M9: VDD (always on), VDD_SW (switched by the board
+regulator) and VSS (common). Each has a 3.0 µm M9 strap every 12.5 µm across
+the full height of the die.
+
+======= ========================================================= ===========================
+Rail    Feeds                                                     Power at the peak
+======= ========================================================= ===========================
+VDD     the spine: crossbar, stage FIFOs, sample input, result    15.5 mW (top-full-7)
+        output, register ring, power sequencer and handshake,
+        clock tree, reset synchronizers and every clamp
+VDD_SW  the eight engines with their SRAMs, through M7 and M8     19.9 mW an engine
+        straps over each engine down to its M6 pins               (engine-full-7), 159.1 mW
+                                                                  in all
+VSS     both
+======= ========================================================= ===========================
+
+The power figures are at TT over the full-issue window of the testbench's
+workload run (460 ns), the peak that the specification names. The engines'
+figure includes their SRAMs and is an estimate.
+
+The drop analysis feeds each rail at bumps on a 50 µm grid whose first bump
+lies at (20.779, 11.350) µm, 9 columns by 6 rows, each pad 16 µm wide. Bumps
+alternate between the rail and VSS along each row and each column:
+
+================= ============= ============ =========
+Rows (y, µm)      Over          Rail bumps   VSS bumps
+================= ============= ============ =========
+11.35 and 61.35   south engines 9 on VDD_SW  9
+111.35 and 161.35 spine         9 on VDD     9
+211.35 and 261.35 north engines 9 on VDD_SW  9
+================= ============= ============ =========
+
+``signoff/gorai_fftc_bumps.toml`` lists the feed points, one per strap width
+along every strap under each pad. A pad this wide covers a strap of every
+net wherever it lands, but the drop figures below hold only for this map. If
+your bump grid falls elsewhere on the cluster, run the drop analysis again
+with your points.
+
+======= ====================== ================= =============== =================
+Rail    Engine (engine-full-7) Top (top-full-7)  Sum at the peak Sum at 1.25 times
+======= ====================== ================= =============== =================
+VDD                            0.63%             0.63%           0.79%
+VDD_SW  0.42%                  0.87%             1.29%           1.61%
+VSS     0.48%                  0.84%             1.31%           1.64%
+======= ====================== ================= =============== =================
+
+The limit is 3% at 1.25 times the peak, shared as 0.5% for the engine and
+1.9% for the top (Gorai-FFTC plan, Power). It ends at the bumps, so the
+package and your own grid come on top of it. These figures rest on the
+SRAMs' power and are estimates.
+
+Regulator handshake
+-------------------
+
+``pwr_req`` asks the regulator for VDD_SW and ``pwr_ack`` tells the cluster
+that the rail is up. ``pwr_req`` comes from a ``ring_clk`` flop at the south
+edge, and ``pwr_ack`` enters through two flops on ``ring_clk`` and two on
+``core_clk``. Raise ``pwr_ack`` only once VDD_SW is within its range, because
+the engines' reset count starts when the cluster sees it. Lower it once the
+rail is off. ``pwr_ack`` is asynchronous, but it must be free of glitches.
+The sequencer has no timeout and waits for the regulator as long as it takes.
+CTRL, STATUS and the power states are described in Gorai-FFTC interfaces
+(Power control).
+
+Power-off runs these steps after software writes CTRL.POWER_OFF. The cycles
+are ``core_clk`` cycles, counted from ``rtl/top/gorai_power_sequencer.sv``.
+The last column gives what each step took in the top unit test
+(``tests/unit_top/run.sh verilator cluster``, ``+test=power``), whose
+regulator answers after 200 ns.
+
+============ ======================================================= ============== =========
+State        What happens                                            Cycles         Unit test
+============ ======================================================= ============== =========
+ON           the request is seen                                     1
+DRAIN        the input takes the rest of the current transform,      rest of the    1,067
+             then ``s_in_ready`` stays 0. The state ends when its    transform
+             results have left the east port, and RUN is cleared.
+BLOCK        the stations' block flags rise through two ``ring_clk`` about 3        20
+             flops, each station finishes an access in progress and  ``ring_clk``
+             acknowledges, and the acknowledges return through two   cycles
+             ``core_clk`` flops
+ISOLATE      isolation is asserted and the clamps close at entry.    2              2
+             Engine reset follows one cycle later and reaches the
+             engines one cycle after that, when the rail request
+             drops.
+RAIL_DOWN    ``pwr_req`` falls at the third ``ring_clk`` edge. The   regulator      202
+             state waits for the regulator to lower ``pwr_ack``,
+             which the sequencer sees two ``ring_clk`` and two
+             ``core_clk`` edges later.
+OFF          engines isolated and in reset, stations blocked,
+             ``pwr_req`` low
+============ ======================================================= ============== =========
+
+Power-on runs after software writes CTRL.POWER_ON, and also after every core
+reset (see `Resets`_).
+
+============ ======================================================= ============== =========
+State        What happens                                            Cycles         Unit test
+============ ======================================================= ============== =========
+OFF          the request is seen and the rail request rises          1
+RAIL_UP      ``pwr_req`` rises at the third ``ring_clk`` edge. The   regulator      202
+             state waits for the regulator to raise ``pwr_ack``,
+             which the sequencer sees two ``ring_clk`` and two
+             ``core_clk`` edges later.
+ENGINE_RESET the engines stay in reset with the clock running        16             16
+RELEASE      engine reset is released at entry and reaches the       2              2
+             engines one cycle later. Isolation is released and the
+             clamps open at the second edge.
+UNBLOCK      the block flags are cleared, and the state waits until  about 3        25
+             every station has dropped its acknowledge               ``ring_clk``
+                                                                     cycles
+ON           RUN is 0
+============ ======================================================= ============== =========
+
+The engines' program memory, twiddles and data are lost while the rail is
+off, so you must reload them over the ring before you set RUN.
+
+Isolation and clamps
+--------------------
+
+Every engine output is clamped low in the top by an AND gate
+(``AND2x2_ASAP7_75t_R``) on VDD, placed in the engine's clamp strip. There are
+251 a engine, in two groups:
+
+========== ==== ===================================== ============================
+Group      Bits Pass while                            Instances
+========== ==== ===================================== ============================
+functional 247  ``pass = !isolation || scan_mode``    ``g_clamp[e].u_clamps``
+scan       4    ``scan_mode``                         ``g_clamp[e].u_scan_clamps``
+========== ==== ===================================== ============================
+
+The functional group holds every output of ``ctl_``, ``cfg_rsp_``,
+``smm_req_``, ``smb_rsp_``, ``fifo_in_ready`` and ``fifo_out_``, and the scan
+group holds ``scan_out[3:0]``. ``isolation`` is a flop of the power
+sequencer. The functional outputs pass whenever the engines are on, and in
+test mode. The scan outputs pass in test mode alone, because they carry
+nothing in function and a chain may end on a flop that reset does not clear.
+Their own clamps are new in this revision. In run checks-final-1, before
+them, the clamps of six engines passed an unknown ``scan_out[0]`` from the
+first cycle, and the four-state power cycle failed on it. On the released
+netlists (run checks-final-3) it passes with no unknown at any of the 2,008
+clamp outputs, and ``power_cycle`` in the hand-off holds the verdict on the
+netlists you receive. Every clamp is ``AND2x2_ASAP7_75t_R``, kept from repair,
+and nothing but its clamp reads an engine output, so no always-on cell has an
+input that floats while the engines are off. Engine inputs have no clamps,
+because the top drives them from VDD.
+
+Clocks
+------
+
+``core_clk`` (1,176 ps) enters at the south edge at x = 221.2 µm and
+``ring_clk`` (10 ns, asynchronous to it) at x = 261.4 µm, both on M7. In
+``shift`` you apply ``scan_clk`` (10 ns) to both ports. The top's tree
+reaches each engine's ``core_clk`` pin, on M3 at 68.2 µm from the engine's
+left edge, and is balanced to the engines' own trees.
+
+Every port budget below is counted from the clock edge as it arrives at the
+cluster's registers, taken at their mean arrival, so you must balance your
+tree to deliver the edge that much earlier at the clock ports. The mean
+comes from the sign-off report of run top-full-7. The range was measured in
+OpenSTA on the netlist and SPEF of run top-full-7 with its ``func``
+constraints, without the 5% derates, and for ``core_clk`` it includes the
+engines' own trees from their timing models.
+
+====== ================ ================ ================ ================ ================
+Corner ``core_clk``     ``core_clk``     ``ring_clk``     ``ring_clk``     ``scan_clk``
+       mean (ps)        range (ps)       mean (ps)        range (ps)       mean (ps)
+====== ================ ================ ================ ================ ================
+SS     400.3            335.5 to 434.1   395.5            384.7 to 406.4   399.9
+TT     307.1            250.3 to 329.7   293.9            284.1 to 301.7   306.1
+FF     254.3            202.5 to 270.9   235.0            226.0 to 241.7   252.7
+====== ================ ================ ================ ================ ================
+
+The engines' clock pins see the edge at 176.8 to 189.9 ps at SS, 134.4 to
+148.2 ps at TT and 110.7 to 124.5 ps at FF (run top-full-7). The ring tree
+is delayed at its root to the core tree's mean arrival at SS, because in
+shift one clock drives both. The timing
+models in ``lib`` give the insertion delay on their clock pins, as the
+engine's model does, so your tool can balance to it.
+
+Port budgets
+------------
+
+Your share of each port path, from your launching edge to the cluster's pin
+or from its pin to your capturing edge, is:
+
+====== ================================================== ================ =====================
+Edge   Ports                                              Your share       Clock
+====== ================================================== ================ =====================
+west   ``s_in_data``, ``s_in_valid`` in, ``s_in_ready``   765 ps           ``core_clk``
+       out
+east   ``r_out_data``, ``r_out_valid`` out,               529.2 ps (45%)   ``core_clk``
+       ``r_out_ready`` in
+south  ``ring_in_*``, ``ring_out_*``, ``pwr_req`` out,    5,000 ps (50%)   ``ring_clk``
+       ``pwr_ack`` in
+north  ``scan_in``, ``scan_out``, ``scan_en``             5,000 ps (50%)   ``scan_clk``, ``shift``
+                                                                           only
+====== ================================================== ================ =====================
+
+The west budget is the specification's (section Clocks, modes, interfaces),
+which expects a route without repeater flops from a front end across the
+die. It leaves 411 ps inside the cluster. ``pwr_ack`` is asynchronous and is
+timed only to bound its wire. The constraints assume a ``BUFx4_ASAP7_75t_R``
+driving every input and 5 fF on every output, and a minimum delay of 0 on
+both sides. ``core_rst_n`` and ``ring_rst_n`` are asynchronous. Inside the
+cluster their paths to the synchronizers are bounded to one ``core_clk``
+period, and the synchronized release is timed like any other path.
+``scan_mode`` is static. The SDC in ``sdc`` holds these budgets in full.
+
+Resets
+------
+
+============== ============================================= =============================================
+Reset          Synchronizers                                 Clears
+============== ============================================= =============================================
+``core_rst_n`` two flops on ``core_clk``, a copy for         the core domain. It requests the rail,
+               ``s_in_ready``, and a copy on ``ring_clk``    isolates the engines and holds them in reset,
+               for the rail handshake flops                  and starts a power-on at release.
+``ring_rst_n`` two flops on ``ring_clk``, and a copy for the the ring stations and every frame in them.
+               ring input                                    It never drops the rail.
+engine reset   a flop per engine, driven by the power        each engine, synchronously
+               sequencer
+============== ============================================= =============================================
+
+Both resets assert asynchronously and release at the second edge of their
+own clock. Every other flop has a synchronous reset, so keep both clocks
+running while a reset is held. The testbench holds both for four ``ring_clk``
+cycles. ``pwr_req`` is a flop, and it is 1 from the first ``ring_clk`` edge
+of a core reset.
+
+At SoC power-up, start both clocks, assert both resets and release them in
+either order. On the release of ``core_rst_n`` the sequencer starts in
+RAIL_UP with the rail still requested. With ``pwr_ack`` high it sees the
+acknowledge about four ``ring_clk`` cycles after the release and reaches ON
+about 45 cycles later (94 cycles in all in the unit test
+``+test=core_reset``). The top's engine-facing units (stage FIFOs, crossbar,
+sample input, result output) are reset with the engines, so both sides start
+empty after every power-on. A ring reset alone loses the frames in the ring
+and leaves the engines running.
+
+Scan
+----
+
+Each engine has four chains on ``core_clk``, and the top has four on
+``core_clk`` and two on ``ring_clk``. The engines' chains go to the cluster's
+ports through their clamps, with no top flop added. The lengths and the
+inverted outputs come from the scan check of run checks-final-3, and they can
+change with each layout, because the chains are stitched by place.
+
+======================================= ====================== ===================== ===============
+Ports                                   Chain                  Flops                 ``scan_out``
+======================================= ====================== ===================== ===============
+``scan_in[4e+k]``, ``scan_out[4e+k]``   engine *e*, chain *k*  1,497 for *k* = 0,    inverted for
+                                                               1,498 for *k* = 1 to  *k* = 0
+                                                               3
+``scan_in[35:32]``, ``scan_out[35:32]`` top, ``core_clk``      2,232 each            true
+``scan_in[36]``, ``scan_out[36]``       top, ``ring_clk``      391                   inverted
+``scan_in[37]``, ``scan_out[37]``       top, ``ring_clk``      392                   true
+======================================= ====================== ===================== ===============
+
+Hold ``scan_mode`` at 1 for a whole test session and at 0 in function.
+While it is 1, every clamp passes and ``pwr_req`` is 1, whatever the
+sequencer holds. The rail then rises without the sequencer, so wait for
+``pwr_ack`` before the first shift. Raise ``scan_en`` to shift and lower it to
+capture. It also enables every clock gate, and it must be 0 in function.
+After a test session, assert ``core_rst_n`` before functional use, because
+shifting leaves every flop, the sequencer's included, at an arbitrary value.
+In function ``scan_out[31:0]`` is 0, and ``scan_out[37:32]`` follow the last
+flops of the top's chains, so do not use them.
+
+Ring bypass
+-----------
+
+The register ring and its nine stations are in the top on VDD, so the ring
+keeps running while the engines are off. A station whose engine is off, or is
+being powered off or on, answers each access to it at once with status 1 and
+never touches the engine. Every frame that it does not own passes with the
+same latency as when the engine is on. Gorai-FFTC interfaces (Blocked
+stations) gives the rules.
+
+Estimates
+---------
+
+The 32 SRAMs (``fakeram_256x64``, ``fakeregfile_128x64`` and
+``fakeram7_64x28``) have abstract views and one typical timing and power
+view, and no layout. These results rest on them and are estimates:
+
+- timing into and out of every SRAM at SS and FF, including the engine's
+  bank port, whose inputs go straight to the bank SRAM's pins
+- the engine outline, sized from the SRAMs' abstract areas
+- the one-cycle SRAM access behind the transform period and the 7-cycle
+  shared-memory read
+- the power, 14.4 mW of each engine's 19.9 mW (engine-full-7), about 2.4 mW
+  for the bank and program SRAMs and 4.8 mW for each two-port data memory,
+  and with it the drop on VDD_SW and VSS
+- the GDS, in which the SRAMs are empty cells that DRC and LVS have not
+  seen
+
+When the SRAMs get real views, both levels must be signed off again.
