@@ -56,6 +56,32 @@ checks-final-1       project checks  +0.037   0        +0.008    not run   not r
 top-record-1         sign-off record +0.037   0        +0.006    0         not run   top's figures recorded
 engine-record-1      sign-off record +0.016   0        +0.009    0         not run   engine's figures renewed
 top-full-4           sign-off        +0.037   0        +0.006    0         0         SIGNOFF PASS
+top-route-8          GDS             +0.075   0        +0.010    0         0         15,993 slew buffers
+top-slack-4          sign-off timing +0.080   0        -0.010    0         0         shift output hold
+top-route-9          GDS             +0.064   0        +0.010    0         0         crosstalk cures off
+top-slack-5          sign-off timing +0.063   0        -0.014    0         0         shift output hold
+top-route-10         GDS             not read not read not read  0         0         14,816 hold buffers
+top-route-11         GDS             +0.096   0        +0.009    0         0         ring tree delayed
+top-slack-7          sign-off timing +0.093   0        +0.010    0         0         slack and electrical
+top-full-5           sign-off        +0.093   0        +0.010    0         0         FAIL on port_buffers
+top-route-12         GDS             +0.088   0        +0.012    0         0         outputs kept to clamps
+top-route-13         GDS             +0.084   0        +0.010    0         0         scan outputs buffered
+top-route-14         GDS             +0.062   0        +0.008    0         0         both-corner ring delay
+top-record-3         sign-off record +0.083   0        +0.010    0         not run   engine power left out
+top-record-5         sign-off record +0.083   0        +0.010    0         not run   top-route-13 recorded
+top-record-6         sign-off record not run  not run  not run   not run   not run   175.1 mW with engines
+ci-clone-3           landing checks  not run  not run  not run   not run   not run   ci: PASS in 9 min 39 s
+engine-full-7        sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS, release
+top-full-6           sign-off        +0.083   0        +0.010    0         0         SIGNOFF PASS, release
+checks-final-2       project checks  +0.046   0        -0.010    not run   not run   flat hold failed
+handoff-1            hand-off views  not run  not run  not run   not run   not run   45 files, 624 MB
+top-route-15         GDS             +0.076   0        +0.012    0         0         engine outputs derated
+top-slack-9          sign-off timing +0.099   0        +0.012    0         0         slack and electrical
+flat-route-15        flat timing     +0.046   0        +0.003    not run   not run   8 engines and the top
+engine-full-8        sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS, release
+top-full-7           sign-off        +0.099   0        +0.012    0         0         SIGNOFF PASS, release
+checks-final-3       project checks  +0.046   0        +0.003    not run   not run   every check passed
+handoff-2            hand-off views  not run  not run  not run   not run   not run   45 files, 624 MB
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -72,8 +98,18 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``engine-full-6``, ``top-full-3``, ``checks-final-1``, ``top-record-1`` and
 ``top-full-4``, all from ``make signoff`` in a clean checkout, with
 ``engine-record-1`` on the same layout in the working tree, and
-``ci-clone-2``, ``.ci/run`` in a clean clone of 5ae82bb with an empty home).
-The IR maps ``ir_gorai_*.png`` come from ``engine-full-6`` and ``top-full-3``. The pictures ``gorai_engine_place.png``
-and ``gorai_fftc_place.png`` show the placed layouts of the c172638 runs,
-``gorai_engine_final.png`` and ``gorai_fftc_final.png`` the routed layouts of
-``engine-route-6`` and ``top-route-6``.
+``ci-clone-2``, ``.ci/run`` in a clean clone of 5ae82bb with an empty home),
+``top-buffers.rst`` (runs ``top-route-8`` to ``top-route-15``,
+``top-slack-4`` to ``top-slack-9``, ``top-full-5`` and the records
+``top-record-3`` to ``top-record-6``), ``power-cycle.rst`` (the power cycle of
+``checks-final-1`` to ``checks-final-3``) and ``release-1.0.rst`` (runs
+``engine-full-7``, ``top-full-6``, ``checks-final-2``, ``handoff-1``,
+``flat-route-15``, ``engine-full-8``, ``top-full-7``, ``checks-final-3`` and
+``handoff-2``, with ``ci-clone-3``). The IR maps ``ir_gorai_*.png`` come from
+``engine-full-7`` and ``top-full-7`` (``check-ir`` in ``checks-final-3``). The
+pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the
+placed layouts of the c172638 runs, ``gorai_engine_final.png`` and
+``gorai_fftc_final.png`` the routed layouts of ``engine-route-9`` and
+``top-route-15``, and ``top_buffers_route7.png`` and
+``top_buffers_route13.png`` the top's slew buffers before and after the
+crosstalk cures were turned off.
