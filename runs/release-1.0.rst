@@ -78,9 +78,10 @@ rebuilt top's DEF was byte for byte that of top-route-15.
     upf: PASS
     checks-final: PASS
 
-``.ci/run`` passed in a clean clone of f3ceba1 with an empty home in 9
-minutes 39 seconds (run ci-clone-3). Commits after bbb835e change only
-``doc/``, ``runs/`` and ``README.rst``.
+``.ci/run`` passed in clean clones with an empty home, of f3ceba1 in 9
+minutes 39 seconds (run ci-clone-3) and of 9d8b06b in 10 minutes 24 seconds
+(run ci-clone-4). Commits after bbb835e change only ``doc/``, ``runs/``,
+``tools/README.rst`` and ``README.rst``.
 
 Figures
 -------
