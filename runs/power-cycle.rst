@@ -101,7 +101,7 @@ counts without judging (``doc/interface.rst``, Scan and test mode).
 Seen to fail
 ------------
 
-On a copy of the final top netlist in which the first scan clamp of every
+On a copy of the top netlist of top-route-11 in which the first scan clamp of every
 engine has its enable tied high (``tests/cases/check_upf_scan_clamp_open.sed``),
 the check fails with ``scan_out[0]``, ``[4]`` and so on unknown from 49 ns on::
 
