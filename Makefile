@@ -42,7 +42,11 @@ ENGINE_VIEWS := $(ENGINE)/views
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-    signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan pictures clean-engine clean-top
+    signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan pictures clean-engine clean-top deps
+
+# Python packages of the scripts
+deps:
+	scripts/install_packages.sh
 
 # Synthesis
 synth-engine: $(ENGINE)/synth.v
@@ -191,7 +195,7 @@ signoff-top: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
 
 # Both levels, then the project's own checks on what they signed off; every
 # part runs, and the target fails if any part did
-signoff:
+signoff: deps
 	@failed=""; \
 	for part in signoff-engine signoff-top checks-final; do \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \

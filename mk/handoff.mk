@@ -27,7 +27,7 @@ HANDOFF_PARTS := handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sd
 # manifest only when all passed. The parts check that their inputs exist
 # instead of naming them as prerequisites, because in a fresh checkout every
 # source is newer than the signed-off layouts and make would rebuild them.
-handoff:
+handoff: deps
 	@rm -f $(HANDOFF)/MANIFEST.txt
 	@failed=""; \
 	for part in $(HANDOFF_PARTS); do \

@@ -62,9 +62,16 @@ if {$share > $slvt_limit} {
 if {[info exists ::env(OUTLINE)]} {
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
     set used [expr {($cell_area + $macro_area) / $core_area}]
-    puts [format "Area: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%% (target %.0f%%, within %.0f point)" \
+    if {$::env(OUTLINE) eq "judge"} {
+        set verdict [format "judged against %.0f%%, within %.0f point" [expr {100 * $utilization_target}] \
+            [expr {100 * $utilization_tolerance}]]
+    } else {
+        set verdict [format "reported only, not judged; the %.0f%% target is judged at the floorplan" \
+            [expr {100 * $utilization_target}]]
+    }
+    puts [format "Area: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%% (%s)" \
         [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $cell_area $macro_area \
-        [expr {100 * $used}] [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+        [expr {100 * $used}] $verdict]
     # Judge the outline where it is sized, on the scan netlist before the tree
     # and repair buffers, which add some points by the routed stage
     if {$::env(OUTLINE) eq "judge" && abs($used - $utilization_target) > $utilization_tolerance} {
