@@ -13,7 +13,7 @@ CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
 CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
 .PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir \
-    check-upf check-upf-bad
+    check-upf check-upf-bad check-stitch check-stitch-bad
 
 checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf
 
@@ -53,6 +53,13 @@ check-flat-final:
 	ENGINE_NETLIST=$(CHECK_ENGINE_RUN)/layout/final.v ENGINE_SPEF=$(CHECK_ENGINE_RUN)/parasitics/CORNER.spef \
 	TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/CORNER.spef \
 	scripts/flat_timing.sh
+
+# The SPEF stitcher of flat timing on its test cluster, and on its bad inputs
+check-stitch:
+	PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(BUILD)/checks/stitch scripts/stitch_spef_test.sh
+
+check-stitch-bad:
+	PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(BUILD)/checks/stitch_bad scripts/stitch_spef_bad.sh
 
 # SLVT share, engine utilization and channels
 check-area:

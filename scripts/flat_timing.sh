@@ -11,10 +11,13 @@
 # ENGINE_NETLIST and ENGINE_SPEF (or TOP_NETLIST and TOP_SPEF) are set, with
 # CORNER in the SPEF path standing for SS or FF, or else as a placed database
 # (ENGINE_ODB, TOP_ODB) whose netlist and placement parasitics are written
-# first. Clocks are propagated only when both levels bring a SPEF. SDC
-# replaces the top's constraints, and OUT moves the outputs from
-# build/checks/flat. TOP_RUN names the top's sign-off run, whose constraints
-# as resolved for each mode and corner are then read in place of SDC.
+# first. The two levels' SPEFs are stitched into one flat SPEF per corner
+# (scripts/stitch_spef.py), and a session fails when a driver has no wires,
+# unless it reaches no load or holds a constant. Clocks are propagated only
+# when both levels bring a SPEF. SDC replaces the top's constraints, and OUT
+# moves the outputs from build/checks/flat. TOP_RUN names the top's sign-off
+# run, whose constraints as resolved for each mode and corner are then read
+# in place of SDC.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -88,6 +91,37 @@ echo "flat_timing: engine $engine_netlist with $engine_spef"
 echo "flat_timing: top $top_netlist with $top_spef"
 echo "flat_timing: $clocks clocks"
 
+# Stitch the engine's wires into the top's, one flat SPEF per corner, or one
+# for both corners where neither SPEF depends on the corner. Read level by
+# level, each boundary net kept only the top's part, which lacks the pins
+# inside the engine, so the timer dropped its wires.
+declare -A flat_spef stitch_pid
+for corner in "${corners[@]}"; do
+  engine_file=${engine_spef//CORNER/$corner}
+  top_file=${top_spef//CORNER/$corner}
+  name=flat_$corner
+  if [ "$engine_file" = "$engine_spef" ] && [ "$top_file" = "$top_spef" ]; then
+    name=flat
+  fi
+  flat_spef[$corner]=$out/$name.spef
+  if [ -n "${stitch_pid[$name]:-}" ]; then
+    continue
+  fi
+  echo "flat_timing: stitching $engine_file into $top_file"
+  rm -f "$out/$name.spef"
+  python3 scripts/stitch_spef.py --expect 8 "$top_file" "$engine_file" "$out/$name.spef" >"$out/$name.stitch.log" 2>&1 &
+  stitch_pid[$name]=$!
+done
+for name in "${!stitch_pid[@]}"; do
+  if ! wait "${stitch_pid[$name]}" || [ ! -s "$out/$name.spef" ]; then
+    tail -3 "$out/$name.stitch.log"
+    echo "flat_timing: stitching $name.spef failed, see $out/$name.stitch.log"
+    echo "flat_timing: FAIL"
+    exit 1
+  fi
+  tail -1 "$out/$name.stitch.log"
+done
+
 # Time every mode at the slow and the fast corner, one session each, all
 # sessions side by side
 runs=()
@@ -109,8 +143,7 @@ for corner in "${corners[@]}"; do
     (
       env "${constraints[@]}" SIGNOFF_MODE=$mode CORNER=$corner CLOCKS=$clocks SDC=${SDC:-flow/gorai_fftc.sdc} \
         CELL_LIBS="$(cell_libs "$corner")" MACRO_LIBS="$srams" \
-        ENGINE_NETLIST=$engine_netlist TOP_NETLIST=$top_netlist \
-        ENGINE_SPEF=${engine_spef//CORNER/$corner} TOP_SPEF=${top_spef//CORNER/$corner} \
+        ENGINE_NETLIST=$engine_netlist TOP_NETLIST=$top_netlist FLAT_SPEF=${flat_spef[$corner]} \
         $sta scripts/flat_timing.tcl >"$log" 2>&1
       echo $? >"$log.status"
     ) &
@@ -123,6 +156,7 @@ wait
 for run in "${runs[@]}"; do
   read -r mode corner <<<"$run"
   log=$out/${mode}_$corner.log
+  grep "^Flat parasitics: .* drivers without their wires$" "$log" | sed "s/^Flat parasitics:/flat_timing: $mode at $corner:/"
   if ! grep "^Flat: $mode $corner" "$log"; then
     echo "flat_timing: $mode at $corner gave no figures, see $log"
   fi

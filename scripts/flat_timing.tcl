@@ -11,16 +11,17 @@ read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design gorai_fftc
 
-# Annotate each engine at its own instance, then the top
+# Check the engine count
 set engines [get_cells -filter "ref_name == gorai_engine" *]
 if {[llength $engines] != 8} {
     puts "Flat: [llength $engines] engine instances, expected 8"
     exit 1
 }
-foreach engine $engines {
-    read_spef -path [get_full_name $engine] $::env(ENGINE_SPEF)
-}
-read_spef $::env(TOP_SPEF)
+
+# Read the stitched parasitics of both levels and check every driver's wires
+read_spef $::env(FLAT_SPEF)
+source scripts/parasitic_annotation.tcl
+set unannotated [check_parasitic_annotation "Flat parasitics"]
 
 # Read the constraints once the parasitics are in, so that the port budgets
 # count from the mean arrival of the built trees. After sign-off, take them
@@ -57,7 +58,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {fanout}
 report_checks -path_delay min
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $unannotated > 0} {
     puts "Flat timing of $mode at $corner: FAIL"
     exit 1
 }
