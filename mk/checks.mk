@@ -13,7 +13,7 @@ CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
 CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
 .PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir \
-    check-upf check-upf-bad check-stitch check-stitch-bad
+    check-upf check-upf-bad check-stitch check-stitch-bad report-balance report-hold-buffers
 
 checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf
 
@@ -53,6 +53,15 @@ check-flat-final:
 	ENGINE_NETLIST=$(CHECK_ENGINE_RUN)/layout/final.v ENGINE_SPEF=$(CHECK_ENGINE_RUN)/parasitics/CORNER.spef \
 	TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v TOP_SPEF=$(CHECK_TOP_RUN)/parasitics/CORNER.spef \
 	scripts/flat_timing.sh
+
+# Clock arrival at the engines, their registers and the top's registers
+# that capture their outputs, from the sign-off runs
+report-balance:
+	ENGINE_RUN=$(CHECK_ENGINE_RUN) TOP_RUN=$(CHECK_TOP_RUN) OUT=$(BUILD)/checks/balance scripts/clock_balance.sh
+
+# The top's hold buffers by where their paths start and end
+report-hold-buffers:
+	LAYOUT=$(TOP)/6_final.odb $(LAYOUT) scripts/hold_buffers.tcl | grep "^Hold"
 
 # The SPEF stitcher of flat timing on its test cluster, and on its bad inputs
 check-stitch:
