@@ -83,6 +83,9 @@ top-full-7           sign-off        +0.099   0        +0.012    0         0    
 checks-final-3       project checks  +0.046   0        +0.003    not run   not run   every check passed
 handoff-2            hand-off views  not run  not run  not run   not run   not run   45 files, 624 MB
 ci-clone-4           landing checks  not run  not run  not run   not run   not run   ci: PASS in 10 min 24 s
+engine-base          sign-off timing +0.016   0        +0.009    0         0         1.0 rebuilt, 3191419
+top-base             sign-off timing +0.099   0        +0.012    0         0         1.0 rebuilt, 3191419
+balance-base         clock arrival   not run  not run  +0.047    not run   not run   engine outputs at FF
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -106,7 +109,9 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``checks-final-1`` to ``checks-final-3``) and ``release-1.0.rst`` (runs
 ``engine-full-7``, ``top-full-6``, ``checks-final-2``, ``handoff-1``,
 ``flat-route-15``, ``engine-full-8``, ``top-full-7``, ``checks-final-3`` and
-``handoff-2``, with ``ci-clone-3`` and ``ci-clone-4``). The IR maps ``ir_gorai_*.png`` come from
+``handoff-2``, with ``ci-clone-3`` and ``ci-clone-4``) and
+``clock-balance-1.0.rst`` (runs ``engine-base``, ``top-base`` and
+``balance-base``, the released layouts rebuilt before release 1.1). The IR maps ``ir_gorai_*.png`` come from
 ``engine-full-7`` and ``top-full-7`` (``check-ir`` in ``checks-final-3``). The
 pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the
 placed layouts of the c172638 runs, ``gorai_engine_final.png`` and
