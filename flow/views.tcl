@@ -20,3 +20,83 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/$
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }
+
+# Give the clock-tree-path tables the mean latency of the port registers, the
+# flops that launch the outputs and capture the data inputs. Inputs that
+# reach more than eight registers, such as resets and scan enables, are left
+# out. The tables as written
+# span every sink, the SRAMs' late clock pins included, and the top's tree
+# builder balances the middle of that span against its own registers, which
+# clocked the engines' port registers about 50 ps ahead of the top's.
+set port_registers {}
+foreach end [find_timing_paths -path_delay min -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    if {![catch {get_cells -of_objects [get_property $end startpoint]} cell] && $cell ne ""} {
+        lappend port_registers {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    }
+}
+foreach port [all_inputs -no_clocks] {
+    set ends [find_timing_paths -path_delay min -from $port -group_path_count 9 -endpoint_path_count 1]
+    if {[llength $ends] > 8} {
+        continue
+    }
+    foreach end $ends {
+        if {![catch {get_cells -of_objects [get_property $end endpoint]} cell] && $cell ne ""
+            && ![string match fake* [get_property $cell ref_name]]} {
+            lappend port_registers {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+        }
+    }
+}
+set port_registers [lsort -unique $port_registers]
+if {[llength $port_registers] < 100} {
+    puts "Views: only [llength $port_registers] port registers found"
+    exit 1
+}
+
+# Read the tables' clock transitions from the view
+set view $out/views/${level}_$corner.lib
+set file [open $view]
+set text [read $file]
+close $file
+if {![regexp {min_clock_tree_path;\s*cell_rise\((\w+)\)} $text -> template]
+    || ![regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
+    puts "Views: no clock-tree-path table in $view"
+    exit 1
+}
+
+# Measure the port registers' mean early and late arrival at each transition
+set clock_port [get_ports [get_property [lindex [all_clocks] 0] sources]]
+set rows {min_rise {} min_fall {} max_rise {} max_fall {}}
+foreach transition [split $index ,] {
+    set_input_transition $transition $clock_port
+    foreach key {min_rise min_fall max_rise max_fall} {
+        set sum 0.0
+        foreach pin $port_registers {
+            set sum [expr {$sum + [get_property $pin arrival_$key]}]
+        }
+        dict lappend rows $key [format %.2f [expr {$sum / [llength $port_registers]}]]
+    }
+}
+set_input_transition 0 $clock_port
+set written [lmap {match value} [regexp -all -inline {clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $text] {set value}]
+puts [format "Views: %d port registers, mean latency %s to %s ps, rising, early to late, at the first transition, where the tables gave %s" \
+    [llength $port_registers] [lindex [dict get $rows min_rise] 0] [lindex [dict get $rows max_rise] 0] [join $written " to "]]
+
+# Put the measured rows into the view in place of the written ones
+foreach kind {min max} {
+    set at [string first "${kind}_clock_tree_path;" $text]
+    foreach edge {rise fall} {
+        set at [string first "cell_$edge" $text $at]
+        set first [string first {values("} $text $at]
+        set last [string first {")} $text $first]
+        if {$at < 0 || $first < 0 || $last < 0} {
+            puts "Views: cannot replace the ${kind}_clock_tree_path table in $view"
+            exit 1
+        }
+        set values [join [dict get $rows ${kind}_$edge] ,]
+        set text [string replace $text [expr {$first + 8}] [expr {$last - 1}] $values]
+        set at [expr {$first + 8 + [string length $values]}]
+    }
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
