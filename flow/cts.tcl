@@ -10,6 +10,9 @@ source flow/corners.tcl
 read_db $out/3_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists estimate_rules]} {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -65,6 +65,12 @@ set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set shift_balance {ring_clk core_clk}
 set shift_balance_buffer BUFx4f_ASAP7_75t_L
 
+# Estimate wires from the extraction rules from the clock tree on. At global
+# route the platform's layer values put the top's registers' clock 53 ps
+# later at FF than extraction does, and repair padded hold for it; the rules
+# come within 1 ps.
+set estimate_rules 1
+
 # Repair: setup margin for the routed wires, hold margin for the engines'
 # paths that their views leave out
 set setup_margin 20

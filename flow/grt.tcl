@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists estimate_rules]} {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
