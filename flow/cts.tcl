@@ -138,19 +138,21 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Delay a tree that shift clocks with another at its root, one buffer at a
-# time, until its registers' mean arrival at the slow corner reaches the
+# time, until its registers' mean arrival at the fast corner reaches the
 # other's. Without this the shift paths between the two trees need a long
-# chain of hold buffers on every bit.
+# chain of hold buffers on every bit. The fast corner is taken because hold
+# binds there; at the slow one the delayed tree then comes somewhat late,
+# which the slower cells cover.
 if {[info exists shift_balance]} {
     lassign $shift_balance early_clock late_clock
-    set target [mean_clock_arrival $late_clock slow]
+    set target [mean_clock_arrival $late_clock fast]
     set dbu [$block getDbUnitsPerMicron]
     set port [$block findBTerm $early_clock]
     set box [[lindex [$port getBPins] 0] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set added 0
     while {1} {
-        set now [mean_clock_arrival $early_clock slow]
+        set now [mean_clock_arrival $early_clock fast]
         set step [expr {$added ? ($now - $start) / $added : 0}]
         if {$added == 0} {
             set start $now
@@ -163,8 +165,8 @@ if {[info exists shift_balance]} {
         estimate_parasitics -placement
         incr added
     }
-    puts [format "Clock: %s delayed by %d buffers at its root, mean arrival %.1f against %.1f of %s at the slow corner, %.1f against %.1f at the fast" \
-        $early_clock $added $now $target $late_clock [mean_clock_arrival $early_clock fast] [mean_clock_arrival $late_clock fast]]
+    puts [format "Clock: %s delayed by %d buffers at its root, mean arrival %.1f against %.1f of %s at the fast corner, %.1f against %.1f at the slow" \
+        $early_clock $added $now $target $late_clock [mean_clock_arrival $early_clock slow] [mean_clock_arrival $late_clock slow]]
     detailed_placement
     estimate_parasitics -placement
 }
