@@ -99,13 +99,8 @@ set_load 5 [all_outputs]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# Time the engines by their views as written. A view holds the engine's own
-# variation derates in its arcs, so the derates above would count them twice.
-set engines [get_cells -quiet -filter "ref_name == gorai_engine && is_hierarchical == 0" *]
-if {[llength $engines]} {
-    set_timing_derate -early -cell_delay 1.0 $engines
-    set_timing_derate -late -cell_delay 1.0 $engines
-}
+# The engines' timing views are written without derates, so the derates
+# above apply to their arcs as to any cell
 
 # Sample input, west
 set outside [at_mean_arrival $core]
