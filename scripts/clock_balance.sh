@@ -7,7 +7,7 @@
 # engine's netlist. Three sessions a corner: the engine alone, the top with
 # the engine views, and both levels flat on their stitched SPEF. SESSIONS
 # picks some of them, ENGINE_VIEWS another folder of views, and OUT moves
-# the logs.
+# the logs. CORNERS picks the corners (SS and FF).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,6 +20,7 @@ engine_run=${ENGINE_RUN:?ENGINE_RUN is not set}
 top_run=${TOP_RUN:?TOP_RUN is not set}
 sta=${STA:-sta -no_init -threads 2 -exit}
 sessions=(${SESSIONS:-engine view flat})
+corners=(${CORNERS:-SS FF})
 mkdir -p "$out"
 
 cell_libs() {
@@ -36,7 +37,7 @@ cell_libs() {
 # Stitch the engine's wires into the top's for the flat sessions
 declare -A flat_spef
 if [[ " ${sessions[*]} " == *" flat "* ]]; then
-  for corner in SS FF; do
+  for corner in "${corners[@]}"; do
     flat_spef[$corner]=$out/flat_$corner.spef
     echo "clock_balance: stitching the flat parasitics at $corner"
     if ! python3 scripts/stitch_spef.py --expect 8 "$top_run/parasitics/$corner.spef" "$engine_run/parasitics/$corner.spef" \
@@ -49,7 +50,7 @@ if [[ " ${sessions[*]} " == *" flat "* ]]; then
 fi
 
 # Run every session side by side
-for corner in SS FF; do
+for corner in "${corners[@]}"; do
   for session in "${sessions[@]}"; do
     constraints=$top_run/timing/func/$corner/effective.sdc
     [ "$session" = engine ] && constraints=$engine_run/timing/func/$corner/effective.sdc
@@ -76,7 +77,7 @@ wait
 
 # Collect the figures
 failed=0
-for corner in SS FF; do
+for corner in "${corners[@]}"; do
   for session in "${sessions[@]}"; do
     log=$out/${session}_$corner.log
     if [ "$(cat "$out/${session}_$corner.status")" != 0 ] || ! grep -q "^Balance: $session at $corner done" "$log"; then

@@ -47,8 +47,8 @@ proc arrival {pin} {
     sta::redirect_string_begin
     report_arrival -digits 3 $pin
     set text [sta::redirect_string_end]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        puts "Balance: no core_clk arrival at [get_full_name $pin]"
+    if {![regexp {\([a-z_]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        puts "Balance: no clock arrival at [get_full_name $pin]"
         exit 1
     }
     list $early $late
@@ -143,6 +143,17 @@ switch $session {
             } else {
                 lassign [register_clocks [get_cells $engine/*]] flops memories
                 spread "$engine flops" $flops
+            }
+        }
+        if {$session eq "view"} {
+            foreach clock {core_clk ring_clk} {
+                set pins {}
+                foreach pin [all_registers -clock $clock -clock_pins] {
+                    if {[get_property [get_cells -of_objects $pin] ref_name] ne "gorai_engine"} {
+                        lappend pins $pin
+                    }
+                }
+                spread "top $clock registers" $pins
             }
         }
         set captures {}
