@@ -24,28 +24,28 @@ against it.
 =============== ============================================= ==========================
 Folder          Contents                                      Run
 =============== ============================================= ==========================
-``gds``         the cluster with the eight engines' layouts   top-full-7, engine-full-7
+``gds``         the cluster with the eight engines' layouts   top-full-9, engine-full-9
                 merged in, and the engine alone. The 32 SRAMs
                 are empty cells.
-``lef``         abstracts of the cluster (outline, signal     top-full-7, engine-full-7
+``lef``         abstracts of the cluster (outline, signal     top-full-9, engine-full-9
                 pins, the M9 supply pins, obstructions) and
                 of the engine
-``lib``         timing models of the cluster and of the       top-full-7, engine-full-7
+``lib``         timing models of the cluster and of the       top-full-9, engine-full-9
                 engine at SS, TT and FF
-``netlist``     routed netlists of both levels, with and      top-full-7, engine-full-7
+``netlist``     routed netlists of both levels, with and      top-full-9, engine-full-9
                 without the physical-only cells (taps, fill
                 and decaps)
-``spef``        parasitics of both levels at SS, TT and FF,   top-full-7, engine-full-7
+``spef``        parasitics of both levels at SS, TT and FF,   top-full-9, engine-full-9
                 the ones timing was signed off with
-``sdc``         one standalone file per level, mode and       top-full-7, engine-full-7
+``sdc``         one standalone file per level, mode and       top-full-9, engine-full-9
                 corner (``func``, ``func_off`` and ``shift``
                 for the cluster, ``func`` and ``shift`` for
                 the engine), since the port budgets count
                 from a register that differs by corner
 ``upf``         the power intent, ``flow/gorai_fftc.upf``     source
-``ir``          static drop maps per rail of both levels,     top-full-7, engine-full-7
+``ir``          static drop maps per rail of both levels,     top-full-9, engine-full-9
                 with the drop figures
-``power_cycle`` log and verdict of the four-state power-cycle checks-final-3
+``power_cycle`` log and verdict of the four-state power-cycle checks-final-4
                 simulation on the hand-off netlists
 =============== ============================================= ==========================
 
@@ -71,7 +71,7 @@ core                      4.32 from every die edge (432.918 × 264.060)
 The south row is mirrored so that every engine's pin edge faces the spine.
 Each engine has its 518 signal pins on that edge (M3 and M5) and its supply
 pins on M6. The channels between engines are 8.57 to 8.71 µm (run
-checks-final-3), against the 12 µm of the specification, section Power domains
+checks-final-4), against the 12 µm of the specification, section Power domains
 and floorplan. The plan gives 8.64 µm, and the engines move a little from it
 so that their pins lie on the top's tracks.
 
@@ -117,11 +117,11 @@ the full height of the die.
 ======= ========================================================= ===========================
 Rail    Feeds                                                     Power at the peak
 ======= ========================================================= ===========================
-VDD     the spine: crossbar, stage FIFOs, sample input, result    15.5 mW (top-full-7)
+VDD     the spine: crossbar, stage FIFOs, sample input, result    14.5 mW (top-full-9)
         output, register ring, power sequencer and handshake,
         clock tree, reset synchronizers and every clamp
 VDD_SW  the eight engines with their SRAMs, through M7 and M8     19.9 mW an engine
-        straps over each engine down to its M6 pins               (engine-full-7), 159.1 mW
+        straps over each engine down to its M6 pins               (engine-full-9), 159.1 mW
                                                                   in all
 VSS     both
 ======= ========================================================= ===========================
@@ -149,11 +149,11 @@ your bump grid falls elsewhere on the cluster, run the drop analysis again
 with your points.
 
 ======= ====================== ================= =============== =================
-Rail    Engine (engine-full-7) Top (top-full-7)  Sum at the peak Sum at 1.25 times
+Rail    Engine (engine-full-9) Top (top-full-9)  Sum at the peak Sum at 1.25 times
 ======= ====================== ================= =============== =================
-VDD                            0.63%             0.63%           0.79%
+VDD                            0.53%             0.53%           0.67%
 VDD_SW  0.42%                  0.87%             1.29%           1.61%
-VSS     0.48%                  0.84%             1.31%           1.64%
+VSS     0.48%                  0.86%             1.33%           1.67%
 ======= ====================== ================= =============== =================
 
 The limit is 3% at 1.25 times the peak, shared as 0.5% for the engine and
@@ -250,7 +250,7 @@ nothing in function and a chain may end on a flop that reset does not clear.
 Their own clamps are new in this revision. In run checks-final-1, before
 them, the clamps of six engines passed an unknown ``scan_out[0]`` from the
 first cycle, and the four-state power cycle failed on it. On the released
-netlists (run checks-final-3) it passes with no unknown at any of the 2,008
+netlists (run checks-final-4) it passes with no unknown at any of the 2,008
 clamp outputs, and ``power_cycle`` in the hand-off holds the verdict on the
 netlists you receive. Every clamp is ``AND2x2_ASAP7_75t_R``, kept from repair,
 and nothing but its clamp reads an engine output, so no always-on cell has an
@@ -264,31 +264,37 @@ Clocks
 ``ring_clk`` (10 ns, asynchronous to it) at x = 261.4 µm, both on M7. In
 ``shift`` you apply ``scan_clk`` (10 ns) to both ports. The top's tree
 reaches each engine's ``core_clk`` pin, on M3 at 68.2 µm from the engine's
-left edge, and is balanced to the engines' own trees.
+left edge, and is balanced to the engines' port registers. The engine's
+timing model gives as the insertion delay of its clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``) the mean early and
+late latency of the flops that launch its outputs and capture its data
+inputs, not the span from its earliest flop to its latest SRAM clock pin.
 
 Every port budget below is counted from the clock edge as it arrives at the
 cluster's registers, taken at their mean arrival, so you must balance your
 tree to deliver the edge that much earlier at the clock ports. The mean
-comes from the sign-off report of run top-full-7. The range was measured in
-OpenSTA on the netlist and SPEF of run top-full-7 with its ``func``
-constraints, without the 5% derates, and for ``core_clk`` it includes the
-engines' own trees from their timing models.
+comes from the sign-off report of run top-full-9. The range is the early
+arrival at the cluster's own registers in ``func``, with the 5% derates,
+from ``make report-balance`` (run balance-full-9). The engines' flops, in
+flat timing, lie at 317.7 to 351.5 ps at SS and 199.4 to 228.2 ps at FF.
 
 ====== ================ ================ ================ ================ ================
 Corner ``core_clk``     ``core_clk``     ``ring_clk``     ``ring_clk``     ``scan_clk``
        mean (ps)        range (ps)       mean (ps)        range (ps)       mean (ps)
 ====== ================ ================ ================ ================ ================
-SS     400.3            335.5 to 434.1   395.5            384.7 to 406.4   399.9
-TT     307.1            250.3 to 329.7   293.9            284.1 to 301.7   306.1
-FF     254.3            202.5 to 270.9   235.0            226.0 to 241.7   252.7
+SS     362.5            324.9 to 348.2   377.0            345.9 to 359.5   363.7
+TT     274.4            245.6 to 265.1   281.9            258.7 to 269.6   275.0
+FF     224.4            199.1 to 218.3   226.7            207.9 to 217.5   224.6
 ====== ================ ================ ================ ================ ================
 
-The engines' clock pins see the edge at 176.8 to 189.9 ps at SS, 134.4 to
-148.2 ps at TT and 110.7 to 124.5 ps at FF (run top-full-7). The ring tree
-is delayed at its root to the core tree's mean arrival at SS, because in
-shift one clock drives both. The timing
+The engines' clock pins see the edge at 167.2 to 172.8 ps at SS, 131.6 to
+136.3 ps at TT and 111.4 to 116.0 ps at FF, early (run balance-full-9). The
+ring tree is delayed at its root to the core tree's mean arrival at FF,
+because in shift one clock drives both and hold binds at FF. The timing
 models in ``lib`` give the insertion delay on their clock pins, as the
-engine's model does, so your tool can balance to it.
+engine's model does, so your tool can balance to it. The engine's model is
+written without derates, and the cluster times it with its own 5% derates
+as any cell.
 
 Port budgets
 ------------
@@ -356,7 +362,7 @@ Scan
 Each engine has four chains on ``core_clk``, and the top has four on
 ``core_clk`` and two on ``ring_clk``. The engines' chains go to the cluster's
 ports through their clamps, with no top flop added. The lengths and the
-inverted outputs come from the scan check of run checks-final-3, and they can
+inverted outputs come from the scan check of run checks-final-4, and they can
 change with each layout, because the chains are stitched by place.
 
 ======================================= ====================== ===================== ===============
@@ -402,7 +408,7 @@ view, and no layout. These results rest on them and are estimates:
 - the engine outline, sized from the SRAMs' abstract areas
 - the one-cycle SRAM access behind the transform period and the 7-cycle
   shared-memory read
-- the power, 14.4 mW of each engine's 19.9 mW (engine-full-7), about 2.4 mW
+- the power, 14.4 mW of each engine's 19.9 mW (engine-full-9), about 2.4 mW
   for the bank and program SRAMs and 4.8 mW for each two-port data memory,
   and with it the drop on VDD_SW and VSS
 - the GDS, in which the SRAMs are empty cells that DRC and LVS have not

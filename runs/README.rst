@@ -86,6 +86,32 @@ ci-clone-4           landing checks  not run  not run  not run   not run   not r
 engine-base          sign-off timing +0.016   0        +0.009    0         0         1.0 rebuilt, 3191419
 top-base             sign-off timing +0.099   0        +0.012    0         0         1.0 rebuilt, 3191419
 balance-base         clock arrival   not run  not run  +0.047    not run   not run   engine outputs at FF
+top-base-power       sign-off power  not run  not run  not run   not run   not run   leakage 13.41 uW
+top-cts-16           global route    +0.023   0        +0.008    not read  not run   0.85 derate dropped
+top-route-16         GDS             +0.092   0        +0.012    0         0         2,353 hold buffers
+top-slack-10         sign-off timing +0.120   0        +0.012    0         0         slack and electrical
+top-cts-17           clock tree      not run  not run  not run   not run   not run   script fault
+top-route-17         GDS             not read not read not read  0         0         2,523 hold buffers
+top-route-18         GDS             not read not read not read  0         0         3,540 hold buffers
+top-route-19         GDS             not read not read not read  0         0         equals top-route-17
+top-slack-11         sign-off timing +0.103   0        +0.011    0         0         slack and electrical
+top-power-11         sign-off power  not run  not run  not run   not run   not run   leakage 11.12 uW
+flat-route-19        flat timing     +0.046   0        +0.009    not run   not run   stitched, every mode
+balance-route-19     clock arrival   not run  not run  +0.024    not run   not run   views 8.8 to 10.7 ps high
+top-route-20         GDS             +0.131   0        +0.011    0         0         2,152 hold buffers
+top-slack-12         sign-off timing +0.133   0        +0.011    0         0         slack and electrical
+flat-route-20        flat timing     +0.255   0        +0.009    not run   not run   func at FF only
+deps-clone-1         packages        not run  not run  not run   not run   not run   make deps in 23 s
+ci-clone-5           landing checks  not run  not run  not run   not run   not run   ci: PASS in 11 min 45 s
+top-record-7         sign-off record +0.133   0        +0.011    0         not run   top-route-20 recorded
+top-record-8         sign-off record not run  not run  not run   not run   not run   power without engines
+top-record-9         sign-off record not run  not run  not run   not run   not run   173.6 mW with engines
+engine-full-9        sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS, release
+top-full-8           sign-off        +0.133   0        +0.011    0         not run   stopped in DRC
+top-full-9           sign-off        +0.133   0        +0.011    0         0         SIGNOFF PASS, release
+checks-final-4       project checks  +0.046   0        +0.009    not run   not run   every check passed
+handoff-3            hand-off views  not run  not run  not run   not run   not run   45 files, 616 MB
+balance-full-9       clock arrival   not run  not run  +0.036    not run   not run   views 1.5 to 2.7 ps high
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -111,11 +137,17 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``flat-route-15``, ``engine-full-8``, ``top-full-7``, ``checks-final-3`` and
 ``handoff-2``, with ``ci-clone-3`` and ``ci-clone-4``) and
 ``clock-balance-1.0.rst`` (runs ``engine-base``, ``top-base`` and
-``balance-base``, the released layouts rebuilt before release 1.1). The IR maps ``ir_gorai_*.png`` come from
-``engine-full-7`` and ``top-full-7`` (``check-ir`` in ``checks-final-3``). The
+``balance-base``, the released layouts rebuilt before release 1.1, and
+``top-base-power``) and ``top-hold-recovery.rst`` (runs ``top-cts-16`` to
+``flat-route-20`` and ``top-power-11``) and ``release-1.1.rst`` (runs
+``top-record-7`` to ``top-record-9``, ``engine-full-9``, ``top-full-8``,
+``top-full-9``, ``checks-final-4``, ``handoff-3`` and ``balance-full-9``,
+with ``ci-clone-5`` and ``deps-clone-1``). The IR maps
+``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
+(``check-ir`` in ``checks-final-4``). The
 pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the
 placed layouts of the c172638 runs, ``gorai_engine_final.png`` and
 ``gorai_fftc_final.png`` the routed layouts of ``engine-route-9`` and
-``top-route-15``, and ``top_buffers_route7.png`` and
+``top-route-20``, and ``top_buffers_route7.png`` and
 ``top_buffers_route13.png`` the top's slew buffers before and after the
 crosstalk cures were turned off.
