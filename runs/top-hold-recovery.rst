@@ -1,5 +1,5 @@
 The top's hold buffers recovered at their cause
-==============================================
+===============================================
 
 ``clock-balance-1.0.rst`` found three causes for the 12,409 hold buffers of
 the released top: the flow's own mode took the engines' early arcs 15%
