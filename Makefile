@@ -1,6 +1,8 @@
 # Gorai-FFTC build
 
 SHELL := /bin/bash
+# A piped recipe fails when its tool fails, not only when tee does
+.SHELLFLAGS := -o pipefail -c
 THREADS ?= 8
 BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
