@@ -39,12 +39,13 @@ include tools/checks.mk
 
 ENGINE := $(BUILD)/gorai_engine
 TOP := $(BUILD)/gorai_fftc
+TOP_ECO := $(BUILD)/gorai_fftc_eco
 ENGINE_VIEWS := $(ENGINE)/views
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-    signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan pictures clean-engine clean-top deps
+    signoff-engine signoff-top signoff-top-base signoff report-place ci-flow equiv-engine early check-floorplan pictures clean-engine clean-top deps
 
 # Python packages of the scripts
 deps:
@@ -187,12 +188,17 @@ signoff/gorai_fftc_bumps.toml: $(TOP)/6_final.odb scripts/bumps.tcl
 	@test -s $@
 
 # Sign-off of each level, the engine first since the top's levels check
-# reads its run; SIGNOFF_FLAGS=--release applies the release bars
+# reads its run; SIGNOFF_FLAGS=--release applies the release bars. The top
+# is signed off after its scan output clamp ECO; signoff-top-base signs off
+# the routed top that the ECO starts from.
 SIGNOFF_FLAGS ?=
 signoff-engine: $(ENGINE)/final.gds views-engine
 	signoff run signoff/gorai_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_engine
 
-signoff-top: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
+signoff-top: $(TOP_ECO)/final.gds $(TOP_ECO)/design.json signoff/gorai_fftc_bumps.toml
+	signoff run signoff/gorai_fftc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_fftc_eco
+
+signoff-top-base: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
 	signoff run signoff/gorai_fftc.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_fftc
 
 # Both levels, then the project's own checks on what they signed off; every
@@ -269,6 +275,9 @@ clean-engine:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Scan output clamps on the released top
+include mk/eco.mk
 
 # The project's own checks of what sign-off doesn't measure
 include mk/checks.mk
