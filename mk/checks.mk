@@ -9,7 +9,8 @@ CHECK_TOP_NETLIST ?= $(TOP)/3_place.v
 CHECK_ENGINE_DEF ?= $(ENGINE)/3_place.def
 CHECK_TOP_DEF ?= $(TOP)/3_place.def
 CHECK_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
-CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
+CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc_eco
+CHECK_TOP_FINAL_DEF ?= $(TOP_ECO)/6_final.def
 CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
 .PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir \
@@ -17,16 +18,17 @@ CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
 checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf
 
-# Every check on the signed-off layouts, after both sign-off runs; each runs
-# even when an earlier one fails, and the target fails if any did
-FINAL_CHECKS := check-scan check-unknown check-power-cycle check-flat-final check-area check-latency check-ir check-upf
+# Every check on the signed-off layouts, the top's after its ECO, after both
+# sign-off runs; each runs even when an earlier one fails, and the target
+# fails if any did
+FINAL_CHECKS := check-scan check-unknown check-unknown-rtl check-power-cycle check-flat-final check-area check-latency check-ir check-upf
 checks-final:
 	@failed=""; \
 	for check in $(FINAL_CHECKS); do \
 	    echo "checks-final: $$check"; \
 	    $(MAKE) --no-print-directory $$check \
 	        CHECK_ENGINE_NETLIST=$(CHECK_ENGINE_RUN)/layout/final.v CHECK_TOP_NETLIST=$(CHECK_TOP_RUN)/layout/final.v \
-	        CHECK_ENGINE_DEF=$(ENGINE)/6_final.def CHECK_TOP_DEF=$(TOP)/6_final.def || failed="$$failed $$check"; \
+	        CHECK_ENGINE_DEF=$(ENGINE)/6_final.def CHECK_TOP_DEF=$(CHECK_TOP_FINAL_DEF) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks-final: FAIL:$$failed"; exit 1; fi; \
 	echo "checks-final: PASS"
@@ -35,9 +37,15 @@ checks-final:
 check-scan:
 	CHECK_SIM=$(CHECK_SIM) scripts/scan_shift.sh $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 
-# Top outputs after reset, in four states, on the RTL
+# Top outputs after reset, in four states, on the netlists
 check-unknown:
-	CHECK_SIM=$(CHECK_SIM) RTL_DIR=$(RTL_DIR) scripts/reset_unknown.sh
+	CHECK_SIM=$(CHECK_SIM) OUT=$(BUILD)/checks/unknown RTL_DIR=$(RTL_DIR) \
+	scripts/reset_unknown.sh "$(CHECK_ENGINE_NETLIST)" "$(CHECK_TOP_NETLIST)"
+
+# The same on the RTL, which its bad input edits
+.PHONY: check-unknown-rtl
+check-unknown-rtl:
+	CHECK_SIM=$(CHECK_SIM) OUT=$(BUILD)/checks/unknown_rtl RTL_DIR=$(RTL_DIR) scripts/reset_unknown.sh
 
 # Power-off and power-on with the engines' state lost, on the netlists
 check-power-cycle:

@@ -7,6 +7,9 @@ module gorai_fftc_unknown_tb;
   localparam int RESET_CYCLES = 16;
   localparam int RUN_NS = 6000;
 
+  // Power state and a bank word, by their RTL or netlist names
+  `include "unknown_probes.svh"
+
   logic        core_clk;
   logic        ring_clk;
   logic        core_rst_n;
@@ -117,7 +120,7 @@ module gorai_fftc_unknown_tb;
 
     // Confirm the start from unknown, which a two-state run would not give
     #0.1;
-    if (!$isunknown(dut.u_power_sequencer.state) || !$isunknown(dut.u_engine_0.u_bank.u_bank_ram.u_ram.mem[0])) begin
+    if (!$isunknown(`POWER_STATE) || !$isunknown(`ENGINE_WORD)) begin
       $error("UNKNOWN FAIL: registers or memories did not start unknown");
     end else begin
       $display("registers and memories start unknown");
@@ -135,9 +138,9 @@ module gorai_fftc_unknown_tb;
 
     #(RUN_NS);
     $display("%0t: power state %0d, pwr_req %b, pwr_ack %b, s_in_ready %b, ring_in_ready %b", $time,
-             dut.u_power_sequencer.state, pwr_req, pwr_ack, s_in_ready, ring_in_ready);
+             `POWER_STATE, pwr_req, pwr_ack, s_in_ready, ring_in_ready);
     $display("checked %0d core cycles, %0d with an unknown output", checked, unknown_cycles);
-    if (dut.u_power_sequencer.state !== 4'd5) begin
+    if (`POWER_STATE !== 4'd5) begin
       $error("UNKNOWN FAIL: the power-on after reset did not reach ON");
     end else if (unknown_cycles != 0) begin
       $error("UNKNOWN FAIL: outputs unknown after reset");
