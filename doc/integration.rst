@@ -296,6 +296,17 @@ engine's model does, so your tool can balance to it. The engine's model is
 written without derates, and the cluster times it with its own 5% derates
 as any cell.
 
+Every timed output of both models has two arcs from its clock: the late one,
+and an early one in a timing group with ``sdf_cond``. Your timer takes the
+early arc for hold and the late one for setup, as it does for two arcs of any
+cell. The cluster's arcs are written without derates like the engine's. Its
+early table is the late one moved by the output's own spread between its
+earliest and latest path at that corner, so both share the dependence on load
+and the transitions. The spread is widest where the earliest and latest
+paths start at different registers. At SS the early arc lies 126 to 223 ps
+ahead on ``r_out_data``, ``r_out_valid`` and ``ring_out_valid``, and 17 to
+36 ps ahead on the other outputs.
+
 Port budgets
 ------------
 

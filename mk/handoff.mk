@@ -2,8 +2,9 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF).work
+HANDOFF_TOP ?= $(TOP_ECO)
 HANDOFF_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc_eco
 HANDOFF_IR_MAPS ?= $(BUILD)/checks/ir
 HANDOFF_POWER_LOG ?= $(BUILD)/checks/power/power_cycle.log
 HANDOFF_CORNERS := SS TT FF
@@ -40,9 +41,9 @@ handoff: deps
 
 # Merged layouts; only the SRAM models may stay empty
 handoff-gds:
-	@$(HANDOFF_PY) require $(TOP)/final.gds $(ENGINE)/final.gds
+	@$(HANDOFF_PY) require $(HANDOFF_TOP)/final.gds $(ENGINE)/final.gds
 	@$(HANDOFF_PY) clear gds
-	@$(HANDOFF_PY) copy $(TOP)/final.gds $(HANDOFF)/gds/gorai_fftc.gds --origin $(TOP)
+	@$(HANDOFF_PY) copy $(HANDOFF_TOP)/final.gds $(HANDOFF)/gds/gorai_fftc.gds --origin $(HANDOFF_TOP)
 	@$(HANDOFF_PY) copy $(ENGINE)/final.gds $(HANDOFF)/gds/gorai_engine.gds --origin $(ENGINE)
 	$(PYTHON_EXE) scripts/gds_empty_cells.py $(HANDOFF)/gds/gorai_fftc.gds --top gorai_fftc --allow '^fake' --filled gorai_engine
 	$(PYTHON_EXE) scripts/gds_empty_cells.py $(HANDOFF)/gds/gorai_engine.gds --top gorai_engine --allow '^fake'
@@ -50,13 +51,13 @@ handoff-gds:
 # Abstracts: the cluster's written here, the engine's as the top was built
 # with it, each checked against the signed-off layout
 handoff-lef:
-	@$(HANDOFF_PY) require $(TOP)/6_final.odb $(ENGINE_VIEWS)/gorai_engine.lef \
+	@$(HANDOFF_PY) require $(HANDOFF_TOP)/6_final.odb $(ENGINE_VIEWS)/gorai_engine.lef \
 	    $(HANDOFF_TOP_RUN)/layout/final.def $(HANDOFF_ENGINE_RUN)/layout/final.def
 	@$(HANDOFF_PY) clear lef
-	@echo "handoff: writing the abstract of $(TOP)/6_final.odb, log $(HANDOFF_WORK)/abstract.log"
-	@set -o pipefail; DB=$(TOP)/6_final.odb OUT=$(HANDOFF)/lef/gorai_fftc.lef \
+	@echo "handoff: writing the abstract of $(HANDOFF_TOP)/6_final.odb, log $(HANDOFF_WORK)/abstract.log"
+	@set -o pipefail; DB=$(HANDOFF_TOP)/6_final.odb OUT=$(HANDOFF)/lef/gorai_fftc.lef \
 	    $(LAYOUT) scripts/abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/abstract.log
-	@$(HANDOFF_PY) origin $(HANDOFF)/lef/gorai_fftc.lef --origin $(TOP)
+	@$(HANDOFF_PY) origin $(HANDOFF)/lef/gorai_fftc.lef --origin $(HANDOFF_TOP)
 	@$(HANDOFF_PY) copy $(ENGINE_VIEWS)/gorai_engine.lef $(HANDOFF)/lef/gorai_engine.lef --origin $(ENGINE_VIEWS)
 	python3 scripts/check_abstract.py --lef $(HANDOFF)/lef/gorai_fftc.lef --def $(HANDOFF_TOP_RUN)/layout/final.def \
 	    --supplies VDD VDD_SW VSS --supply-layer M9
@@ -65,9 +66,9 @@ handoff-lef:
 
 # Routed netlists, with the taps, fill and decap and without them
 handoff-netlist:
-	@$(HANDOFF_PY) require $(TOP)/6_final.v $(ENGINE)/6_final.v $(HANDOFF_TOP_RUN)/layout/final.v $(HANDOFF_ENGINE_RUN)/layout/final.v
+	@$(HANDOFF_PY) require $(HANDOFF_TOP)/6_final.v $(ENGINE)/6_final.v $(HANDOFF_TOP_RUN)/layout/final.v $(HANDOFF_ENGINE_RUN)/layout/final.v
 	@$(HANDOFF_PY) clear netlist
-	@$(HANDOFF_PY) copy $(TOP)/6_final.v $(HANDOFF)/netlist/gorai_fftc_with_physical_cells.v --origin $(TOP)
+	@$(HANDOFF_PY) copy $(HANDOFF_TOP)/6_final.v $(HANDOFF)/netlist/gorai_fftc_with_physical_cells.v --origin $(HANDOFF_TOP)
 	@$(HANDOFF_PY) copy $(HANDOFF_TOP_RUN)/layout/final.v $(HANDOFF)/netlist/gorai_fftc_without_physical_cells.v --origin $(HANDOFF_TOP_RUN)
 	@$(HANDOFF_PY) copy $(ENGINE)/6_final.v $(HANDOFF)/netlist/gorai_engine_with_physical_cells.v --origin $(ENGINE)
 	@$(HANDOFF_PY) copy $(HANDOFF_ENGINE_RUN)/layout/final.v $(HANDOFF)/netlist/gorai_engine_without_physical_cells.v --origin $(HANDOFF_ENGINE_RUN)
@@ -91,7 +92,8 @@ handoff-sdc:
 	$(HANDOFF_PY) origin $(HANDOFF)/sdc/readback.txt --origin $(HANDOFF_ENGINE_RUN),$(HANDOFF_TOP_RUN) && \
 	exit $$status
 
-# Timing views of the cluster in func, one session a corner, and the engine's
+# Timing views of the cluster in func, one session a corner, and the
+# engine's, each with an early and a late arc on every timed output
 handoff-lib:
 	@$(HANDOFF_PY) require $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/gorai_fftc_func_$(corner).sdc) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_VIEWS)/gorai_engine_$(corner).lib) || \
@@ -101,6 +103,7 @@ handoff-lib:
 	@$(HANDOFF_PY) origin $(HANDOFF)/lib/gorai_fftc_*.lib --origin $(HANDOFF_TOP_RUN),$(ENGINE_VIEWS)
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(HANDOFF_PY) copy $(ENGINE_VIEWS)/gorai_engine_$(corner).lib $(HANDOFF)/lib/gorai_engine_$(corner).lib --origin $(ENGINE_VIEWS) &&) true
+	@$(HANDOFF_PY) lib $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/gorai_fftc_$(corner).lib $(HANDOFF)/lib/gorai_engine_$(corner).lib)
 
 # Power intent as written
 handoff-upf:

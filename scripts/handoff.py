@@ -10,6 +10,8 @@ import shutil
 import sys
 
 ORIGINS = "origins.tsv"
+EARLY_SLACK_PS = 0.01
+LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"[^"]*"|(\w+)\s*\(([^()]*)\)\s*\{|\}', re.S)
 
 
 class Miss(Exception):
@@ -127,6 +129,170 @@ def netlists(arguments):
             say(f"netlists differ: {fault}")
         raise Miss("the two netlists are not the same design")
     say("netlists: the same design, with and without the physical-only cells")
+
+
+def liberty_groups(text):
+    """Groups of a Liberty file, nested, each with its kind, name and span in the text."""
+    root = {"kind": "", "name": "", "start": 0, "body": 0, "end": len(text), "groups": []}
+    stack = [root]
+    for match in LIBERTY_TOKEN.finditer(text):
+        if match.group(1):
+            group = {"kind": match.group(1), "name": match.group(2).strip().strip('"'), "start": match.start(),
+                     "body": match.end(), "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif match.group(0) == "}":
+            if len(stack) == 1:
+                raise Miss("a brace closes no group")
+            stack.pop()["end"] = match.end()
+    if len(stack) != 1:
+        raise Miss(f"group {stack[-1]['kind']}({stack[-1]['name']}) is not closed")
+    return root
+
+
+def liberty_attributes(text, group):
+    """Simple attributes of a group, without those of the groups inside it."""
+    pieces = []
+    at = group["body"]
+    for inner in group["groups"]:
+        pieces.append(text[at:inner["start"]])
+        at = inner["end"]
+    pieces.append(text[at:group["end"] - 1])
+    return dict(re.findall(r'(\w+)\s*:\s*"?([^";\n]*?)"?\s*;', "".join(pieces)))
+
+
+def liberty_templates(text, root):
+    """Variables and indexes of the library's table templates, by name."""
+    templates = {}
+    for library in root["groups"]:
+        for group in library["groups"]:
+            if group["kind"] == "lu_table_template":
+                body = text[group["body"]:group["end"]]
+                templates[group["name"]] = {
+                    "variables": re.findall(r"\bvariable_\d\s*:\s*(\w+)", body),
+                    "axes": [[float(value) for value in found.split(",")]
+                             for found in re.findall(r'\bindex_\d\s*\(\s*"([^"]*)"', body)]}
+    return templates
+
+
+def liberty_table(text, group, kind, templates):
+    """Variables, axes and rows of a table inside a group, or None. Indexes of the table's own
+    replace those of its template."""
+    for inner in group["groups"]:
+        if inner["kind"] == kind:
+            body = text[inner["body"]:inner["end"]]
+            found = re.search(r"\bvalues\s*\((.*?)\)\s*;", body, re.S)
+            if not found:
+                raise Miss(f"{kind} without values")
+            template = templates.get(inner["name"], {"variables": [], "axes": []})
+            axes = [[float(value) for value in index.split(",")]
+                    for index in re.findall(r'\bindex_\d\s*\(\s*"([^"]*)"', body)] or template["axes"]
+            return {"group": inner, "variables": template["variables"], "axes": axes,
+                    "rows": [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', found.group(1))]}
+    return None
+
+
+def interpolate(axis, values, point):
+    """Linear between the two nearest index points, and beyond the ends as the timer extrapolates."""
+    if len(axis) == 1:
+        return values[0]
+    upper = next((position for position in range(1, len(axis) - 1) if point <= axis[position]), len(axis) - 1)
+    share = (point - axis[upper - 1]) / (axis[upper] - axis[upper - 1])
+    return values[upper - 1] + share * (values[upper] - values[upper - 1])
+
+
+def table_value(table, point):
+    if len(table["axes"]) < 2:
+        return interpolate(table["axes"][0] if table["axes"] else [0.0], table["rows"][0], point[0] if point else 0.0)
+    return interpolate(table["axes"][0], [interpolate(table["axes"][1], row, point[1]) for row in table["rows"]], point[0])
+
+
+def table_points(table):
+    """Index points of every value of a table, in the order of its rows."""
+    if len(table["axes"]) < 2:
+        return [(value,) for value in (table["axes"][0] if table["axes"] else [0.0])][:len(table["rows"][0])]
+    return [(first, second) for first in table["axes"][0] for second in table["axes"][1]]
+
+
+def output_arcs(text):
+    """Every output pin with its delay arcs, {(related pin, timing type): {"early": [...], "late": [...]}}.
+    An early arc is a timing group with an sdf_cond, as the router writes them."""
+    found = []
+
+    def walk(group):
+        for inner in group["groups"]:
+            if inner["kind"] != "pin":
+                walk(inner)
+                continue
+            if liberty_attributes(text, inner).get("direction") != "output":
+                continue
+            arcs = {}
+            for timing in inner["groups"]:
+                if timing["kind"] != "timing" or not {table["kind"] for table in timing["groups"]} & {"cell_rise", "cell_fall"}:
+                    continue
+                values = liberty_attributes(text, timing)
+                key = (values.get("related_pin", ""), values.get("timing_type", "combinational"))
+                arcs.setdefault(key, {"early": [], "late": []})["early" if "sdf_cond" in values else "late"].append(timing)
+            found.append((inner["name"], inner, arcs))
+
+    walk(liberty_groups(text))
+    return found
+
+
+def lib_faults(path):
+    """Faults of a timing view's output arcs, and a line on them. Every arc needs one early and one late
+    timing group, and the early one may nowhere be later than the late one at the late one's index points."""
+    with open(path, errors="replace") as stream:
+        text = stream.read()
+    templates = liberty_templates(text, liberty_groups(text))
+    faults = []
+    paired = 0
+    bare = 0
+    spreads = []
+    for pin, _, arcs in output_arcs(text):
+        bare += not arcs
+        for (related, kind), sides in sorted(arcs.items()):
+            name = f"{pin} from {related or 'no pin'} ({kind})"
+            if len(sides["early"]) != 1 or len(sides["late"]) != 1:
+                faults.append(f"{name} has {len(sides['early'])} early and {len(sides['late'])} late arcs")
+                continue
+            for table in ("cell_rise", "cell_fall"):
+                early = liberty_table(text, sides["early"][0], table, templates)
+                late = liberty_table(text, sides["late"][0], table, templates)
+                if (early is None) != (late is None):
+                    faults.append(f"{name}: {table} in only one of the early and late arcs")
+                    continue
+                if early is None:
+                    continue
+                if early["variables"] != late["variables"]:
+                    faults.append(f"{name}: the early and late {table} tables have other variables")
+                    continue
+                gaps = [value - table_value(early, point)
+                        for point, value in zip(table_points(late), [value for row in late["rows"] for value in row])]
+                if min(gaps) < -EARLY_SLACK_PS:
+                    faults.append(f"{name}: early {table} up to {-min(gaps):.3f} ps after the late one")
+                spreads += gaps
+            paired += 1
+    if not paired:
+        faults.append("no output arc")
+    line = f"{paired} output arcs with early and late groups, {bare} outputs without arcs"
+    if spreads:
+        line += f", early {min(spreads):.2f} to {max(spreads):.2f} ps ahead of late"
+    return faults, line
+
+
+def lib(arguments):
+    failed = 0
+    for path in arguments.files:
+        faults, line = lib_faults(path)
+        say(f"{path}: {line}")
+        for fault in faults[:10]:
+            say(f"{path}: {fault}")
+        if len(faults) > 10:
+            say(f"{path}: and {len(faults) - 10} more faults")
+        failed += bool(faults)
+    if failed:
+        raise Miss(f"{failed} timing views lack an early or a late arc")
 
 
 def ir_report(path):
@@ -262,6 +428,8 @@ def main():
     task = tasks.add_parser("netlists")
     task.add_argument("--physical", required=True, help="netlist with the physical-only cells")
     task.add_argument("--logic", required=True, help="netlist without them")
+    task = tasks.add_parser("lib")
+    task.add_argument("files", nargs="+", help="timing views")
     task = tasks.add_parser("ir")
     task.add_argument("--maps", required=True, help="folder of the drop maps")
     task.add_argument("runs", nargs="+", help="LEVEL=RUN")
@@ -272,7 +440,7 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
     os.makedirs(arguments.root, exist_ok=True)
     try:
-        {"require": require, "clear": clear, "copy": copy, "origin": origin, "netlists": netlists, "ir": ir,
+        {"require": require, "clear": clear, "copy": copy, "origin": origin, "netlists": netlists, "lib": lib, "ir": ir,
          "power-cycle": power_cycle, "manifest": manifest}[arguments.task](arguments)
     except (Miss, OSError) as miss:
         say(f"FAIL: {miss}")

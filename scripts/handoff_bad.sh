@@ -27,7 +27,8 @@ run_case() {
 }
 
 for file in "$handoff/lef/gorai_fftc.lef" "$handoff/netlist/gorai_fftc_with_physical_cells.v" \
-  "$handoff/netlist/gorai_fftc_without_physical_cells.v" "$handoff/sdc/gorai_fftc_func_SS.sdc" "$run/layout/final.def"; do
+  "$handoff/netlist/gorai_fftc_without_physical_cells.v" "$handoff/sdc/gorai_fftc_func_SS.sdc" \
+  "$handoff/lib/gorai_fftc_SS.lib" "$run/layout/final.def"; do
   if [ ! -s "$file" ]; then
     echo "handoff_bad: missing $file"
     echo "handoff_bad: FAIL"
@@ -63,8 +64,15 @@ run_case handoff_sdc_short_clock "ps from sign-off" \
   python3 scripts/handoff_timing.py sdc --top-run "$run" --sdc-dir "$out/handoff_sdc_short_clock" \
   --work "$out/handoff_sdc_short_clock/work" --corners SS --only gorai_fftc/func/SS
 
+# Timing view without one early arc
+mkdir -p "$out/handoff_lib_no_early_arc"
+sed -f tests/cases/handoff_lib_no_early_arc.sed "$handoff/lib/gorai_fftc_SS.lib" >"$out/handoff_lib_no_early_arc/gorai_fftc_SS.lib"
+run_case handoff_lib_no_early_arc "pwr_req from ring_clk (rising_edge) has 0 early and 1 late arcs" \
+  python3 scripts/handoff.py --root "$out/handoff_lib_no_early_arc" --work "$out/handoff_lib_no_early_arc/work" \
+  lib "$out/handoff_lib_no_early_arc/gorai_fftc_SS.lib"
+
 if [ "$missed" -ne 0 ]; then
-  echo "handoff_bad: FAIL ($missed of 5 bad inputs passed)"
+  echo "handoff_bad: FAIL ($missed of 6 bad inputs passed)"
   exit 1
 fi
 echo "handoff_bad: PASS (every bad input failed)"

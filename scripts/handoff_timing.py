@@ -9,6 +9,8 @@ import subprocess
 import sys
 import tomllib
 
+import handoff
+
 LEVELS = ("gorai_engine", "gorai_fftc")
 LIMIT_PS = 1.0
 TIMEOUT_S = 3600
@@ -26,6 +28,10 @@ SDC_COMMANDS = {
     "set_port_fanout_number", "set_propagated_clock", "set_resistance", "set_sense",
     "set_timing_derate", "set_wire_load_mode", "set_wire_load_model",
 }
+EARLY_NOTE = "  /* Early times stand in the groups with an sdf_cond. */\n"
+CLOCK_EDGES = {"rising_edge": "^", "falling_edge": "v"}
+DELAY_TABLES = {"cell_rise": "rise", "cell_fall": "fall"}
+MATCH_PS = 0.01
 LEFTOVERS = re.compile(r"/opt/|\bsource\b|\benv\(|::|clock_arrival|mean_arrival|SIGNOFF|\bproc\b|\bexpr\b")
 
 
@@ -37,12 +43,25 @@ def say(text):
     print(f"handoff_timing: {text}", flush=True)
 
 
+def config_modes(path, outer=()):
+    """Modes of a sign-off configuration, with those of the files it includes."""
+    if path in outer:
+        raise Miss(f"{path} includes itself")
+    with open(path, "rb") as stream:
+        config = tomllib.load(stream)
+    included = config.get("include", [])
+    modes = {}
+    for name in [included] if isinstance(included, str) else included:
+        modes.update(config_modes(name, outer + (path,)))
+    modes.update({mode["name"]: mode["sdc"] for mode in config.get("mode", [])})
+    return modes
+
+
 def level_setup(level, run, arguments):
     """Modes, flow SDC and per-corner libraries of a level, checked against its sign-off run."""
     config = f"signoff/{level}.toml"
     try:
-        with open(config, "rb") as stream:
-            modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(stream).get("mode", [])}
+        modes = config_modes(config)
     except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
         raise Miss(f"cannot read the modes of {config}: {error}")
     if not modes:
@@ -253,8 +272,84 @@ def run_sdc(arguments, levels):
     return faults
 
 
+def read_arrivals(path):
+    """{(output, clock pin, clock edge): {"rise": (early, late), "fall": (early, late)}} in ps."""
+    found = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                raise Miss(f"{path}: unread line {line.strip()}")
+            try:
+                rise_early, rise_late, fall_early, fall_late = (float(value) for value in fields[3:])
+            except ValueError:
+                raise Miss(f"{path}: no arrival in {line.strip()}")
+            found[tuple(fields[:3])] = {"rise": (rise_early, rise_late), "fall": (fall_early, fall_late)}
+    if not found:
+        raise Miss(f"{path} holds no arrival")
+    return found
+
+
+def add_early_arcs(path, arrivals):
+    """Put an early timing group before every late clocked arc of the view. The early table is the late one
+    moved by the gap between the output's early and late arrival, both without derates and port loads as the
+    view counts them, so it keeps the late table's dependence on the load and its transitions. The late
+    arrival must meet the late table at the pin's own capacitance, which shows that both were counted alike."""
+    with open(path) as stream:
+        text = stream.read()
+    edits = []
+    faults = []
+    apart = 0.0
+    for pin, group, arcs in handoff.output_arcs(text):
+        capacitance = handoff.liberty_attributes(text, group).get("capacitance")
+        if arcs and capacitance is None:
+            faults.append(f"{pin} has no capacitance")
+            continue
+        for (related, kind), sides in arcs.items():
+            if sides["early"] or len(sides["late"]) != 1:
+                faults.append(f"{pin} from {related} ({kind}): {len(sides['early'])} early and {len(sides['late'])} late arcs written")
+                continue
+            if kind not in CLOCK_EDGES:
+                faults.append(f"{pin} from {related}: no early arrival is measured for a {kind} arc")
+                continue
+            measured = arrivals.get((pin, related, CLOCK_EDGES[kind]))
+            if not measured:
+                faults.append(f"{pin} from {related} ({kind}): no arrival measured")
+                continue
+            late = sides["late"][0]
+            start = text.rfind("\n", 0, late["start"]) + 1
+            early = text[start:late["end"]]
+            shapes = True
+            for table, edge in DELAY_TABLES.items():
+                found = handoff.liberty_table(text, late, table, {})
+                if not found or not found["axes"] or len(found["rows"]) != 1:
+                    faults.append(f"{pin} from {related}: the {table} table is not one row over the load")
+                    shapes = False
+                    continue
+                first, last = measured[edge]
+                apart = max(apart, abs(handoff.interpolate(found["axes"][0], found["rows"][0], float(capacitance)) - last))
+                values = ",".join(f"{value + first - last:.5f}" for value in found["rows"][0])
+                body = text[found["group"]["start"]:found["group"]["end"]]
+                moved = re.sub(r'(\bvalues\s*\(\s*")[^"]*(")', lambda match: match.group(1) + values + match.group(2), body, count=1)
+                early = early.replace(body, moved, 1)
+            if shapes:
+                early = re.sub(r"(\n(\s*)timing_type\s*:\s*\w+\s*;)",
+                               lambda match: f'{match.group(1)}\n{match.group(2)}sdf_cond : "1\'b1";', early, count=1)
+                edits.append((start, early + "\n"))
+    if apart > MATCH_PS:
+        faults.append(f"late arrivals up to {apart:.3f} ps from the late tables, so the early ones cannot be added to them")
+    if faults:
+        return faults, apart
+    for at, early in sorted(edits, reverse=True):
+        text = text[:at] + early + text[at:]
+    head = text.index("\n", text.index("library")) + 1
+    with open(path, "w") as stream:
+        stream.write(text[:head] + EARLY_NOTE + text[head:])
+    return [], apart
+
+
 def run_model(arguments, levels):
-    """Write the top's timing view of every corner, one session each."""
+    """Write the top's timing view of every corner, one session each, with early and late arcs."""
     setup = levels["gorai_fftc"]
     run = setup["run"]
     os.makedirs(arguments.lib_dir, exist_ok=True)
@@ -262,22 +357,34 @@ def run_model(arguments, levels):
     def model(corner):
         sdc = sdc_path(arguments, "gorai_fftc", arguments.model_mode, corner)
         if not os.path.isfile(sdc):
-            return f"no {sdc}"
+            return [f"no {sdc}"]
         out = os.path.join(arguments.lib_dir, f"gorai_fftc_{corner}.lib")
         log = os.path.join(arguments.work, f"model_{corner}.log")
-        if os.path.exists(out):
-            os.remove(out)
+        arrivals = os.path.join(arguments.work, f"arrivals_{corner}.tsv")
+        for path in (out, arrivals):
+            if os.path.exists(path):
+                os.remove(path)
         say(f"writing {out} from {sdc}, log {log}")
         status = session(sta(), "scripts/timing_model.tcl", log, {
             "LEVEL": "gorai_fftc", "CORNER": corner, "LIBS": " ".join(setup["libs"][corner]),
-            "NETLIST": f"{run}/layout/final.v", "SDC": sdc, "SPEF": f"{run}/parasitics/{corner}.spef", "OUT": out})
-        if status != 0 or not os.path.isfile(out):
-            return f"timing view at {corner} failed ({status}), see {log}"
-        say(f"wrote {out}")
-        return None
+            "NETLIST": f"{run}/layout/final.v", "SDC": sdc, "SPEF": f"{run}/parasitics/{corner}.spef", "OUT": out,
+            "ARRIVALS": arrivals})
+        if status != 0 or not os.path.isfile(out) or not os.path.isfile(arrivals):
+            return [f"timing view at {corner} failed ({status}), see {log}"]
+
+        # Add the early arcs and check both kinds
+        faults, apart = add_early_arcs(out, read_arrivals(arrivals))
+        if faults:
+            kept = os.path.join(arguments.work, f"gorai_fftc_{corner}_late.lib")
+            os.replace(out, kept)
+            return [f"{corner}: {fault}" for fault in faults[:10]] + [f"{corner}: the view without early arcs is in {kept}"]
+        say(f"{out}: late arrivals within {apart:.4f} ps of the late tables")
+        faults, line = handoff.lib_faults(out)
+        say(f"{out}: {line}")
+        return [f"{corner}: {fault}" for fault in faults]
 
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        return [fault for fault in pool.map(model, arguments.corners) if fault]
+        return [fault for faults in pool.map(model, arguments.corners) for fault in faults]
 
 
 def selected(arguments, level, mode, corner=None):
@@ -334,7 +441,7 @@ def main():
     if not faults:
         try:
             faults = run_sdc(arguments, levels) if arguments.task == "sdc" else run_model(arguments, levels)
-        except (Miss, OSError, ValueError) as miss:
+        except (Miss, handoff.Miss, OSError, ValueError) as miss:
             faults.append(str(miss))
     for fault in faults:
         say(f"missed {fault}")

@@ -10,15 +10,43 @@ foreach lib $::env(LIBS) {
 read_verilog $::env(NETLIST)
 link_design $level
 
-# Read the standalone constraints without the board's drivers. A driver on a
-# port would be folded into every arc from it, and the SoC brings its own.
-rename set_driving_cell board_driving_cell
-proc set_driving_cell {args} {}
+# Read the standalone constraints without the board's drivers, loads, input
+# delays and derates. A driver on a port would be folded into every arc from
+# it, and the SoC brings its own. The timer leaves the others out while it
+# writes the view, and the early arrivals below must be counted the same way.
+# They are never set rather than removed later, because the timer kept a
+# port load changed after read_spef and crashed after unset_input_delay.
+set board_commands {set_driving_cell set_load set_input_delay set_timing_derate}
+foreach command $board_commands {
+    rename $command board_$command
+    proc $command {args} {}
+}
 read_sdc $::env(SDC)
-rename set_driving_cell {}
-rename board_driving_cell set_driving_cell
+foreach command $board_commands {
+    rename $command {}
+    rename board_$command $command
+}
 read_spef $::env(SPEF)
 set_operating_conditions -analysis_type on_chip_variation
+
+# Record each output's early and late arrival from every clock edge that launches it
+set stream [open $::env(ARRIVALS) w]
+set arrivals 0
+foreach port [all_outputs] {
+    sta::redirect_string_begin
+    report_arrival -digits 4 $port
+    set report [sta::redirect_string_end]
+    foreach {- clock edge rise_early rise_late fall_early fall_late} \
+        [regexp -all -inline {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $report] {
+        foreach source [get_property [get_clocks $clock] sources] {
+            puts $stream [join [list [get_full_name $port] [get_full_name $source] $edge \
+                $rise_early $rise_late $fall_early $fall_late] \t]
+        }
+        incr arrivals
+    }
+}
+close $stream
+puts "timing_model: recorded $arrivals output arrivals in $::env(ARRIVALS)"
 
 # Write the view and check that it holds every port
 set library ${level}_$corner
