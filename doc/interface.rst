@@ -663,9 +663,12 @@ The engine outputs pass through clamps of their own, which pass only while
 ``scan_out[35:32]`` are the top's four ``core_clk`` chains and
 ``scan_in[37:36]`` and ``scan_out[37:36]`` its two ``ring_clk`` chains. The
 top's chains are stitched after synthesis, so in the RTL these inputs are not
-read and these outputs are 0. In a netlist, ``scan_out[37:32]`` shows the
-last flop of each top chain, which may stay unknown after reset until the
-first capture. ``scan_en`` goes to every engine.
+read and these outputs are 0. In the netlist each top chain ends on its
+``scan_out`` port through an AND gate of its own, enabled by ``scan_mode``
+in the always-on top next to the port (``flow/scan_clamp_eco.tcl``). So
+``scan_out[37:32]`` is 0 in functional operation in the netlist as in the
+RTL, from the first cycle of reset on, and shows the chain's last flop only
+while ``scan_mode`` is 1. ``scan_en`` goes to every engine.
 
 While ``scan_mode`` is 1 the clamps are held open and ``pwr_req`` is held at 1
 in always-on logic, whatever the isolation and rail request flops hold, so that

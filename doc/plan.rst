@@ -543,12 +543,13 @@ twice the 17,000 of the estimate. Most of the difference is the 9,717 flops of
 the stage FIFOs, request queues and crossbar registers, together with the
 inverters that synthesis adds to flops that have only an inverted output.
 
-As placed, the cluster holds 248,772 cells besides the taps and fill,
-and the 32 SRAMs: eight engines of 24,990 (run engine-full-7) and the top's
-own 48,852 (run top-full-7), against the specification's about 233,000.
-The engine comes in under its estimate of 27,000 and the top at 2.8
-times its 17,000, for the reasons above and its 12,409 hold buffers
-(``runs/top-buffers.rst``). ``LANES`` stays at 2, the count that the
+As placed in release 1.2, the cluster holds 238,902 cells besides the taps
+and fill, and the 32 SRAMs: eight engines of 24,990 (run engine-full-10) and
+the top's own 38,982 (run eco-record-1), against the specification's about
+233,000. The top's count is that of release 1.1 (38,976) with the six scan
+output clamps of the ECO. The engine comes in under its estimate of 27,000
+and the top at 2.3 times its 17,000, for the reasons above and its 2,152
+hold buffers (``runs/top-hold-recovery.rst``). ``LANES`` stays at 2, the count that the
 specification plans. The transform mapping spreads 2,048 points over eight
 engines of two lanes, and neither one nor three lanes map (Design review, R4).
 The count follows from that design. No logic is added to approach 233,000,
