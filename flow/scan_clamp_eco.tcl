@@ -183,13 +183,12 @@ foreach net $touched {
 global_route -end_incremental
 detailed_route -output_drc $out/scan_clamp_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Fill what is left and check the wiring
+# Stop on any violation that the router leaves, then fill what is left
+if {[file size $out/scan_clamp_drc.rpt] > 0} {
+    error "ECO: the router left violations, see $out/scan_clamp_drc.rpt"
+}
 filler_placement $fill_cells
 check_placement -verbose
-set faults [check_wiring]
-if {$faults != 0} {
-    error "ECO: $faults wiring faults after routing"
-}
 puts "ECO: [expr {[llength [$block getInsts]] - $start_cells + $removed}] cells added, $removed fill cells removed"
 
 # Save the database, its DEF and netlist
