@@ -35,7 +35,7 @@ foreach pin [$mode_port_net getITerms] {
 }
 puts "ECO: clamps enabled from net [$mode_net getName]"
 
-# Return the fill cells that cover exactly width from the first item of a
+# Return the fill cells that cover at least width from the first item of a
 # row's cell list on, or an empty list where a logic cell or a gap comes first
 proc fill_run {items width} {
     set run {}
@@ -49,20 +49,15 @@ proc fill_run {items width} {
         lappend run $inst
         set next [[$inst getBBox] xMax]
         if {$next >= $end} {
-            break
+            return $run
         }
     }
-    if {$next != $end} {
-        return {}
-    }
-    return $run
+    return {}
 }
 
 # Collect the cells of the rows within reach of the scan output ports, in
-# x order. Each clamp takes the place of fill cells that together are
-# exactly its width, as close to its port as such a run lies.
+# x order
 set reach 40000
-set clamp_width [$clamp_master getWidth]
 set port_box [[$block findBTerm "scan_out\[32\]"] getBBox]
 set rows {}
 foreach row [$block getRows] {
@@ -87,29 +82,21 @@ foreach y [dict keys $row_cells] {
     dict set row_cells $y [lsort -integer -index 0 [dict get $row_cells $y]]
 }
 
-# Open a session of edits whose routes are updated at its end
-global_route -start_incremental
-
-# Put a clamp in front of each scan output port
-set touched {}
-set removed 0
-foreach index $chain_ports {
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set port_net [$port getNet]
-    set port_box [$port getBBox]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-
-    # Find the closest run of fill that fits the clamp exactly
+# Place a new cell at the start of the closest run of fill that covers its
+# width, and remove that fill. What the cell leaves of the run is filled
+# again at the end.
+proc place_in_fill {inst x_target y_target} {
+    global row_cells reach removed
+    set width [[$inst getMaster] getWidth]
     set best {}
     set best_distance {}
     dict for {y cells} $row_cells {
         set position 0
         foreach item $cells {
-            lassign $item x inst
-            set distance [expr {abs($x + $clamp_width / 2 - $port_x) + abs($y - $port_y)}]
+            lassign $item x fill
+            set distance [expr {abs($x + $width / 2 - $x_target) + abs($y - $y_target)}]
             if {$distance < $reach && ($best_distance eq {} || $distance < $best_distance)} {
-                set run [fill_run [lrange $cells $position [expr {$position + 12}]] $clamp_width]
+                set run [fill_run [lrange $cells $position [expr {$position + 12}]] $width]
                 if {[llength $run] > 0} {
                     set best [list $x $y [[lindex $run 0] getOrient] $run]
                     set best_distance $distance
@@ -119,15 +106,13 @@ foreach index $chain_ports {
         }
     }
     if {$best eq {}} {
-        error "ECO: no fill run of [expr {$clamp_width / 1000.0}] um near scan_out\[$index\]"
+        error "ECO: no fill run of [expr {$width / 1000.0}] um for [$inst getName]"
     }
     lassign $best x y orient run
-
-    # Take out the fill and keep the row's cell list current
     set names {}
-    foreach inst $run {
-        lappend names [$inst getName]
-        odb::dbInst_destroy $inst
+    foreach fill $run {
+        lappend names [$fill getName]
+        odb::dbInst_destroy $fill
         incr removed
     }
     set kept {}
@@ -137,9 +122,29 @@ foreach index $chain_ports {
         }
     }
     dict set row_cells $y $kept
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "ECO: %s at (%.3f, %.3f) um, %.1f um away, in place of %s" [$inst getName] \
+        [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best_distance / 1000.0}] [join $names " "]]
+}
 
-    # Move the port buffer's output onto a new net into the clamp, which
-    # then drives the port's own net
+# Open a session of edits whose routes are updated at its end
+global_route -start_incremental
+
+# Put a clamp and a port buffer in front of each scan output port. The old
+# port buffer's output goes onto a new net into the clamp, and the new port
+# buffer drives the port's own net, since a port must meet a buffer.
+set buffer_master [$db findMaster BUFx3_ASAP7_75t_R]
+set touched {}
+set added {}
+set removed 0
+foreach index $chain_ports {
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set port_net [$port getNet]
+    set port_box [$port getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
     set driver {}
     foreach pin [$port_net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -147,30 +152,31 @@ foreach index $chain_ports {
         }
     }
     set chain_net [odb::dbNet_create $block "scan_chain_out_$index"]
+    set clamped_net [odb::dbNet_create $block "scan_out_clamped_$index"]
     $driver disconnect
     $driver connect $chain_net
     set clamp [odb::dbInst_create $block $clamp_master "scan_out_clamp_$index"]
     [$clamp findITerm A] connect $chain_net
     [$clamp findITerm B] connect $mode_net
-    [$clamp findITerm Y] connect $port_net
-    $clamp setOrient $orient
-    $clamp setLocation $x $y
-    $clamp setPlacementStatus PLACED
-    lappend touched $port_net $chain_net
-    puts [format "ECO: scan_out\[%d\] clamp at (%.3f, %.3f) um, %.1f um from the port, in place of %s" \
-        $index [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best_distance / 1000.0}] [join $names " "]]
+    [$clamp findITerm Y] connect $clamped_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $clamped_net
+    [$buffer findITerm Y] connect $port_net
+    place_in_fill $buffer $port_x $port_y
+    place_in_fill $clamp $port_x $port_y
+    lappend touched $port_net $chain_net $clamped_net
+    lappend added $clamp $buffer
 }
 lappend touched $mode_net
 
-# Join the clamps' supply pins to the always-on rails
-foreach index $chain_ports {
-    set clamp [$block findInst "scan_out_clamp_$index"]
-    foreach pin [$clamp getITerms] {
+# Join the new cells' supply pins to the always-on rails
+foreach inst $added {
+    foreach pin [$inst getITerms] {
         if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
             $pin connect [$block findNet [[$pin getMTerm] getName]]
         }
     }
-    set_dont_touch [get_cells scan_out_clamp_$index]
+    set_dont_touch [get_cells [$inst getName]]
 }
 check_placement -verbose
 
@@ -189,7 +195,21 @@ if {[file size $out/scan_clamp_drc.rpt] > 0} {
 }
 filler_placement $fill_cells
 check_placement -verbose
-puts "ECO: [expr {[llength [$block getInsts]] - $start_cells + $removed}] cells added, $removed fill cells removed"
+
+# Join the new fill's supply pins to the rails of their names, since the
+# top's connection rules name the engines alone
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            $pin connect [$block findNet [[$pin getMTerm] getName]]
+        }
+    }
+}
+set filled [expr {[llength [$block getInsts]] - $start_cells - [llength $added] + $removed}]
+puts "ECO: [llength $added] cells added, $removed fill cells removed and $filled placed"
 
 # Save the database, its DEF and netlist
 write_db $out/6_final.odb

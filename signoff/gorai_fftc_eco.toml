@@ -14,9 +14,9 @@ synth = "build/gorai_fftc/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/final.gds"
 
-# The released routed top, of which only the clamps and their nets may
-# differ. Each clamp takes the place of fill of exactly its width, and the
-# placement check leaves fill out.
+# The released routed top, of which only the clamps, their port buffers
+# and their nets may differ. Each new cell takes the place of fill, which
+# the placement check leaves out.
 [frozen]
 start = "build/gorai_fftc/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
