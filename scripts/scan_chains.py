@@ -45,6 +45,16 @@ def data_pin(graph, clamp, blocks):
     return found[0] if len(found) == 1 else None
 
 
+def scan_clamp_pin(graph, clamp):
+    """The data input of an AND gate whose other input is scan_mode through buffers, or None.
+
+    Such a gate holds a top chain's scan output at 0 in function and passes it in test mode.
+    """
+    pins = graph.module.instances[clamp][1]
+    found = [data for data, enable in (("A", "B"), ("B", "A")) if root_of(graph, pins[enable][0]) == ("scan_mode", 0)]
+    return found[0] if len(found) == 1 else None
+
+
 def root_of(graph, net):
     """The net behind a tree of buffers and inverters, with the count of inversions modulo 2."""
     inversions = 0
@@ -109,6 +119,8 @@ def follow(graph, start, blocks, limit=12):
                 elif re.match(r"(INV|CKINV)", cell) and pin == "A":
                     ahead += [(bit, inversions + 1) for bit in pins["Y"]]
                 elif cell.startswith("AND2") and blocks and pin == data_pin(graph, name, blocks):
+                    ahead += [(bit, inversions) for bit in pins["Y"]]
+                elif cell.startswith("AND2") and pin == scan_clamp_pin(graph, name):
                     ahead += [(bit, inversions) for bit in pins["Y"]]
         frontier = ahead
         if not frontier:
