@@ -7,7 +7,8 @@ that covers it. Findings R1 to R10 and A1 and A2 come from the review of the
 plan before design work. C1 to C6 come from working the plan's own cases
 through, M1 and M2 from the cycle model, and S1 from the power-cycle
 simulation on the final netlists, which changed the top's clamps after RTL
-freeze.
+freeze. S2 comes from comparing the top's netlist with its RTL at the scan
+outputs, and was fixed by an ECO on the routed top.
 
 The checks are named by what runs them. ``bench: test=NAME`` is a run of the
 cluster testbench, and every one named here passes in Verilator and in the
@@ -245,3 +246,20 @@ says so.
      - run: checks-final-1 (fails before the fix); run: checks-final-2 and
        checks-final-3 (power cycle, scan shift and UPF check on the final
        netlists)
+   * - S2. The top's scan outputs pass an unknown in function
+     - The top's six chains are stitched after synthesis and reach
+       ``scan_out[37:32]`` through port buffers alone. Five of them end on
+       data flops without reset (``access_wdata``, ``ring_rdata`` and
+       ``frame`` bits), so in release 1.1's netlist ``scan_out[32:34]`` and
+       ``scan_out[36:37]`` were unknown after reset in every checked cycle,
+       where the RTL gives 0.
+     - medium
+     - An ECO on the routed top puts an AND2 enabled by ``scan_mode`` and a
+       port buffer in front of each of ``scan_out[37:32]``, next to its port
+       (``flow/scan_clamp_eco.tcl``). In function the outputs stay at 0, and
+       with ``scan_mode`` at 1 the chains shift as before.
+     - bench: every run, with ``eco/gorai_fftc_tb.patch`` (fails on release
+       1.1's netlist in core cycle 0, passes on the ECO's); run: unknown-1.1
+       (``check-unknown`` fails on release 1.1's netlists), checks-final-5
+       (``check-unknown`` on the ECO's netlist) and checks-final-6 (scan
+       shift through the clamps)

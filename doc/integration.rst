@@ -372,7 +372,9 @@ Scan
 
 Each engine has four chains on ``core_clk``, and the top has four on
 ``core_clk`` and two on ``ring_clk``. The engines' chains go to the cluster's
-ports through their clamps, with no top flop added. The lengths and the
+ports through their clamps, with no top flop added, and each of the top's
+chains through an AND gate enabled by ``scan_mode`` next to its port
+(``scan_out_clamp_32`` to ``scan_out_clamp_37``, added by the ECO). The lengths and the
 inverted outputs come from the scan check of run checks-final-4, and they can
 change with each layout, because the chains are stitched by place.
 
@@ -394,8 +396,8 @@ sequencer holds. The rail then rises without the sequencer, so wait for
 capture. It also enables every clock gate, and it must be 0 in function.
 After a test session, assert ``core_rst_n`` before functional use, because
 shifting leaves every flop, the sequencer's included, at an arbitrary value.
-In function ``scan_out[31:0]`` is 0, and ``scan_out[37:32]`` follow the last
-flops of the top's chains, so do not use them.
+In function every ``scan_out`` bit is 0, from the first cycle of reset on,
+in the netlist as in the RTL.
 
 Ring bypass
 -----------

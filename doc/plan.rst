@@ -543,11 +543,11 @@ twice the 17,000 of the estimate. Most of the difference is the 9,717 flops of
 the stage FIFOs, request queues and crossbar registers, together with the
 inverters that synthesis adds to flops that have only an inverted output.
 
-As placed in release 1.2, the cluster holds 238,902 cells besides the taps
+As placed in release 1.2, the cluster holds 238,908 cells besides the taps
 and fill, and the 32 SRAMs: eight engines of 24,990 (run engine-full-10) and
-the top's own 38,982 (run eco-record-1), against the specification's about
+the top's own 38,988 (run eco-check-2), against the specification's about
 233,000. The top's count is that of release 1.1 (38,976) with the six scan
-output clamps of the ECO. The engine comes in under its estimate of 27,000
+output clamps of the ECO and their port buffers. The engine comes in under its estimate of 27,000
 and the top at 2.3 times its 17,000, for the reasons above and its 2,152
 hold buffers (``runs/top-hold-recovery.rst``). ``LANES`` stays at 2, the count that the
 specification plans. The transform mapping spreads 2,048 points over eight

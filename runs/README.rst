@@ -112,6 +112,34 @@ top-full-9           sign-off        +0.133   0        +0.011    0         0    
 checks-final-4       project checks  +0.046   0        +0.009    not run   not run   every check passed
 handoff-3            hand-off views  not run  not run  not run   not run   not run   45 files, 616 MB
 balance-full-9       clock arrival   not run  not run  +0.036    not run   not run   views 1.5 to 2.7 ps high
+rebuild-1.1          GDS             +0.131   0        +0.011    0         0         DEFs equal release 1.1
+pipefail-probe       make probe      not run  not run  not run   not run   not run   make stops, status 2
+eco-1                ECO             +0.131   0        +0.011    not run   0         6 clamps, 13 nets
+eco-frozen-1         sign-off part   +0.133   0        +0.011    not run   not run   except matched nothing
+eco-tb-1.1           gatesim         not run  not run  not run   not run   not run   fails on 1.1, cycle 0
+unknown-1.1          project checks  not run  not run  not run   not run   not run   5 outputs unknown
+unknown-eco-1        project checks  not run  not run  not run   not run   not run   no output unknown
+engine-full-10       sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS
+eco-record-1         sign-off record +0.133   0        +0.011    0         not run   eco-1 recorded
+eco-record-2         sign-off record not run  not run  not run   not run   not run   173.6 mW with engines
+eco-record-3         sign-off record not run  not run  not run   not run   not run   66,695 timed endpoints
+flat-eco-1           flat timing     +0.046   0        +0.009    not run   not run   equal to release 1.1
+top-rebuild-t        GDS             +0.131   0        +0.011    0         0         415 s from synthesis
+handoff-h1           hand-off views  not run  not run  not run   not run   not run   early arcs on 1.1
+handoff-h2           hand-off views  not run  not run  not run   not run   not run   readback 0.000 ps, eco-1
+engine-full-11       sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS, release
+eco-full-1           sign-off        +0.133   0        +0.011    0         not run   port_buffers failed
+eco-3                ECO             +0.131   0        +0.011    not run   0         new fill unpowered
+eco-4                ECO             +0.131   0        +0.011    not run   0         12 cells, 19 nets
+eco-frozen-2         sign-off part   +0.133   0        +0.011    not run   not run   port buffers pass
+eco-check-2          sign-off part   not run  not run  not run   0         not run   38,988 cells, 173.6 mW
+engine-full-12       sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS, release
+eco-full-2           sign-off        +0.133   0        +0.011    0         0         SIGNOFF PASS, release
+checks-final-5       project checks  +0.046   0        +0.009    not run   not run   check-scan failed
+checks-final-6       project checks  +0.046   0        +0.009    not run   not run   every check passed
+handoff-4            hand-off views  not run  not run  not run   not run   not run   46 files, 589 MB
+ci-clone-6           landing checks  not run  not run  not run   not run   not run   ci: PASS in 15 min 27 s
+ci-clone-7           landing checks  not run  not run  not run   not run   not run   ci: PASS in 10 min 57 s
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -142,7 +170,14 @@ Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
 ``flat-route-20`` and ``top-power-11``) and ``release-1.1.rst`` (runs
 ``top-record-7`` to ``top-record-9``, ``engine-full-9``, ``top-full-8``,
 ``top-full-9``, ``checks-final-4``, ``handoff-3`` and ``balance-full-9``,
-with ``ci-clone-5`` and ``deps-clone-1``). The IR maps
+with ``ci-clone-5`` and ``deps-clone-1``). ``eco-scan-clamp.rst`` (runs ``eco-1`` to
+``eco-4``, ``eco-frozen-1``, ``eco-frozen-2``, ``eco-tb-1.1``,
+``eco-record-1`` to ``eco-record-3``, ``eco-check-2``, ``flat-eco-1``,
+``top-rebuild-t`` and ``eco-full-1``) and ``release-1.2.rst`` (runs
+``rebuild-1.1``, ``pipefail-probe``, ``unknown-1.1``, ``unknown-eco-1``,
+``handoff-h1``, ``handoff-h2``, ``engine-full-10`` to ``engine-full-12``,
+``eco-full-2``, ``checks-final-5``, ``checks-final-6`` and ``handoff-4``,
+with ``ci-clone-6`` and ``ci-clone-7``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
 (``check-ir`` in ``checks-final-4``). The
 pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the
