@@ -296,6 +296,34 @@ engine's model does, so your tool can balance to it. The engine's model is
 written without derates, and the cluster times it with its own 5% derates
 as any cell.
 
+The cluster's model gives as the insertion delay of each clock pin
+(``min_clock_tree_path`` and ``max_clock_tree_path``) the mean early and late
+latency, without derates, of its own port registers: the 66 flops on
+``core_clk`` and the 67 on ``ring_clk`` that launch its outputs and capture
+its data inputs, leaving out inputs that reach more than eight registers.
+The timer writes other values there: the earliest flop for the early table,
+and for ``core_clk`` an engine's clock pin for the late one, below the early
+one. ``make handoff`` replaces them, and its check of the views fails a
+clock pin whose early insertion delay lies above its late one. Rising edge,
+early and late, without derates (run handoff-h3, on the layouts of release
+1.2):
+
+====== ==================== ==================== ==============================
+Corner ``core_clk`` (ps)    ``ring_clk`` (ps)    As written by the timer,
+                                                 ``core_clk`` (ps)
+====== ==================== ==================== ==============================
+SS     336.7 and 352.4      352.3 and 364.4      331.9 and 176.3
+TT     258.5 and 269.7      267.4 and 276.3      252.0 and 141.0
+FF     214.0 and 222.7      217.7 and 224.4      205.0 and 120.9
+====== ==================== ==================== ==============================
+
+The engine's model has the same kind of table for each transition on its
+clock pin. Its ``cell_fall`` tables count from the rising edge at the port,
+so they lie half a period (588 ps) above the falling edge's latency: read its
+``cell_rise`` tables. The engine's model is an input of the top's layout,
+which release 1.2 keeps byte-identical to release 1.1's, so it was left as
+written.
+
 Every timed output of both models has two arcs from its clock: the late one,
 and an early one in a timing group with ``sdf_cond``. Your timer takes the
 early arc for hold and the late one for setup, as it does for two arcs of any

@@ -239,9 +239,48 @@ def output_arcs(text):
     return found
 
 
+def clock_tree_faults(text, templates):
+    """Faults of the clock pins' insertion delays: a pin with one clock-tree-path table needs both, and the early
+    (min) one may nowhere be later than the late (max) one."""
+    faults = []
+
+    def walk(group):
+        for inner in group["groups"]:
+            if inner["kind"] != "pin":
+                walk(inner)
+                continue
+            kinds = {}
+            for timing in inner["groups"]:
+                if timing["kind"] == "timing":
+                    kind = liberty_attributes(text, timing).get("timing_type", "")
+                    if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                        kinds.setdefault(kind, []).append(timing)
+            if not kinds:
+                continue
+            if sorted(kinds) != ["max_clock_tree_path", "min_clock_tree_path"] or any(len(v) != 1 for v in kinds.values()):
+                faults.append(f"clock pin {inner['name']} has "
+                              + ", ".join(f"{len(kinds.get(kind, []))} {kind}" for kind in ("min_clock_tree_path", "max_clock_tree_path")))
+                continue
+            for table in ("cell_rise", "cell_fall"):
+                early = liberty_table(text, kinds["min_clock_tree_path"][0], table, templates)
+                late = liberty_table(text, kinds["max_clock_tree_path"][0], table, templates)
+                if early is None or late is None:
+                    faults.append(f"clock pin {inner['name']}: {table} in {'neither' if early is late else 'only one'} of its clock tree paths")
+                    continue
+                gaps = [value - table_value(early, point)
+                        for point, value in zip(table_points(late), [value for row in late["rows"] for value in row])]
+                if min(gaps) < 0:
+                    faults.append(f"clock pin {inner['name']}: min_clock_tree_path {table} up to {-min(gaps):.3f} ps "
+                                  "above max_clock_tree_path")
+
+    walk(liberty_groups(text))
+    return faults
+
+
 def lib_faults(path):
-    """Faults of a timing view's output arcs, and a line on them. Every arc needs one early and one late
-    timing group, and the early one may nowhere be later than the late one at the late one's index points."""
+    """Faults of a timing view's output arcs and clock pins, and a line on the arcs. Every arc needs one early and
+    one late timing group, and the early one may nowhere be later than the late one at the late one's index
+    points. Clock pins are checked by clock_tree_faults."""
     with open(path, errors="replace") as stream:
         text = stream.read()
     templates = liberty_templates(text, liberty_groups(text))
@@ -275,6 +314,8 @@ def lib_faults(path):
             paired += 1
     if not paired:
         faults.append("no output arc")
+    clocks = clock_tree_faults(text, templates)
+    faults += clocks
     line = f"{paired} output arcs with early and late groups, {bare} outputs without arcs"
     if spreads:
         line += f", early {min(spreads):.2f} to {max(spreads):.2f} ps ahead of late"
@@ -292,7 +333,7 @@ def lib(arguments):
             say(f"{path}: and {len(faults) - 10} more faults")
         failed += bool(faults)
     if failed:
-        raise Miss(f"{failed} timing views lack an early or a late arc")
+        raise Miss(f"{failed} timing views lack an early or a late arc, or hold a clock pin's insertion delays wrong")
 
 
 def ir_report(path):

@@ -71,8 +71,15 @@ run_case handoff_lib_no_early_arc "pwr_req from ring_clk (rising_edge) has 0 ear
   python3 scripts/handoff.py --root "$out/handoff_lib_no_early_arc" --work "$out/handoff_lib_no_early_arc/work" \
   lib "$out/handoff_lib_no_early_arc/gorai_fftc_SS.lib"
 
+# Timing view whose clock pin has a late insertion delay below its early one
+mkdir -p "$out/handoff_lib_clock_tree_late"
+sed -f tests/cases/handoff_lib_clock_tree_late.sed "$handoff/lib/gorai_fftc_SS.lib" >"$out/handoff_lib_clock_tree_late/gorai_fftc_SS.lib"
+run_case handoff_lib_clock_tree_late "clock pin core_clk: min_clock_tree_path cell_rise up to" \
+  python3 scripts/handoff.py --root "$out/handoff_lib_clock_tree_late" --work "$out/handoff_lib_clock_tree_late/work" \
+  lib "$out/handoff_lib_clock_tree_late/gorai_fftc_SS.lib"
+
 if [ "$missed" -ne 0 ]; then
-  echo "handoff_bad: FAIL ($missed of 6 bad inputs passed)"
+  echo "handoff_bad: FAIL ($missed of 7 bad inputs passed)"
   exit 1
 fi
 echo "handoff_bad: PASS (every bad input failed)"
