@@ -261,5 +261,7 @@ says so.
      - bench: every run, with ``eco/gorai_fftc_tb.patch`` (fails on release
        1.1's netlist in core cycle 0, passes on the ECO's); run: unknown-1.1
        (``check-unknown`` fails on release 1.1's netlists), checks-final-5
-       (``check-unknown`` on the ECO's netlist) and checks-final-6 (scan
-       shift through the clamps)
+       (``check-unknown`` on the ECO's netlist), checks-final-6 (scan
+       shift through the clamps), checks-final-7 (both, in the release run
+       of release 1.2) and scan-bad-eco (scan shift fails with a clamp
+       closed)

@@ -305,8 +305,7 @@ The timer writes other values there: the earliest flop for the early table,
 and for ``core_clk`` an engine's clock pin for the late one, below the early
 one. ``make handoff`` replaces them, and its check of the views fails a
 clock pin whose early insertion delay lies above its late one. Rising edge,
-early and late, without derates (run handoff-h3, on the layouts of release
-1.2):
+early and late, without derates (run handoff-5, release 1.2):
 
 ====== ==================== ==================== ==============================
 Corner ``core_clk`` (ps)    ``ring_clk`` (ps)    As written by the timer,

@@ -140,6 +140,15 @@ checks-final-6       project checks  +0.046   0        +0.009    not run   not r
 handoff-4            hand-off views  not run  not run  not run   not run   not run   46 files, 589 MB
 ci-clone-6           landing checks  not run  not run  not run   not run   not run   ci: PASS in 15 min 27 s
 ci-clone-7           landing checks  not run  not run  not run   not run   not run   ci: PASS in 10 min 57 s
+scan-bad-eco         project checks  not run  not run  not run   not run   not run   3 bad inputs failed
+handoff-h3           hand-off views  not run  not run  not run   not run   not run   clock pins mended
+release-stop-1       sign-off        not run  not run  not run   not run   not run   stopped by hand
+engine-full-13       sign-off        +0.016   0        +0.009    0         0         SIGNOFF PASS, release
+eco-full-3           sign-off        +0.133   0        +0.011    0         0         SIGNOFF PASS, release
+checks-final-7       project checks  +0.046   0        +0.009    not run   not run   every check passed
+handoff-5            hand-off views  not run  not run  not run   not run   not run   46 files, 589 MB
+handoff-bad-5        hand-off views  not run  not run  not run   not run   not run   7 bad inputs failed
+ci-clone-8           landing checks  not run  not run  not run   not run   not run   ci: PASS in 11 min 24 s
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -176,8 +185,10 @@ with ``ci-clone-5`` and ``deps-clone-1``). ``eco-scan-clamp.rst`` (runs ``eco-1`
 ``top-rebuild-t`` and ``eco-full-1``) and ``release-1.2.rst`` (runs
 ``rebuild-1.1``, ``pipefail-probe``, ``unknown-1.1``, ``unknown-eco-1``,
 ``handoff-h1``, ``handoff-h2``, ``engine-full-10`` to ``engine-full-12``,
-``eco-full-2``, ``checks-final-5``, ``checks-final-6`` and ``handoff-4``,
-with ``ci-clone-6`` and ``ci-clone-7``). The IR maps
+``eco-full-2``, ``checks-final-5``, ``checks-final-6``, ``handoff-4``,
+``handoff-h3``, ``scan-bad-eco``, ``release-stop-1``, ``engine-full-13``,
+``eco-full-3``, ``checks-final-7``, ``handoff-5`` and ``handoff-bad-5``,
+with ``ci-clone-6`` to ``ci-clone-8``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
 (``check-ir`` in ``checks-final-4``). The
 pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the

@@ -3,7 +3,8 @@ Release 1.2
 
 Release 1.2 is release 1.1 with the scan output clamp ECO on the routed top
 (``eco-scan-clamp.rst``), an early and a late arc on every output of the
-cluster's hand-off Liberty, and two build fixes.
+cluster's hand-off Liberty, the cluster's clock insertion delays mended in
+that Liberty, and two build fixes.
 
 Build fixes
 -----------
@@ -65,6 +66,57 @@ later, and a sixth bad input that drops ``pwr_req``'s early group fails it.
 Against flat timing of release 1.1's netlist and extraction, the early and
 late arrivals of the views were off by the same 0.4 to 2.4 ps, from the
 way the view models the output load.
+
+Clock insertion delays of the hand-off Liberty
+----------------------------------------------
+
+The timer writes each clock pin's ``min_clock_tree_path`` and
+``max_clock_tree_path``. In the cluster's views the early table came from the
+earliest flop, and for ``core_clk`` the late one from an engine's clock pin,
+whose own tree the engine's view holds: 331.9 and 176.3 ps at SS, the late
+below the early. Measured in OpenSTA on the netlist and extraction of
+eco-full-2 at SS without derates, the top's 8,932 flops on ``core_clk`` see
+the rising edge 331.9 to 356.3 ps early and 344.6 to 373.4 ps late, and the
+engines' clock pins 165.9 to 176.3 ps, earliest early to latest late. ``scripts/timing_model.tcl`` now puts the mean early and
+late latency of the cluster's port registers into both tables, as
+``flow/views.tcl`` does for the engine, with each falling edge counted from
+the port's falling edge. ``handoff.py lib`` fails a clock pin whose early
+insertion delay lies above its late one. On the views of handoff-4 it named
+``core_clk`` at SS (155.6 ps on the rising edge). A seventh bad input,
+``tests/cases/handoff_lib_clock_tree_late.sed``, puts the timer's 176.3 ps
+back into the late table and fails it. Run handoff-h3 (``make handoff`` and
+``make handoff-bad`` on the layouts and sign-off runs of the second release
+run, with the new scripts) passed in 12 minutes 8 seconds, and every bad
+input failed::
+
+    timing_model: core_clk on core_clk: 66 port registers, clock tree path rise 336.68239 early and 352.43971 late, fall 351.62019 and 367.14728 ps, where the view gave 331.88751, 344.63342, 176.33418, 183.65166
+    timing_model: ring_clk on ring_clk: 67 port registers, clock tree path rise 352.31354 early and 364.39337 late, fall 386.15250 and 397.78672 ps, where the view gave 345.94119, 377.32440, 371.00119, 403.61136
+    handoff_bad: handoff_lib_clock_tree_late: ... clock pin core_clk: min_clock_tree_path cell_rise up to 160.348 ps above max_clock_tree_path
+    handoff_bad: PASS (every bad input failed)
+
+The engine's views have the same fault of another kind: their ``cell_fall``
+clock-tree-path tables count from the rising edge at the port and so lie
+588 ps, half a period, above the falling edge's latency (752.4 ps against
+162.5 ps on the rising edge at SS). They are an input of the top's layout,
+which this release keeps byte-identical to release 1.1's, so they were left
+as written, and ``doc/integration.rst`` says to read their ``cell_rise``
+tables.
+
+Scan shift's bad inputs with the mended tracer
+----------------------------------------------
+
+Run scan-bad-eco applied the scan shift's bad inputs to the netlists of the
+second release run (engine-full-12 and eco-full-2) and ran
+``scripts/scan_shift.sh`` with the mended tracer. Each failed:
+
+- ``scan_shift_stuck_enable.sed`` on the engine: chain 1 with 300 of 300
+  bits wrong, and 16 of the top's 38 chains wrong
+- ``scan_shift_no_test_mode.sed`` on the top: the tracer no longer reaches
+  ``scan_mode`` behind the clamps' enable, so chains 32 to 37 stop at their
+  clamps and 32 chains are traced. It failed there, before the simulator,
+  where it failed on ``pwr_req`` before the ECO.
+- the new ``scan_shift_clamp_closed.sed``, which ties the enable of the
+  clamp on ``scan_out[32]`` low: ``chain 32 broken after 2232 elements``.
 
 Record
 ------
@@ -152,7 +204,62 @@ and a late arc at each corner, the early 17.4 to 223.2 ps ahead at SS and
     handoff: build/handoff/lib/gorai_fftc_SS.lib: 133 output arcs with early and late groups, 38 outputs without arcs, early 17.44 to 223.23 ps ahead of late
     handoff: PASS, build/handoff
 
-Release 1.2 therefore still needs one uninterrupted ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout of
-commit cd3f263 or later. Release 1.1 stays the signed-off release until
-then.
+The third release run (release-stop-1), in a clean clone of commit
+b498c84, was stopped by hand 26 minutes in, during the engine's sign-off, when the cluster's clock
+insertion delays above were found wrong, so that the release commit would
+carry the mended hand-off scripts. It decided nothing.
+
+The fourth and last, in a clean clone of commit 404e91d (build folder
+``/var/cache/gorai-rel12d``), ran ``make signoff SIGNOFF_FLAGS=--release``
+uninterrupted in 120 minutes 5 seconds, and then ``make handoff`` in 9
+minutes 59 seconds. The rebuilt DEFs of the engine and the top were
+byte-identical to release 1.1's, and the ECO's DEF to that of the second
+release run. The top's layout took 126 s from its synthesized netlist
+(01:35:55) to the routed database (01:38:01), by the files' times::
+
+    SIGNOFF PASS gorai_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ECO: 12 cells added, 12 fill cells removed and 24 placed
+    ECO: stage took 22 s
+    SIGNOFF PASS gorai_fftc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    scan_shift: chains traced at the top: 38
+    scan_shift: PASS
+    checks-final: PASS
+    handoff: PASS, build/handoff
+
+These are runs engine-full-13, eco-full-3, checks-final-7 and handoff-5.
+Every figure equals the second release run's. In ``frozen``: 12 cells added,
+0 moved, 0 removed, 0 resized and 19 nets rerouted, with ports, pins, pin
+order, outline, placement and clock tree unchanged. Every goal passed::
+
+    cells_added 12 (at most 24), cells_moved 0 (at most 0), nets_rerouted 19 (at most 412)
+    setup_slack_ns 0.1334 (from 0.1284 to 0.1384), hold_slack_ns 0.010977 (from 0.006 to 0.016)
+
+The engine gave setup +15.5 ps and hold +8.8 ps, the top +133.4 and +11.0
+ps, 173.59 mW at TT with 12.0 µW of leakage, and drop of 0.53, 0.87 and
+0.86% on VDD, VDD_SW and VSS. The top's DRC ran 258 rules on 252 of the die's
+1,260 windows with no marker in a judged rule, and 261,356 markers in 16
+rules that the sign-off command does not judge. ``checks-final`` gave::
+
+    checked 5240 core cycles, 0 with an unknown output
+    power_x: 59999 cycles checked, 0 with an unknown clamp output, 0 with an unknown top output
+    Flat: func SS, propagated clocks: setup 45.8 ps (TNS 0.0), hold 24.6 ps (TNS 0.0)
+    Flat: func FF, propagated clocks: setup 254.6 ps (TNS 0.0), hold 8.8 ps (TNS 0.0)
+    Flat: shift FF, propagated clocks: setup 1018.2 ps (TNS 0.0), hold 11.4 ps (TNS 0.0)
+    Area: 38988 logic cells, RVT 36286, LVT 2702, SLVT 0 (0.0%, limit 28%)
+    ir_budget: VDD_SW       0.421   0.867   1.288    1.610
+
+``make handoff`` wrote 46 files of 589 MB. Every standalone SDC read back
+within 0.000 ps of sign-off, the cluster's views give 133 timed outputs
+an early and a late arc at each corner, and their clock pins the port
+registers' insertion delay, as in handoff-h3. ``make handoff-bad`` in the
+same clone then failed on all seven bad inputs (handoff-bad-5)::
+
+    timing_model: core_clk on core_clk: 66 port registers, clock tree path rise 336.68239 early and 352.43971 late, fall 351.62019 and 367.14728 ps, where the view gave 331.88751, 344.63342, 176.33418, 183.65166
+    handoff: build/handoff/lib/gorai_fftc_SS.lib: 133 output arcs with early and late groups, 38 outputs without arcs, early 17.44 to 223.23 ps ahead of late
+    handoff: PASS, build/handoff
+    handoff_bad: PASS (every bad input failed)
+
+A CI run in a clean clone of commit 404e91d with an empty home passed in 11
+minutes 24 seconds (ci-clone-8), beside the release run's engine stage.
+
+Release 1.2 is commit 404e91d.
