@@ -15,8 +15,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# Write the corner's timing view, and the abstract once
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
+# Write the corner's timing view, and the abstract once. The timer's view goes
+# to a scratch file and the mended one to the target last, so that a run that
+# fails below leaves no view that make would take as up to date.
+set view $out/views/${level}_$corner.lib
+file delete $view
+write_timing_model -library_name ${level}_$corner -cell_name $level $view.written
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }
@@ -53,25 +57,37 @@ if {[llength $port_registers] < 100} {
 }
 
 # Read the tables' clock transitions from the view
-set view $out/views/${level}_$corner.lib
-set file [open $view]
+set file [open $view.written]
 set text [read $file]
 close $file
+file delete $view.written
 if {![regexp {min_clock_tree_path;\s*cell_rise\((\w+)\)} $text -> template]
     || ![regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
     puts "Views: no clock-tree-path table in $view"
     exit 1
 }
 
-# Measure the port registers' mean early and late arrival at each transition
+# Measure the port registers' mean early and late latency at each transition.
+# Latency is the arrival at the register less that of the same edge at the
+# clock port, whose falling edge comes half a period after its rising one.
 set clock_port [get_ports [get_property [lindex [all_clocks] 0] sources]]
 set rows {min_rise {} min_fall {} max_rise {} max_fall {}}
 foreach transition [split $index ,] {
     set_input_transition $transition $clock_port
     foreach key {min_rise min_fall max_rise max_fall} {
+        set edge [get_property $clock_port arrival_$key]
+        if {$edge eq ""} {
+            puts "Views: no $key arrival at the clock port [get_full_name $clock_port]"
+            exit 1
+        }
         set sum 0.0
         foreach pin $port_registers {
-            set sum [expr {$sum + [get_property $pin arrival_$key]}]
+            set arrival [get_property $pin arrival_$key]
+            if {$arrival eq "" || $arrival <= $edge} {
+                puts "Views: no $key latency at [get_full_name $pin] ('$arrival' against the port's $edge)"
+                exit 1
+            }
+            set sum [expr {$sum + $arrival - $edge}]
         }
         dict lappend rows $key [format %.2f [expr {$sum / [llength $port_registers]}]]
     }
@@ -80,6 +96,7 @@ set_input_transition 0 $clock_port
 set written [lmap {match value} [regexp -all -inline {clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $text] {set value}]
 puts [format "Views: %d port registers, mean latency %s to %s ps, rising, early to late, at the first transition, where the tables gave %s" \
     [llength $port_registers] [lindex [dict get $rows min_rise] 0] [lindex [dict get $rows max_rise] 0] [join $written " to "]]
+puts [format "Views: falling, early to late, %s to %s ps" [lindex [dict get $rows min_fall] 0] [lindex [dict get $rows max_fall] 0]]
 
 # Put the measured rows into the view in place of the written ones
 foreach kind {min max} {

@@ -11,6 +11,8 @@ import sys
 
 ORIGINS = "origins.tsv"
 EARLY_SLACK_PS = 0.01
+# The views carry no clock period, so the fastest clock's stands here (core_clk at 850 MHz)
+CLOCK_PERIOD_PS = 1176.5
 LIBERTY_TOKEN = re.compile(r'/\*.*?\*/|"[^"]*"|(\w+)\s*\(([^()]*)\)\s*\{|\}', re.S)
 
 
@@ -240,8 +242,9 @@ def output_arcs(text):
 
 
 def clock_tree_faults(text, templates):
-    """Faults of the clock pins' insertion delays: a pin with one clock-tree-path table needs both, and the early
-    (min) one may nowhere be later than the late (max) one."""
+    """Faults of the clock pins' insertion delays: a pin with one clock-tree-path table needs both, the early
+    (min) one may nowhere be later than the late (max) one, and in each the falling edge's latency may nowhere
+    differ from the rising edge's by more than a quarter of the clock period."""
     faults = []
 
     def walk(group):
@@ -272,6 +275,20 @@ def clock_tree_faults(text, templates):
                 if min(gaps) < 0:
                     faults.append(f"clock pin {inner['name']}: min_clock_tree_path {table} up to {-min(gaps):.3f} ps "
                                   "above max_clock_tree_path")
+
+            # Compare the edges. A latency counted from the wrong edge is half a period off, where the tree's
+            # buffers part rise from fall by a few ps.
+            for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                rise = liberty_table(text, kinds[kind][0], "cell_rise", templates)
+                fall = liberty_table(text, kinds[kind][0], "cell_fall", templates)
+                if rise is None or fall is None:
+                    continue
+                gaps = [value - table_value(rise, point)
+                        for point, value in zip(table_points(fall), [value for row in fall["rows"] for value in row])]
+                worst = max(gaps, key=abs)
+                if abs(worst) > CLOCK_PERIOD_PS / 4:
+                    faults.append(f"clock pin {inner['name']}: {kind} cell_fall up to {worst:+.3f} ps from cell_rise, "
+                                  f"more than a quarter of the {CLOCK_PERIOD_PS} ps clock period")
 
     walk(liberty_groups(text))
     return faults

@@ -78,8 +78,15 @@ run_case handoff_lib_clock_tree_late "clock pin core_clk: min_clock_tree_path ce
   python3 scripts/handoff.py --root "$out/handoff_lib_clock_tree_late" --work "$out/handoff_lib_clock_tree_late/work" \
   lib "$out/handoff_lib_clock_tree_late/gorai_fftc_SS.lib"
 
+# Timing view whose clock pin has falling-edge insertion delays half a period late
+mkdir -p "$out/handoff_lib_clock_fall_edge"
+sed -f tests/cases/handoff_lib_clock_fall_edge.sed "$handoff/lib/gorai_fftc_SS.lib" >"$out/handoff_lib_clock_fall_edge/gorai_fftc_SS.lib"
+run_case handoff_lib_clock_fall_edge "core_clk: min_clock_tree_path cell_fall up to .* ps from cell_rise" \
+  python3 scripts/handoff.py --root "$out/handoff_lib_clock_fall_edge" --work "$out/handoff_lib_clock_fall_edge/work" \
+  lib "$out/handoff_lib_clock_fall_edge/gorai_fftc_SS.lib"
+
 if [ "$missed" -ne 0 ]; then
-  echo "handoff_bad: FAIL ($missed of 7 bad inputs passed)"
+  echo "handoff_bad: FAIL ($missed of 8 bad inputs passed)"
   exit 1
 fi
 echo "handoff_bad: PASS (every bad input failed)"
