@@ -39,13 +39,12 @@ include tools/checks.mk
 
 ENGINE := $(BUILD)/gorai_engine
 TOP := $(BUILD)/gorai_fftc
-TOP_ECO := $(BUILD)/gorai_fftc_eco
 ENGINE_VIEWS := $(ENGINE)/views
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-    signoff-engine signoff-top signoff-top-base signoff report-place ci-flow equiv-engine early check-floorplan pictures clean-engine clean-top deps
+    bench-top signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan check-scan-out-bad pictures clean-engine clean-top deps
 
 # Python packages of the scripts
 deps:
@@ -88,7 +87,7 @@ $(ENGINE)/2_pdn.odb: $(ENGINE)/1_floorplan.odb flow/pdn.tcl flow/gorai_engine_pd
 	$(call layout,gorai_engine,flow/pdn.tcl)
 	@test -s $@
 
-$(ENGINE)/3_place.odb: $(ENGINE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/gorai_engine.sdc
+$(ENGINE)/3_place.odb: $(ENGINE)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/gorai_engine_settings.tcl flow/gorai_engine.sdc
 	$(call layout,gorai_engine,flow/place.tcl)
 	@test -s $@
 
@@ -148,7 +147,7 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb flow/pdn.tcl flow/gorai_fftc_pdn.tcl
 	$(call layout,gorai_fftc,flow/pdn.tcl)
 	@test -s $@
 
-$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/gorai_fftc.sdc
+$(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/gorai_fftc_settings.tcl flow/gorai_fftc.sdc
 	MACRO_LIBS="$(MACRO_LIBS) $(ENGINE_VIEWS)/gorai_engine_SS.lib" \
 	$(call layout,gorai_fftc,flow/place.tcl)
 	@test -s $@
@@ -187,18 +186,62 @@ signoff/gorai_fftc_bumps.toml: $(TOP)/6_final.odb scripts/bumps.tcl
 	DB=$(TOP)/6_final.odb BUMPS=$@ $(LAYOUT) scripts/bumps.tcl 2>&1 | tee $(TOP)/bumps.log
 	@test -s $@
 
+# The top's testbench checks its scan outputs as well. The check is a patch
+# on a copy of the locked testbench, named in a copy of the design file that
+# the top's sign-off reads.
+TOP_BENCH := $(TOP)/tb/gorai_fftc_tb.sv
+
+bench-top: $(TOP)/design.json
+
+$(TOP_BENCH): tb/gorai_fftc_tb.sv tb/scan_out_check.patch
+	@mkdir -p $(@D)
+	cp tb/gorai_fftc_tb.sv $@.new
+	patch --no-backup-if-mismatch $@.new tb/scan_out_check.patch
+	mv $@.new $@
+
+$(TOP)/design.json: design.json $(TOP_BENCH)
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["bench"]["files"] = [sys.argv[1] if f == "tb/gorai_fftc_tb.sv" else f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(TOP_BENCH) $@
+	@grep -q '$(TOP_BENCH)' $@
+
+# The top's testbench on its layout with the scan output clamps bypassed,
+# from tests/cases/scan_out_clamps_bypassed.sed. The target passes only when
+# every run passes on the synthesized netlist, and the runs that fail on the
+# bypassed layout fail the scan output check alone.
+SCAN_OUT_BAD := $(BUILD)/checks/scan_out_bad
+SCAN_OUT_BAD_DEF ?= $(TOP)/6_final.def
+
+check-scan-out-bad: $(TOP)/design.json
+	@test -s $(SCAN_OUT_BAD_DEF) || { echo "check-scan-out-bad: no layout $(SCAN_OUT_BAD_DEF)"; exit 1; }
+	@rm -rf $(SCAN_OUT_BAD) && mkdir -p $(SCAN_OUT_BAD)/layout
+	sed -f tests/cases/scan_out_clamps_bypassed.sed $(SCAN_OUT_BAD_DEF) > $(SCAN_OUT_BAD)/layout/6_final.def
+	@bypassed=$$(grep -c '^ *- scan_out_clamp_3[2-7] BUFx2_' $(SCAN_OUT_BAD)/layout/6_final.def); \
+	if [ "$$bypassed" -ne 6 ]; then echo "check-scan-out-bad: FAIL, $$bypassed of 6 clamps bypassed"; exit 1; fi; \
+	echo "check-scan-out-bad: $$bypassed clamps bypassed in $(SCAN_OUT_BAD)/layout/6_final.def"
+	signoff run signoff/gorai_fftc.toml --only gatesim -j 4 -D top=$(TOP) -D layout=$(SCAN_OUT_BAD)/layout \
+	    --out $(SCAN_OUT_BAD)/run 2>&1 | tee $(SCAN_OUT_BAD)/run.log; \
+	python3 -c 'import json, sys; status = int(sys.argv[2]); \
+	    items = json.load(open(sys.argv[1]))["checks"]["gatesim"]["items"]; \
+	    synth = [item for item in items if item["name"].startswith("synth/")]; \
+	    passed = [item for item in synth if item["status"] == "pass"]; \
+	    final = [item for item in items if item["name"].startswith("final/")]; \
+	    caught = [item for item in final if item["status"] == "fail" and "BENCH FAIL scan_out[37:32]" in item["text"]]; \
+	    other = [item for item in items if item["status"] != "pass" and item not in caught]; \
+	    print("check-scan-out-bad: signoff exit %d, synthesized netlist %d of %d runs passed, bypassed layout %d of %d runs failed on the scan outputs, %d other failures" \
+	        % (status, len(passed), len(synth), len(caught), len(final), len(other))); \
+	    [print("check-scan-out-bad: %s: %s: %s" % (item["name"], item["status"], item["text"][:200])) for item in other]; \
+	    good = status == 1 and synth and final and caught and not other; \
+	    print("check-scan-out-bad: " + ("PASS, the testbench failed on the bypassed clamps" if good else "FAIL")); \
+	    sys.exit(0 if good else 1)' $(SCAN_OUT_BAD)/run/report.json $$?
+
 # Sign-off of each level, the engine first since the top's levels check
-# reads its run; SIGNOFF_FLAGS=--release applies the release bars. The top
-# is signed off after its scan output clamp ECO; signoff-top-base signs off
-# the routed top that the ECO starts from.
+# reads its run; SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
 signoff-engine: $(ENGINE)/final.gds views-engine
 	signoff run signoff/gorai_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_engine
 
-signoff-top: $(TOP_ECO)/final.gds $(TOP_ECO)/design.json signoff/gorai_fftc_bumps.toml
-	signoff run signoff/gorai_fftc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_fftc_eco
-
-signoff-top-base: $(TOP)/final.gds signoff/gorai_fftc_bumps.toml
+signoff-top: $(TOP)/final.gds $(TOP)/design.json signoff/gorai_fftc_bumps.toml
 	signoff run signoff/gorai_fftc.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/gorai_fftc
 
 # Both levels, then the project's own checks on what they signed off; every
@@ -240,7 +283,7 @@ equiv-engine: $(ENGINE)/3_place.odb
 	$(MAKE) -f $(EQUIV_MAKE) ENGINE=$(ENGINE) RTL="$(ENGINE_RTL)" CELL_LIBS="$(call cell_libs,SS)"
 
 # Constraints and taps of every level before routing
-early: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
+early: $(ENGINE)/3_place.odb $(TOP)/3_place.odb $(TOP)/design.json
 	signoff run signoff/gorai_engine.toml --early $(ENGINE)/3_place.def --out $(BUILD)/signoff/gorai_engine.early
 	signoff run signoff/gorai_fftc.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/gorai_fftc.early
 
@@ -275,9 +318,6 @@ clean-engine:
 
 clean-top:
 	rm -rf $(TOP)
-
-# Scan output clamps on the released top
-include mk/eco.mk
 
 # The project's own checks of what sign-off doesn't measure
 include mk/checks.mk

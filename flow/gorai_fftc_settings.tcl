@@ -51,6 +51,10 @@ set port_buffer BUFx4_ASAP7_75t_R
 set scan_chains {core_clk {32 33 34 35} ring_clk {36 37}}
 set sync_first_stage {*.stage1$*}
 
+# The top's own chains may end on flops that reset leaves unknown, so their
+# scan outputs are clamped low while scan_mode is low
+set scan_out_clamps {32 33 34 35 36 37}
+
 # Clock tree: the engines' own latency is balanced by the tree builder from
 # their timing views
 set memory_masters {}

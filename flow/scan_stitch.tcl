@@ -3,6 +3,56 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+if {![info exists scan_out_clamps]} {
+    set scan_out_clamps {}
+}
+
+# Put an AND gate between a chain's end and its scan output, enabled by the
+# buffered scan_mode, and return the net that it drives. The gate is kept from
+# repair, which would otherwise size or merge it like any logic. Its supply
+# pins are joined to the always-on VDD and VSS before that, since a kept
+# cell's pins can no longer be connected.
+proc scan_out_clamp {index chain_net scan_out} {
+    global block
+    set mode_port_net [[$block findBTerm scan_mode] getNet]
+    set mode_net {}
+    foreach pin [$mode_port_net getITerms] {
+        if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+            set mode_net [[[$pin getInst] findITerm Y] getNet]
+        }
+    }
+    if {$mode_net eq {}} {
+        error "Scan: no input buffer on scan_mode for the clamp of scan_out\[$index\]"
+    }
+    set clamp [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_clamp_$index]
+    set clamped_net [odb::dbNet_create $block scan_out_clamped_$index]
+    [$clamp findITerm A] connect $chain_net
+    [$clamp findITerm B] connect $mode_net
+    [$clamp findITerm Y] connect $clamped_net
+    foreach pin [$clamp getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
+            $pin connect [$block findNet [[$pin getMTerm] getName]]
+        }
+    }
+
+    # Place it on the port buffer, or on the pin where there is none, for
+    # detailed placement to legalize
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {[$scan_out getNet] ne "NULL"} {
+        foreach pin [[$scan_out getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+                lassign [[$pin getInst] getLocation] x y
+            }
+        }
+    }
+    $clamp setLocation $x $y
+    $clamp setPlacementStatus PLACED
+    $clamp setDoNotTouch 1
+    puts "Scan: scan_out\[$index\] clamped by [$clamp getName] from net [$mode_net getName]"
+    return $clamped_net
+}
 
 foreach {clock ports} $scan_chains {
     # Collect the clock's scan flops with their placed centres
@@ -95,6 +145,9 @@ foreach {clock ports} $scan_chains {
         }
         set old [$target getNet]
         $target disconnect
+        if {$index in $scan_out_clamps} {
+            set net [scan_out_clamp $index $net $scan_out]
+        }
         $target connect $net
         while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
             set driver [[lindex [$old getITerms] 0] getInst]

@@ -9,8 +9,8 @@ CHECK_TOP_NETLIST ?= $(TOP)/3_place.v
 CHECK_ENGINE_DEF ?= $(ENGINE)/3_place.def
 CHECK_TOP_DEF ?= $(TOP)/3_place.def
 CHECK_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
-CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc_eco
-CHECK_TOP_FINAL_DEF ?= $(TOP_ECO)/6_final.def
+CHECK_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
+CHECK_TOP_FINAL_DEF ?= $(TOP)/6_final.def
 CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
 .PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir \
@@ -18,9 +18,8 @@ CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 
 checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf
 
-# Every check on the signed-off layouts, the top's after its ECO, after both
-# sign-off runs; each runs even when an earlier one fails, and the target
-# fails if any did
+# Every check on the signed-off layouts, after both sign-off runs; each runs
+# even when an earlier one fails, and the target fails if any did
 FINAL_CHECKS := check-scan check-unknown check-unknown-rtl check-power-cycle check-flat-final check-area check-latency check-ir check-upf
 checks-final:
 	@failed=""; \
@@ -35,7 +34,7 @@ checks-final:
 
 # Scan shift through all chains of both levels
 check-scan:
-	CHECK_SIM=$(CHECK_SIM) scripts/scan_shift.sh $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
+	CHECK_SIM=$(CHECK_SIM) OUT=$(BUILD)/checks/scan scripts/scan_shift.sh $(CHECK_ENGINE_NETLIST) $(CHECK_TOP_NETLIST)
 
 # Top outputs after reset, in four states, on the netlists
 check-unknown:

@@ -11,12 +11,14 @@ CI_JOBS ?= 6
 
 .PHONY: ci ci-function-top ci-function-engine ci-layout ci-early-top
 
-ci:
+# The top's patched testbench is made first, since two of the parts read it
+ci: $(TOP)/design.json
 	$(MAKE) -j 3 ci-function-top ci-function-engine ci-layout
 	@echo "ci: PASS"
 
-# Testbench, coverage and mutants, each level in a run of its own
-ci-function-top:
+# Testbench, coverage and mutants, each level in a run of its own; the top's
+# testbench is the patched copy of its build
+ci-function-top: $(TOP)/design.json
 	signoff run signoff/gorai_fftc.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI)/fftc_function
 
 ci-function-engine:
@@ -34,7 +36,7 @@ ci-layout:
 
 # The top is not placed in CI, so its early check reads its synthesized
 # netlist, with the engine as a block of RTL ports and no timing arcs
-ci-early-top:
+ci-early-top: $(TOP)/design.json
 	@mkdir -p $(CI)/gorai_fftc
 	CELL_LIBS="$(call cell_libs,SS)" DONT_USE_CELLS="$(DONT_USE)" CLOCK_GATE=$(CLOCK_GATE) \
 	MACRO_LIBS="$(MACRO_LIBS)" BLACKBOXES="gorai_engine" RTL_FILES="$(TOP_RTL)" SDC=flow/gorai_fftc.sdc \

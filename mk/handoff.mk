@@ -2,9 +2,9 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF).work
-HANDOFF_TOP ?= $(TOP_ECO)
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_ENGINE_RUN ?= $(BUILD)/signoff/gorai_engine
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc_eco
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/gorai_fftc
 HANDOFF_IR_MAPS ?= $(BUILD)/checks/ir
 HANDOFF_POWER_LOG ?= $(BUILD)/checks/power/power_cycle.log
 HANDOFF_CORNERS := SS TT FF

@@ -225,11 +225,19 @@ def main():
               f"{hops} block chains")
         rows.append((index, length, parity))
 
-    # Check that every scan flop lies on exactly one chain
+    # Check that every scan flop lies on exactly one chain, and no spare flop
+    # on any. Spare flops are scan flops too, with their inputs tied.
     scan_flops = {name for name, (cell, _) in top.instances.items() if cell.startswith("SDF")}
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     on_chains = [flop[0] for flop in flops]
-    if len(on_chains) != len(set(on_chains)) or set(on_chains) != scan_flops:
-        print(f"chains: {len(set(on_chains))} flops on chains, {len(scan_flops)} scan flops in {top.name}")
+    spares_on_chains = sorted(spare_flops.intersection(on_chains))
+    if len(on_chains) != len(set(on_chains)) or set(on_chains) - spare_flops != scan_flops:
+        print(f"chains: {len(set(on_chains) - spare_flops)} flops on chains, {len(scan_flops)} scan flops in {top.name}")
+        faults += 1
+    print(f"chains: {len(spare_flops)} spare flops in {top.name}, {len(spares_on_chains)} of them on a chain")
+    if spares_on_chains:
+        print(f"chains: spare flops on a chain: {', '.join(spares_on_chains[:5])}")
         faults += 1
 
     # Locate the flops that the load must set

@@ -1,4 +1,4 @@
-# Top checks of the released layout and of its ECO
+# Top checks
 
 include = ["signoff/gorai_fftc.limits.toml", "signoff/gorai_fftc_bumps.toml"]
 
