@@ -46,6 +46,26 @@ set bump_pitch 50
 set place_density 0.55
 set port_buffer BUFx4_ASAP7_75t_R
 
+# Spare cells: identical groups in tiles of the core, each tile that holds
+# logic gets one next to the logic cell nearest its centre, and more follow
+# wherever a logic cell is still out of reach
+set spare_group {
+    inv INVx2_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 2
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    and2 AND2x2_ASAP7_75t_R 2
+    or2 OR2x2_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    dff SDFHx1_ASAP7_75t_R 2
+}
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tile 60
+set spare_reach 40
+
 # Scan: four chains on the core clock and two on the ring clock, numbered as
 # the scan ports
 set scan_chains {core_clk {32 33 34 35} ring_clk {36 37}}

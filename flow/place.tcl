@@ -45,6 +45,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# Spread the spare cells over the rows, near the logic that they can serve
+source flow/spares.tcl
 check_placement -verbose
 
 # Report timing at the slow corner

@@ -16,11 +16,12 @@ CHECK_ENGINE_LEF ?= $(ENGINE_VIEWS)/gorai_engine.lef
 .PHONY: checks checks-final check-scan check-unknown check-power-cycle check-flat check-flat-final check-area check-latency check-ir \
     check-upf check-upf-bad check-stitch check-stitch-bad report-balance report-hold-buffers
 
-checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf
+checks: check-scan check-unknown check-power-cycle check-flat check-area check-latency check-upf check-spares
 
 # Every check on the signed-off layouts, after both sign-off runs; each runs
 # even when an earlier one fails, and the target fails if any did
-FINAL_CHECKS := check-scan check-unknown check-unknown-rtl check-power-cycle check-flat-final check-area check-latency check-ir check-upf
+FINAL_CHECKS := check-scan check-unknown check-unknown-rtl check-power-cycle check-flat-final check-area check-latency check-ir check-upf \
+    check-spares
 checks-final:
 	@failed=""; \
 	for check in $(FINAL_CHECKS); do \
@@ -91,9 +92,45 @@ check-ir:
 
 # Power intent of the UPF against the top's netlist and layout
 check-upf:
-	python3 scripts/check_upf.py --lef $(CHECK_ENGINE_LEF) --out $(BUILD)/checks/upf flow/gorai_fftc.upf \
+	python3 scripts/check_upf.py --lef $(CHECK_ENGINE_LEF) --engine-def $(CHECK_ENGINE_DEF) --out $(BUILD)/checks/upf flow/gorai_fftc.upf \
 	    $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF)
 
 # The UPF check on its bad inputs, each of which must fail
 check-upf-bad:
-	OUT=$(BUILD)/checks/upf_bad scripts/check_upf_bad.sh $(CHECK_ENGINE_LEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF)
+	OUT=$(BUILD)/checks/upf_bad scripts/check_upf_bad.sh $(CHECK_ENGINE_LEF) $(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_ENGINE_DEF)
+
+# Spare cells of both levels: whole groups, their share of the logic cells
+# and their reach
+SPARE_CELL_LEFS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+SPARE_ENGINE_TARGETS := --min-count 250 --min-share 0.01 --max-share 0.02 --max-distance 30
+SPARE_TOP_TARGETS := --min-count 390 --min-share 0.01 --max-share 0.02 --max-distance 50
+
+.PHONY: check-spares check-spares-bad
+check-spares:
+	@mkdir -p $(BUILD)/checks/spares
+	@set -o pipefail; failed=""; \
+	timeout 600 python3 scripts/spare_cells.py $(SPARE_ENGINE_TARGETS) $(CHECK_ENGINE_DEF) $(SPARE_CELL_LEFS) \
+	    | tee $(BUILD)/checks/spares/gorai_engine.log || failed="$$failed gorai_engine"; \
+	timeout 600 python3 scripts/spare_cells.py $(SPARE_TOP_TARGETS) $(CHECK_TOP_DEF) $(SPARE_CELL_LEFS) \
+	    | tee $(BUILD)/checks/spares/gorai_fftc.log || failed="$$failed gorai_fftc"; \
+	if [ -n "$$failed" ]; then echo "check-spares: FAIL:$$failed"; exit 1; fi; \
+	echo "check-spares: PASS"
+
+# The spare check on the engine with one group removed, which must fail on
+# the distance target while every group left is whole
+check-spares-bad:
+	@mkdir -p $(BUILD)/checks/spares_bad
+	tests/cases/spare_cells_group_removed.sh $(CHECK_ENGINE_DEF) $(BUILD)/checks/spares_bad/gorai_engine.def
+	@log=$(BUILD)/checks/spares_bad/gorai_engine.log; \
+	if timeout 600 python3 scripts/spare_cells.py $(SPARE_ENGINE_TARGETS) $(BUILD)/checks/spares_bad/gorai_engine.def \
+	    $(SPARE_CELL_LEFS) >$$log 2>&1; then \
+	    cat $$log; echo "check-spares-bad: FAIL (the spare check passed with a group removed)"; exit 1; \
+	fi; \
+	cat $$log; \
+	if ! grep -q "^Spares: distance .*: FAIL$$" $$log; then \
+	    echo "check-spares-bad: FAIL (the spare check failed, but not on the distance target)"; exit 1; \
+	fi; \
+	if ! grep -q "^Spares: groups: .*: PASS$$" $$log; then \
+	    echo "check-spares-bad: FAIL (a group left in place is not whole)"; exit 1; \
+	fi; \
+	echo "check-spares-bad: PASS (the spare check failed on the distance target, as it must)"

@@ -58,10 +58,44 @@ if {$share > $slvt_limit} {
     lappend faults [format "SLVT share %.1f%% above %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 }
 
-# Hold a hardened block's utilization at its outline: cells, taps and macros over the core
+# Add the spare cells of the placed layout, which the floorplan does not hold yet
+set spare_area 0.0
+set spare_count 0
+if {[info exists ::env(SPARE_DEF)]} {
+    if {[catch {open $::env(SPARE_DEF)} stream]} {
+        puts "Area: cannot read $::env(SPARE_DEF) for its spare cells"
+        puts "Area of $level: FAIL"
+        exit 1
+    }
+    set in_components 0
+    set db [ord::get_db]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^COMPONENTS } $line]} {
+            set in_components 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$in_components && [regexp {^\s*-\s+(spare_\S+)\s+(\S+)} $line -> name master_name]} {
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} {
+                lappend faults "spare cell $name of $master_name has no LEF"
+                continue
+            }
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            incr spare_count
+        }
+    }
+    close $stream
+    if {!$in_components} {
+        lappend faults "no COMPONENTS in $::env(SPARE_DEF)"
+    }
+    puts [format "Area: %d spare cells of %.1f um2 from %s" $spare_count $spare_area $::env(SPARE_DEF)]
+}
+
+# Hold a hardened block's utilization at its outline: cells, spares, taps and
+# macros over the core
 if {[info exists ::env(OUTLINE)]} {
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-    set used [expr {($cell_area + $macro_area) / $core_area}]
+    set used [expr {($cell_area + $spare_area + $macro_area) / $core_area}]
     if {$::env(OUTLINE) eq "judge"} {
         set verdict [format "judged against %.0f%%, within %.0f point" [expr {100 * $utilization_target}] \
             [expr {100 * $utilization_tolerance}]]
@@ -69,9 +103,15 @@ if {[info exists ::env(OUTLINE)]} {
         set verdict [format "reported only, not judged; the %.0f%% target is judged at the floorplan" \
             [expr {100 * $utilization_target}]]
     }
-    puts [format "Area: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%% (%s)" \
-        [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $cell_area $macro_area \
-        [expr {100 * $used}] $verdict]
+    if {[info exists ::env(SPARE_DEF)]} {
+        set bare [expr {($cell_area + $macro_area) / $core_area}]
+        set figures [format "cells %.1f um2, spares %.1f um2, macros %.1f um2, utilization %.1f%% without spares, %.1f%% with them" \
+            $cell_area $spare_area $macro_area [expr {100 * $bare}] [expr {100 * $used}]]
+    } else {
+        set figures [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area [expr {100 * $used}]]
+    }
+    puts [format "Area: core %.2f x %.2f um, %s (%s)" \
+        [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $figures $verdict]
     # Judge the outline where it is sized, on the scan netlist before the tree
     # and repair buffers, which add some points by the routed stage
     if {$::env(OUTLINE) eq "judge" && abs($used - $utilization_target) > $utilization_tolerance} {
