@@ -12,6 +12,10 @@ import scan_chains
 BUFFER = re.compile(r"(BUF|HB|CKBUF)")
 SHOWN = 8
 
+# Spare cells by name, and their supply pins as the kit names them
+SPARE = "spare_"
+SPARE_SUPPLIES = {"VDD": "power", "VSS": "ground"}
+
 # Commands the UPF may use, with their options and the number of words each takes
 SYNTAX = {
     "create_supply_port": {},
@@ -295,6 +299,23 @@ def read_def(path, supply_nets):
     return components, pins, nets["SPECIALNETS"], nets["NETS"]
 
 
+def design_of(path):
+    """The DESIGN name of a DEF file."""
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["DESIGN"] and len(words) > 1:
+                return words[1]
+            if words[:1] in (["COMPONENTS"], ["PINS"]):
+                break
+    return None
+
+
+def supplies_of(explicit, wildcard, instance, pin):
+    """The nets that a DEF puts an instance's supply pin on."""
+    return explicit.get((instance, pin), set()) | wildcard.get(pin, set())
+
+
 def family(cell):
     """The cell's function, without drive strength and threshold voltage."""
     match = re.match(r"([A-Z]+\d*)x", cell)
@@ -307,6 +328,7 @@ def main():
     parser.add_argument("--sequencer", default="u_power_sequencer",
                         help="instance of the power sequencer, whose flops drive internal isolation signals")
     parser.add_argument("--out", help="folder for the list of every fault")
+    parser.add_argument("--engine-def", help="layout of the hardened block, for the supply pins of its spare cells")
     parser.add_argument("upf")
     parser.add_argument("netlist")
     parser.add_argument("def_file", metavar="def")
@@ -334,7 +356,8 @@ def main():
         print("upf: FAIL" if faults else "upf: PASS")
         sys.exit(1 if faults else 0)
 
-    for path in (arguments.upf, arguments.netlist, arguments.def_file, arguments.lef):
+    for path in (arguments.upf, arguments.netlist, arguments.def_file, arguments.lef) + \
+            ((arguments.engine_def,) if arguments.engine_def is not None else ()):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fault("input", f"no file {path}")
     if faults:
@@ -445,6 +468,119 @@ def main():
                   f"supply pins checked against {functions.get('power')} and {functions.get('ground')}")
         else:
             print(f"upf: domain {name}: the top's scope on {functions.get('power')} and {functions.get('ground')}")
+
+    # Find the top's spare cells in the layout and the netlist
+    top_power, top_ground = top_set.get("power"), top_set.get("ground")
+    spares = sorted(name for name in components if name.startswith(SPARE))
+    listed = sorted(name for name in top.instances if name.startswith(SPARE))
+    for name in sorted(set(spares) - set(listed)):
+        fault("spare", f"spare {name} of the layout is not in the netlist")
+    for name in sorted(set(listed) - set(spares)):
+        fault("spare", f"spare {name} of the netlist is not in the layout")
+    for name in sorted(set(spares) & set(listed)):
+        if components[name] != top.instances[name][0]:
+            fault("spare", f"spare {name} is {components[name]} in the layout, {top.instances[name][0]} in the netlist")
+    print(f"upf: spares: {len(spares)} top cells in the layout, {len(listed)} in the netlist")
+
+    # Check that every top spare is on the always-on rail. A DEF lists a
+    # supply net's pins as ( * VDD ) only while every instance's VDD pin is on
+    # that net, and one by one otherwise, so a wildcard holds for every spare.
+    wild = sorted(f"( * {pin} )" for pin in SPARE_SUPPLIES if wildcard.get(pin))
+    top_good = 0
+    for name in spares:
+        good = True
+        for pin, function in SPARE_SUPPLIES.items():
+            on = supplies_of(explicit, wildcard, name, pin)
+            expected = top_set.get(function)
+            if on != {expected}:
+                good = False
+                fault("spare", f"top spare {name}/{pin} is on {' '.join(sorted(on)) or 'no net'}, "
+                               f"expected {expected}")
+        top_good += good
+    if wild:
+        print(f"upf: spares: the top's layout has {' '.join(wild)}, which puts every instance's pin of that name on it")
+
+    # Find the switched rail that the engines, and the spares inside them, are on
+    engine_power = {}
+    engine_ground = {}
+    for element in domain_of:
+        cell = top.instances.get(element, (None,))[0]
+        for pin, data in macros.get(cell, {}).items():
+            target = {"POWER": engine_power, "GROUND": engine_ground}.get(data["use"])
+            if target is not None:
+                target.setdefault(pin, set()).update(supplies_of(explicit, wildcard, element, pin))
+    switched_nets = {intent.sets[name]["power"] for name in intent.switched
+                     if "power" in intent.sets.get(name, {})}
+    engine_rails = set().union(*engine_power.values()) if engine_power else set()
+    if not engine_power:
+        fault("spare", "no block in a domain has a power pin")
+    elif len(engine_rails) != 1 or not engine_rails <= switched_nets:
+        fault("spare", f"the blocks' power pins are on {' '.join(sorted(engine_rails)) or 'no net'}, "
+                       f"expected one switched rail of {' '.join(sorted(switched_nets))}")
+    engine_rail = " ".join(sorted(engine_rails)) or "no net"
+    print(f"upf: spares: {len(domain_of)} engines, with their own spares inside, have "
+          f"{' '.join(sorted(engine_power))} on {engine_rail}")
+
+    # Check the engine's own spares against the pins that the cluster joins
+    engine_spares = 0
+    engine_good = 0
+    if arguments.engine_def is not None:
+        print(f"upf: reading {arguments.engine_def}")
+        cells = {top.instances[element][0] for element in domain_of if element in top.instances}
+        design = design_of(arguments.engine_def)
+        if design not in cells:
+            fault("spare", f"{arguments.engine_def} holds design {design}, not {' or '.join(sorted(cells))}")
+        pin_uses = {pin: data["use"] for cell in cells for pin, data in macros.get(cell, {}).items()
+                    if data["use"] in ("POWER", "GROUND")}
+        inner, inner_pins, inner_special, inner_regular = read_def(arguments.engine_def, set(pin_uses))
+        inner_explicit = {}
+        inner_wildcard = {}
+        for net, data in list(inner_special.items()) + list(inner_regular.items()):
+            for instance, pin in data["connections"]:
+                if instance == "*":
+                    inner_wildcard.setdefault(pin, set()).add(net)
+                elif instance != "PIN":
+                    inner_explicit.setdefault((instance, pin), set()).add(net)
+
+        # The net on each of the engine's supply pins is what its spares must be on
+        inner_nets = {}
+        for pin, use in pin_uses.items():
+            net = inner_pins.get(pin, {}).get("net")
+            if net is None:
+                fault("spare", f"the engine's supply pin {pin} is on no net of {arguments.engine_def}")
+            inner_nets[{"POWER": "power", "GROUND": "ground"}[use]] = (pin, net)
+        for name in sorted(inner):
+            if not name.startswith(SPARE):
+                continue
+            engine_spares += 1
+            good = True
+            for pin, function in SPARE_SUPPLIES.items():
+                port, net = inner_nets.get(function, (None, None))
+                on = supplies_of(inner_explicit, inner_wildcard, name, pin)
+                if net is None or on != {net}:
+                    good = False
+                    fault("spare", f"engine spare {name}/{pin} is on {' '.join(sorted(on)) or 'no net'}, "
+                                   f"expected {net}, the net of the engine's pin {port}")
+            engine_good += good
+        print(f"upf: spares: {len(inner)} components in the engine's layout, {engine_spares} of them spares")
+        if engine_spares == 0:
+            fault("spare", f"no spare cells ({SPARE}*) in {arguments.engine_def}")
+    else:
+        print("upf: spares: no engine layout given, the engine's own spares are not checked")
+
+    # Report the rails of the spares
+    if not spares and not listed:
+        fault("spare", f"no spare cells ({SPARE}*) at the top")
+    summary = f"upf: spares: {top_good} of {len(spares)} top cells on {top_power}/{top_ground}"
+    if arguments.engine_def is not None:
+        power_pin, power_net = inner_nets.get("power", (None, None))
+        ground_pin, ground_net = inner_nets.get("ground", (None, None))
+        cluster = "/".join(" ".join(sorted(rails.get(pin, []))) or "no net"
+                           for rails, pin in ((engine_power, power_pin), (engine_ground, ground_pin)))
+        summary += (f", {engine_good} of {engine_spares} engine cells on the engine's {power_net}/{ground_net} "
+                    f"(pins {power_pin}/{ground_pin}), which are {cluster} at the cluster, in each of "
+                    f"{len(domain_of)} engines")
+    print(summary)
 
     # Give every output bit of a switched domain's elements its strategy
     def bits_of(element, domain, line):

@@ -417,9 +417,11 @@ def power_cycle(arguments):
     """Copy the power cycle's log and list its verdict lines."""
     with open(arguments.log, errors="replace") as stream:
         text = stream.read()
-    verdicts = re.findall(r"^(?:BENCH|POWER_X) (?:PASS|FAIL)$", text, re.M)
-    if not any(line.startswith("BENCH") for line in verdicts) or not any(line.startswith("POWER_X") for line in verdicts):
-        raise Miss(f"{arguments.log} lacks the bench's or the unknown check's verdict")
+    verdicts = re.findall(r"^(?:BENCH|POWER_X|POWER_X SPARES) (?:PASS|FAIL)$", text, re.M)
+    if (not any(line.startswith("BENCH ") for line in verdicts)
+            or not any(re.match(r"POWER_X (?:PASS|FAIL)$", line) for line in verdicts)
+            or not any(line.startswith("POWER_X SPARES ") for line in verdicts)):
+        raise Miss(f"{arguments.log} lacks the bench's, the unknown check's or the spare cells' verdict")
     findings = re.findall(r"^power_x: .*$", text, re.M)
     passed = all(line.endswith("PASS") for line in verdicts) and "BENCH FAIL" not in text
     folder = os.path.join(arguments.root, "power_cycle")

@@ -42,8 +42,8 @@ if [ "$(grep -c '^module gorai_engine_netlist (' "$out/engine_netlist.v")" -ne 1
   faults+=("no module gorai_engine in $engine")
 fi
 
-# Find the clamps, memories and longest chain
-python3 scripts/power_x.py --out "$out" "$engine" "$top" || faults+=("probes from the netlists")
+# Find the clamps, memories, longest chain and spare cells
+python3 scripts/power_x.py --out "$out" --cells "$out/cells" "$engine" "$top" || faults+=("probes from the netlists")
 [ "${#faults[@]}" -eq 0 ] || finish
 
 # Run the testbench's power cycle with the engine's state lost while off
@@ -62,6 +62,9 @@ if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS$" "$log" || grep -q "BENCH FAIL
 fi
 if ! grep -q "^POWER_X PASS$" "$log"; then
   faults+=("unknowns at the clamps or outputs, or an incomplete state loss")
+fi
+if ! grep -q "^POWER_X SPARES PASS$" "$log"; then
+  faults+=("the spares' rails (no spares, an unknown top spare, or an engine spare that kept its value while off)")
 fi
 
 finish
