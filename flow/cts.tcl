@@ -86,7 +86,19 @@ while {[llength $queue]} {
 # its clock pins. It copies the leaf buffer that is nearest the mean latency
 # among the eight nearest, and is fed from that buffer's own input, so that
 # the SRAM is clocked as the flops around it and no long leaf wire makes it
-# late at the fast corner and early at the slow one.
+# late at the fast corner and early at the slow one. The buffer goes under
+# the nearest ground strap outside the SRAM rather than at the end of the
+# row, whose rails are fed from a strap up to 3.4 um away: there, the buffer
+# that drives the data memory's clock made the engine's worst drop.
+set straps {}
+foreach wire [[$block findNet VSS] getSWires] {
+    foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer && [$box getDY] > [$box getDX]} {
+            lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set straps [lsort -integer -unique $straps]
 set memory_pins {}
 foreach {pin net} $memory_clocks {
     dict lappend memory_pins [$pin getInst] $pin
@@ -95,6 +107,13 @@ dict for {memory pins} $memory_pins {
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set outline [$memory getBBox]
+    set under $x
+    foreach strap $straps {
+        if {($strap < [$outline xMin] || $strap > [$outline xMax]) && ($under == $x || abs($strap - $x) < abs($under - $x))} {
+            set under $strap
+        }
+    }
     set near [lsort -integer -index 0 [lmap leaf $leaves {
         lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
         list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] {*}$leaf
@@ -116,7 +135,7 @@ dict for {memory pins} $memory_pins {
     }
     set name "[regsub -all {[^A-Za-z0-9_]} [$memory getName] _]_clock"
     set buffer [odb::dbInst_create $block [$best getMaster] ${name}_buffer]
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$under - [[$best getMaster] getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK

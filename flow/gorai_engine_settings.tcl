@@ -69,6 +69,7 @@ set sync_first_stage {*.stage1$*}
 set memory_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_64x28}
 set memory_clock_pins {clk wclk rclk}
 set clock_wire_layer M5
+set strap_layer M5
 set cts_cluster_size 20
 set cts_max_skew 30
 

@@ -161,3 +161,11 @@ set_input_delay {*}$outside -max $limit $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $limit $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# In shift the ring chains' inputs are timed from the mean arrival of the one
+# shift clock, which the core tree sets, not the ring tree's. Give them that
+# reference for hold in the flow's own mode too, against the ring_shift
+# clock, so that repair pads them as shift times them.
+if {$mode eq "flow"} {
+    set_input_delay {*}[at_mean_arrival $core] -min 0 -add_delay $inputs
+}

@@ -100,6 +100,26 @@ foreach inst [$block getInsts] {
     puts "Floorplan: $members clamps of engine $number fenced in front of it"
 }
 
+# Fence the sample input's reset synchronizer at the west end of the spine.
+# It drives s_in_ready through one gate, so it must sit by the west edge, but
+# it shares its reset and tie with the core's synchronizers and was placed
+# with them at the east end in one build, 300 um from its port.
+set region [odb::dbRegion_create $block sample_reset]
+odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(($core_bottom + $engine_height + $fence_depth) * $dbu)}] \
+    [expr {round(($core_left + $sample_reset_width) * $dbu)}] [expr {round(($core_top - $engine_height - $fence_depth) * $dbu)}]
+set group [odb::dbGroup_create $region sample_reset]
+set members 0
+foreach cell [$block getInsts] {
+    if {[string match u_sample_reset.* [$cell getName]]} {
+        $group addInst $cell
+        incr members
+    }
+}
+if {$members < 2} {
+    error "Floorplan: only $members cells of the sample reset synchronizer"
+}
+puts "Floorplan: $members cells of the sample reset synchronizer fenced at the west edge"
+
 # Put the ports on their sides: the sample input west and the results east,
 # both within the spine; clocks, resets, ring and rail south; scan north
 set spine_bottom [expr {$core_bottom + $engine_height}]
@@ -107,6 +127,20 @@ set spine_top [expr {$core_top - $engine_height}]
 set spine [format "%.3f-%.3f" $spine_bottom $spine_top]
 set_io_pin_constraint -pin_names [lmap port [get_ports {s_in_*}] {get_full_name $port}] -region left:$spine
 set_io_pin_constraint -pin_names [lmap port [get_ports {r_out_*}] {get_full_name $port}] -region right:$spine
-set_io_pin_constraint -pin_names [lmap port [get_ports {core_clk ring_clk core_rst_n ring_rst_n ring_* pwr_*}] {get_full_name $port}] -region bottom:*
+set south [lmap port [get_ports {ring_* pwr_*}] {get_full_name $port}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $south ring_clk] -region bottom:*
+
+# Bring both clocks in at the middle of the south edge, where the spine's
+# trees start equally far from its west and east ends. Left to the pin
+# placer, core_clk went to the east end in one build.
+set middle [expr {$core_left + $core_width / 2}]
+set_io_pin_constraint -pin_names core_clk -region [format "bottom:%.3f-%.3f" [expr {$middle - $clock_pin_span / 2}] [expr {$middle + $clock_pin_span / 2}]]
+set_io_pin_constraint -pin_names ring_clk -region [format "bottom:%.3f-%.3f" [expr {$middle + $clock_pin_span}] [expr {$middle + 2 * $clock_pin_span}]]
+
+# Bring the core reset in at the west end of the south edge, beside the sample
+# input, whose reset synchronizer drives s_in_ready straight out of the west
+# edge. Left to the pin placer, the pin went to the east end in one build,
+# and that path crossed the die with 51 ps of slack where it had 137.
+set_io_pin_constraint -pin_names core_rst_n -region [format "bottom:%.3f-%.3f" $core_left [expr {$core_left + $reset_pin_span}]]
 set_io_pin_constraint -pin_names [lmap port [get_ports {scan_*}] {get_full_name $port}] -region top:*
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical

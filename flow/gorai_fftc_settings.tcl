@@ -12,7 +12,10 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set macro_halo 1.08
 set fence_depth 10.8
+set sample_reset_width 10.8
 set pin_sides {s_in_* left r_out_* right scan_* top * bottom}
+set reset_pin_span 40
+set clock_pin_span 20
 set macro_orientations {gorai_engine {R0 MX}}
 set supply_layer M9
 
@@ -80,6 +83,7 @@ set scan_out_clamps {32 33 34 35 36 37}
 set memory_masters {}
 set memory_clock_pins {}
 set clock_wire_layer M5
+set strap_layer M5
 set cts_cluster_size 20
 set cts_max_skew 30
 set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
