@@ -134,3 +134,13 @@ check-spares-bad:
 	    echo "check-spares-bad: FAIL (a group left in place is not whole)"; exit 1; \
 	fi; \
 	echo "check-spares-bad: PASS (the spare check failed on the distance target, as it must)"
+
+# Pictures of the spare groups of both levels over their blocks and logic
+# cells. The two PNGs in runs/ are generated files, written by
+# scripts/spare_picture.py, so edit the script rather than the pictures.
+.PHONY: spare-pictures
+spare-pictures:
+	timeout 600 python3 scripts/spare_picture.py --reach 30 $(CHECK_ENGINE_DEF) runs/gorai_engine_spares.png \
+	    $(SPARE_CELL_LEFS) $(MACRO_LEFS)
+	timeout 600 python3 scripts/spare_picture.py --reach 50 $(CHECK_TOP_DEF) runs/gorai_fftc_spares.png \
+	    $(SPARE_CELL_LEFS) $(MACRO_LEFS) $(CHECK_ENGINE_LEF)
