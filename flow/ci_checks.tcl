@@ -35,6 +35,15 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set file [open $out/ci_setup_$mode.rpt]
 set report [string trim [read $file]]
 close $file
+
+# Leave out the spare flops, whose clock pins are tied on purpose, when they
+# are all that the unclocked list holds
+set spares [lsearch -all -inline -regexp [split $report \n] {^\s+spare_g[0-9]+_dff[0-9]+/CLK$}]
+if {[regexp {There are ([0-9]+) unclocked register/latch pins} $report -> unclocked] && $unclocked == [llength $spares]} {
+    set report [string trim [join [lsearch -all -inline -not -regexp [split $report \n] \
+        {^\s+spare_g[0-9]+_dff[0-9]+/CLK$|unclocked register/latch pins}] \n]]
+    puts "Checks: $unclocked unclocked clock pins, all of spare flops"
+}
 if {$report ne ""} {
     lappend faults "timing setup in mode $mode (all in $out/ci_setup_$mode.rpt):\n[join [lrange [split $report \n] 0 20] \n]"
 }
