@@ -163,8 +163,9 @@ foreach inst [$block getInsts] {
 }
 incr checked
 
-# Scan chains: each from its scan input to its scan output, balanced, every
-# scan flop in one chain, none ending on a synchronizer's first stage
+# Scan chains: each from its scan input to its scan output, through the
+# top's scan output clamps, balanced, every scan flop in one chain, none
+# ending on a synchronizer's first stage
 proc reached {net} {
     set found {}
     set nets [list $net]
@@ -178,7 +179,7 @@ proc reached {net} {
             if {[$pin isOutputSignal]} {
                 continue
             }
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match scan_out_clamp_* [$inst getName]]} {
                 lappend nets [[$inst findITerm Y] getNet]
             } elseif {[[$pin getMTerm] getName] eq "SI"} {
                 lappend found $pin
@@ -216,14 +217,23 @@ foreach {clock ports} $scan_chains {
         incr in_chain $length
     }
 }
+# Count the scan flops that belong on a chain; the spare flops are tied
+# and must be on none, so one on a chain also breaks the count
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
+puts "Check: $scan_flops scan flops for the chains, $spare_flops spare flops left out"
 if {$in_chain != $scan_flops} {
-    lappend faults "$in_chain flops in chains, $scan_flops scan flops in the design"
+    lappend faults "$in_chain flops in chains, $scan_flops scan flops in the design besides the spares"
 }
 dict for {clock counts} $lengths {
     if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
