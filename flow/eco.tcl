@@ -22,9 +22,62 @@ report_worst_slack -min
 
 # Repair the last misses, then route again what the repair touched
 global_route -start_incremental
+
+# Give flops far from the clock buffer that drives them a buffer of their
+# own beside them, ahead of the repairs. In the engine a leaf cluster
+# reached round the bank SRAM to one flop 36 um from its buffer, whose clock
+# then rose in 60.7 ps at TT against sign-off's 60.
+if {[info exists clock_sink_reach]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [[$driver getInst] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal] || ![regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+                continue
+            }
+            set box [[$pin getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_sink_reach * $dbu} {
+                lappend far "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far]} {
+            set location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+            insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $far -location $location \
+                -buffer_name [$net getName]_far -net_name [$net getName]_far
+            puts "ECO: [llength $far] sinks of [$net getName] beyond $clock_sink_reach um get a buffer at $location"
+            incr added
+        }
+    }
+    puts "ECO: $added clock buffers for far sinks"
+}
+
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1

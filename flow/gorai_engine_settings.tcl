@@ -85,6 +85,7 @@ set hold_margin 6
 set layer_adjustment 0.25
 set route_setup_margin 10
 set eco_setup_margin 5
+set clock_sink_reach 30
 
 # Fill: decaps first, in both flavours of the rows
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
