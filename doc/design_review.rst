@@ -8,7 +8,8 @@ plan before design work. C1 to C6 come from working the plan's own cases
 through, M1 and M2 from the cycle model, and S1 from the power-cycle
 simulation on the final netlists, which changed the top's clamps after RTL
 freeze. S2 comes from comparing the top's netlist with its RTL at the scan
-outputs, and was fixed by an ECO on the routed top.
+outputs. Release 1.2 fixed it by an ECO on the routed top, and release 1.3
+builds the fix into the scan stitch.
 
 The checks are named by what runs them. ``bench: test=NAME`` is a run of the
 cluster testbench, and every one named here passes in Verilator and in the
@@ -254,14 +255,16 @@ says so.
        ``scan_out[36:37]`` were unknown after reset in every checked cycle,
        where the RTL gives 0.
      - medium
-     - An ECO on the routed top puts an AND2 enabled by ``scan_mode`` and a
-       port buffer in front of each of ``scan_out[37:32]``, next to its port
-       (``flow/scan_clamp_eco.tcl``). In function the outputs stay at 0, and
+     - The scan stitch puts an AND2 enabled by ``scan_mode`` between each
+       chain's last flop and the port buffer of ``scan_out[37:32]``, next to
+       its port (``flow/scan_stitch.tcl``). Release 1.2 added the same gates
+       by an ECO on its routed top. In function the outputs stay at 0, and
        with ``scan_mode`` at 1 the chains shift as before.
-     - bench: every run, with ``eco/gorai_fftc_tb.patch`` (fails on release
-       1.1's netlist in core cycle 0, passes on the ECO's); run: unknown-1.1
-       (``check-unknown`` fails on release 1.1's netlists), checks-final-5
-       (``check-unknown`` on the ECO's netlist), checks-final-6 (scan
-       shift through the clamps), checks-final-7 (both, in the release run
-       of release 1.2) and scan-bad-eco (scan shift fails with a clamp
-       closed)
+     - bench: every run of the top's testbench that sign-off makes, with
+       ``tb/scan_out_check.patch``, which fails on release 1.1's netlist in
+       core cycle 0 (run: eco-tb-1.1) and on the top with its clamps
+       bypassed (``make check-scan-out-bad``, run: scan-out-bad-1); run:
+       unknown-1.1 (``check-unknown`` fails on release 1.1's netlists),
+       checks-final-8 (``check-unknown`` and scan shift on release 1.3's
+       placed and final netlists) and scan-bad-eco (scan shift fails with a
+       clamp closed)

@@ -93,17 +93,19 @@ corner):
 ====== ==================================================== ====== ==================
 Side   Ports                                                Layers Span
 ====== ==================================================== ====== ==================
-west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.4 to 145.1
-east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.2 to 136.4
+west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.1 to 146.4
+east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.4 to 137.2
        (66)
-south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 104.8 to 335.5
+south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 14.0 to 334.7
        ``ring_in_*``, ``ring_out_*``, ``pwr_req``,
        ``pwr_ack`` (138)
-north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 15.1 to 405.9
+north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 27.8 to 406.0
        ``scan_out`` (78)
 ====== ==================================================== ====== ==================
 
-The west and east pins lie within the spine's height. The exact shapes are in
+The west and east pins lie within the spine's height. On the south edge
+``core_rst_n`` lies at x = 14.0, next to the sample input, and both clocks
+near the middle. These places are from the release 1.3 layout. The exact shapes are in
 the cluster's abstract in ``lef``. Leave a routing channel along every side
 whose pins you connect.
 
@@ -260,8 +262,8 @@ because the top drives them from VDD.
 Clocks
 ------
 
-``core_clk`` (1,176 ps) enters at the south edge at x = 221.2 µm and
-``ring_clk`` (10 ns, asynchronous to it) at x = 261.4 µm, both on M7. In
+``core_clk`` (1,176 ps) enters at the south edge at x = 224.4 µm and
+``ring_clk`` (10 ns, asynchronous to it) at x = 259.2 µm, both on M7. In
 ``shift`` you apply ``scan_clk`` (10 ns) to both ports. The top's tree
 reaches each engine's ``core_clk`` pin, on M3 at 68.2 µm from the engine's
 left edge, and is balanced to the engines' port registers. The engine's
@@ -401,7 +403,7 @@ Each engine has four chains on ``core_clk``, and the top has four on
 ``core_clk`` and two on ``ring_clk``. The engines' chains go to the cluster's
 ports through their clamps, with no top flop added, and each of the top's
 chains through an AND gate enabled by ``scan_mode`` next to its port
-(``scan_out_clamp_32`` to ``scan_out_clamp_37``, added by the ECO). The lengths and the
+(``scan_out_clamp_32`` to ``scan_out_clamp_37``, placed by the scan stitch). The lengths and the
 inverted outputs come from the scan check of run checks-final-4, and they can
 change with each layout, because the chains are stitched by place.
 
@@ -425,6 +427,75 @@ After a test session, assert ``core_rst_n`` before functional use, because
 shifting leaves every flop, the sequencer's included, at an arbitrary value.
 In function every ``scan_out`` bit is 0, from the first cycle of reset on,
 in the netlist as in the RTL.
+
+Spare cells
+-----------
+
+Both levels hold identical groups of spare cells for a fix in metal and vias
+alone. Every spare instance is named ``spare_gNN_KIND``, with ``NN`` the
+group and ``KIND`` one of ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``,
+``or2``, ``xor2``, ``aoi21``, ``oai21`` and ``dff`` followed by its index,
+and each group has its own ``spare_gNN_tiehi`` and ``spare_gNN_tielo``, which
+drive the nets ``spare_gNN_high`` and ``spare_gNN_low``.
+
+======================= ======================================== =================
+Kind                    Cell (RVT)                               In each group
+======================= ======================================== =================
+inverter                ``INVx2``                                2
+buffer                  ``BUFx2``                                2
+NAND, NOR, AND          ``NAND2x1``, ``NOR2x1``, ``AND2x2``      2 each
+OR, XOR                 ``OR2x2``, ``XOR2x1``                    1 each
+AOI, OAI                ``AOI21x1``, ``OAI21x1``                 1 each
+flip-flop               ``SDFHx1``                               2
+tie-high, tie-low       ``TIEHIx1``, ``TIELOx1``                 1 each
+======================= ======================================== =================
+
+========== ======= ============== ================== ================= ============================
+Level      Groups  Spare cells    Share of the       Farthest logic    Rail
+                   (ties aside)   logic cells        cell from a group
+========== ======= ============== ================== ================= ============================
+engine     25      400            1.61%              19.7 µm           the engine's VDD, which is
+                                                                       VDD_SW at the cluster
+top        32      512            1.27%              39.0 µm           always-on VDD
+========== ======= ============== ================== ================= ============================
+
+The cluster holds 4,112 spare cells besides their ties (run spares-1.3).
+``runs/gorai_engine_spares.png`` and ``runs/gorai_fftc_spares.png`` show
+where the groups lie. In the engine they form a 5 × 5 grid of 20 µm. In the
+top they run along the spine and the channels, with some at the die edges
+next to the port buffers. Every input of a spare is tied, NAND and AND inputs
+to the group's tie-high and the others to its tie-low, so an unused spare
+draws leakage alone. The spare flip-flops have clock, data, scan input and
+scan enable tied low, so they are on no clock tree and no scan chain. The
+spares are placed ``FIXED`` and are not on any path that sign-off times.
+Engine spares lose their value while the engines' rail is off, as every
+engine cell does.
+
+A metal-only ECO uses a spare as follows:
+
+#. Pick the nearest whole group to the logic that you change
+   (``scripts/spare_cells.py`` lists every group's centre).
+#. Disconnect the inputs that you need from the tie nets, and connect the
+   spare's inputs and output to the nets of the fix. A spare flip-flop's
+   ``CLK`` goes to the nearest leaf net of its clock tree, and its ``SE`` and
+   ``SI`` stay tied, or join the chain if you restitch it.
+#. Route the changed nets incrementally, and leave every instance, fill
+   included, where it is.
+#. Sign the level off again with a ``[frozen]`` table that keeps the base
+   layers, so that sign-off proves the change needs new metal and vias only,
+   for example:
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/gorai_engine/6_final.def"
+      keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+
+#. Check the spares with ``scripts/spare_cells.py --allow-used-groups``, as
+   ``make check-spares`` runs it, because a used group is no longer whole.
+
+A fix in the engine changes all eight instances, since they share one
+layout.
 
 Ring bypass
 -----------

@@ -665,7 +665,8 @@ The engine outputs pass through clamps of their own, which pass only while
 top's chains are stitched after synthesis, so in the RTL these inputs are not
 read and these outputs are 0. In the netlist each top chain ends on its
 ``scan_out`` port through an AND gate of its own, enabled by ``scan_mode``
-in the always-on top next to the port (``flow/scan_clamp_eco.tcl``). So
+in the always-on top next to the port, which the scan stitch places
+(``flow/scan_stitch.tcl``). So
 ``scan_out[37:32]`` is 0 in functional operation in the netlist as in the
 RTL, from the first cycle of reset on, and shows the chain's last flop only
 while ``scan_mode`` is 1. ``scan_en`` goes to every engine.

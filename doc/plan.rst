@@ -543,13 +543,14 @@ twice the 17,000 of the estimate. Most of the difference is the 9,717 flops of
 the stage FIFOs, request queues and crossbar registers, together with the
 inverters that synthesis adds to flops that have only an inverted output.
 
-As placed in release 1.2, the cluster holds 238,908 cells besides the taps
-and fill, and the 32 SRAMs: eight engines of 24,990 (run engine-full-10) and
-the top's own 38,988 (run eco-check-2), against the specification's about
-233,000. The top's count is that of release 1.1 (38,976) with the six scan
-output clamps of the ECO and their port buffers. The engine comes in under its estimate of 27,000
-and the top at 2.3 times its 17,000, for the reasons above and its 2,152
-hold buffers (``runs/top-hold-recovery.rst``). ``LANES`` stays at 2, the count that the
+As placed in release 1.3, the cluster holds 239,563 cells besides the taps,
+fill and spare cells, and the 32 SRAMs: eight engines of 24,899 and the top's
+own 40,371 (run area-final-1.3), against the specification's about 233,000. The
+spare cells add 4,176 more, 450 in each engine and 576 in the top, ties
+included. The engine comes in under its estimate of 27,000
+and the top at 2.4 times its 17,000, for the reasons above and its 3,324
+hold buffers (run hold-buffers-1.3; ``runs/top-hold-recovery.rst`` gives their
+causes). ``LANES`` stays at 2, the count that the
 specification plans. The transform mapping spreads 2,048 points over eight
 engines of two lanes, and neither one nor three lanes map (Design review, R4).
 The count follows from that design. No logic is added to approach 233,000,
@@ -574,6 +575,14 @@ placement grid, give a die of 435.51 × 270.00 µm (run top-place-c172638).
      - ``core_clk``, ``ring_clk``, resets, ring and power handshake
    * - north
      - scan (``scan_*``)
+
+On the south edge, ``core_clk`` enters within 10 µm of the middle and
+``ring_clk`` 20 to 40 µm east of it, so that both trees start equally far
+from the spine's two ends. ``core_rst_n`` enters within 40 µm of the west
+end, next to the sample input. Its reset synchronizer drives ``s_in_ready``
+through one gate, so it is fenced at the west end of the spine. Left to the
+pin placer, both pins moved east when the spares changed the placement, and
+``s_in_ready`` crossed the die (runs/release-1.3.rst).
 
 Engines route signals on M2 to M5 and their grid on M6. The top routes on M2
 to M7 and may cross the engines on M7, though in top-route-7 none crossed
@@ -700,9 +709,108 @@ be a data flop that reset does not clear. Through a clamp that is open in
 function, such a flop showed an unknown on ``scan_out`` from reset on (run
 checks-final-1). In function the scan outputs carry nothing, so they stay at 0
 and no rule on the chain's last flop is needed. The top's own six chains end
-at its ports, not at a clamp, and their last flops may stay unknown after
-reset until the first capture. These ports carry nothing in function, so
-you must not read ``scan_out`` unless ``scan_mode`` is 1.
+at its ports through clamps of the same kind, which the scan stitch puts
+between each chain's last flop and its port buffer (``scan_out_clamp_32`` to
+``scan_out_clamp_37``). Release 1.2 added them by an ECO on the routed top,
+and since release 1.3 they are part of the build, so every netlist of the
+top from scan insertion on holds all 38 scan outputs at 0 while
+``scan_mode`` is 0.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after tapeout can be made
+in metal and vias alone. Their kinds follow the fixes that such an ECO is
+expected to make. Release 1.2's scan output ECO took an AND gate and a buffer
+at each of six ports. A control fix, such as a changed enable or a condition
+added to a state register, takes a few two-input gates or an AND-OR and one
+or two flip-flops next to the register that it changes. Every group at both
+levels is the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 10 35
+
+   * - Kind
+     - Cell
+     - Count
+     - Typical use
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - polarity of an enable
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - port buffer, long net, hold delay
+   * - NAND, NOR, AND
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 2 each
+     - enables, qualifiers, clamps
+   * - OR
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - merged condition
+   * - XOR
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compare or parity bit
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a mux leg, set and clear terms
+   * - flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new state bit (the kind of 5,498 of the engine's 5,991 flops and
+       8,909 of the top's 9,721)
+   * - tie-high, tie-low
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - tie every spare input, NAND and AND inputs high and the rest low
+
+A group is 16 spare cells and two ties, 2.10 µm². Its flip-flops have their
+clock, data and scan inputs tied, so they are on no clock tree and no scan
+chain.
+
+The groups are spread by the logic they can serve. The core is cut into
+square tiles, and each tile that holds logic gets a group next to the logic
+cell nearest the tile's centre. A group is then added at the farthest logic
+cell until every logic cell lies within a reach of a group. Both are set in
+the level's settings, below the targets of 30 µm (engine) and 50 µm (top)
+from a whole group, so that legalization and the cells that the tree and
+repair add later leave the final layout within them. The spares are placed
+after detailed placement, each in a free place of the rows outside the
+SRAMs' pin strips, and stay fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Engine
+     - Top
+   * - tile and reach
+     - 20 µm, 24 µm
+     - 60 µm, 40 µm
+   * - groups
+     - 25 (a 5 × 5 grid)
+     - 32 (25 tiles and 7 added)
+   * - spare cells other than ties
+     - 400, 1.61% of 24,899 logic cells
+     - 512, 1.27% of 40,334
+   * - farthest logic cell from a whole group
+     - 19.7 µm
+     - 39.0 µm
+   * - rail
+     - the engine's own, VDD_SW at the cluster
+     - always-on VDD
+
+Tiles of 25 µm gave the engine 16 groups, and 7 more were needed for reach,
+so the regular grid of 20 µm was kept. The engine's 52.5 µm² of spares raise
+its utilization at the floorplan from 52.4% to 52.9%, within the 1-point
+tolerance, and the outline does not change. The figures above are from the
+release build (``make check-spares``, run spares-1.3).
 
 Power sequence
 --------------

@@ -91,6 +91,16 @@ script adds the macro models from ``rtl/mem/`` and kit cell models from
 ``tb/cells/``, which sign-off replaces with its own, so ``design.json`` does
 not list them.
 
+The top's sign-off runs the bench with one more check, which the locked
+bench does not hold. ``tb/scan_out_check.patch`` makes the bench fail when
+any ``scan_out`` bit is not 0 in a core cycle with ``scan_mode`` at 0.
+``make build/gorai_fftc/design.json`` applies it to a copy of the bench and
+names the copy in a copy of ``design.json``, which
+``signoff/gorai_fftc.toml`` reads, so every run that sign-off makes of the
+top's bench, on the RTL and on both netlists, has the check. With the top's
+scan output clamps bypassed in its layout, every run on that layout fails it
+in core cycle 0 (``make check-scan-out-bad``, run scan-out-bad-1).
+
 Runs
 ----
 

@@ -149,6 +149,42 @@ checks-final-7       project checks  +0.046   0        +0.009    not run   not r
 handoff-5            hand-off views  not run  not run  not run   not run   not run   46 files, 589 MB
 handoff-bad-5        hand-off views  not run  not run  not run   not run   not run   7 bad inputs failed
 ci-clone-8           landing checks  not run  not run  not run   not run   not run   ci: PASS in 11 min 24 s
+views-fall-1.2       view check      not run  not run  not run   not run   not run   FAIL, 3 engine views
+spare-engine-1       GDS             +0.025   0        +0.009    0         0         450 spares, 25 groups
+spare-engine-2       placement       not run  not run  not run   not run   not run   23 groups, tiles 25 um
+spare-engine-3       GDS             +0.010   0        +0.009    0         0         spares fixed in place
+spare-engine-4       GDS             +0.022   0        +0.005    0         0         blockages kept free
+spare-engine-full-1  sign-off        +0.026   0        +0.003    0         0         FAIL ir, VSS 0.526%
+spare-engine-5       GDS             +0.016   0        +0.009    0         0         clock buffers on straps
+spare-engine-ir-1    sign-off        +0.020   0        +0.008    not run   not run   slack, ir: PASS
+spare-engine-full-2  sign-off        +0.020   0        +0.008    0         0         FAIL clocks, 60.7 ps slew
+spare-engine-6       GDS             -0.060   not run  -0.056    0         0         32 far-sink buffers
+spare-engine-7       GDS             +0.016   0        +0.009    0         0         8 far-sink buffers
+spare-top-1          GDS             +0.072   0        +0.011    0         0         41 groups, tiles 60 um
+spare-top-2          GDS             +0.070   0        +0.006    0         0         34 groups, fixed
+spare-top-3          GDS             +0.098   0        +0.012    0         0         reset and clock pins
+spare-top-4          GDS             +0.123   0        +0.007    0         0         sample reset fenced
+spare-slack-1        sign-off        +0.130   0        -0.001    not run   not run   FAIL hold in shift
+spare-top-5          GDS             +0.113   0        +0.009    0         0         engine spare-engine-5
+spare-top-6          GDS             +0.109   0        +0.007    0         0         ring scan input hold
+spare-top-none       GDS             +0.133   0        +0.006    0         0         spare-top-6, no spares
+spare-top-7          GDS             +0.111   0        +0.008    0         0         engine spare-engine-7
+spare-engine-full-3  sign-off        not run  not run  not run   0         not run   FAIL lvs, stale GDS
+spare-engine-full-4  sign-off        +0.022   0        +0.009    0         0         SIGNOFF PASS, recorded
+spare-top-record-1   sign-off record +0.121   0        +0.007    0         not run   13 checks PASS
+spare-top-power-1    sign-off record not run  not run  not run   not run   not run   173.99 mW with engines
+flat-final-1.3       flat timing     +0.046   0        +0.009    not run   not run   flat_timing: PASS
+ci-clone-9           landing checks  not run  not run  not run   not run   not run   ci: PASS in 12 min 6 s
+spare-slack-2        sign-off        +0.106   0        +0.009    not run   not run   slack: PASS
+spare-top-check-1    sign-off        not run  not run  not run   0         not run   11 checks PASS, stopped
+scan-out-bad-1       gate simulation not run  not run  not run   not run   not run   12 of 12 runs fail
+checks-placed-1      project checks  not run  not run  not run   not run   not run   make checks: PASS
+ci-layout-1          landing checks  not run  not run  not run   not run   not run   ci-flow, equiv: PASS
+floorplan-check-1    project checks  not run  not run  not run   not run   not run   both levels PASS
+spares-1.3           project checks  not run  not run  not run   not run   not run   check-spares: PASS
+spares-bad-1         project checks  not run  not run  not run   not run   not run   fails, 34.3 um
+area-final-1.3       project checks  not run  not run  not run   not run   not run   check-area: PASS
+hold-buffers-1.3     report          not run  not run  not run   not run   not run   3,324 hold buffers
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -188,7 +224,17 @@ with ``ci-clone-5`` and ``deps-clone-1``). ``eco-scan-clamp.rst`` (runs ``eco-1`
 ``eco-full-2``, ``checks-final-5``, ``checks-final-6``, ``handoff-4``,
 ``handoff-h3``, ``scan-bad-eco``, ``release-stop-1``, ``engine-full-13``,
 ``eco-full-3``, ``checks-final-7``, ``handoff-5`` and ``handoff-bad-5``,
-with ``ci-clone-6`` to ``ci-clone-8``). The IR maps
+with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
+``views-fall-1.2``, ``spare-engine-1`` to ``spare-engine-7``,
+``spare-engine-full-1`` to ``spare-engine-full-4``, ``spare-engine-ir-1``,
+``spare-top-1`` to ``spare-top-7``, ``spare-top-none``, ``spare-slack-1``,
+``spare-slack-2``, ``spare-top-check-1``, ``spare-top-record-1``,
+``spare-top-power-1``, ``flat-final-1.3``, ``ci-clone-9``,
+``scan-out-bad-1``, ``checks-placed-1``, ``ci-layout-1``,
+``floorplan-check-1``, ``spares-1.3``, ``spares-bad-1``, ``area-final-1.3``
+and ``hold-buffers-1.3``). ``gorai_engine_spares.png`` and
+``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
+(``make spare-pictures``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
 (``check-ir`` in ``checks-final-4``). The
 pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the
