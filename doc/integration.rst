@@ -150,13 +150,17 @@ net wherever it lands, but the drop figures below hold only for this map. If
 your bump grid falls elsewhere on the cluster, run the drop analysis again
 with your points.
 
-======= ====================== ================= =============== =================
-Rail    Engine (engine-full-9) Top (top-full-9)  Sum at the peak Sum at 1.25 times
-======= ====================== ================= =============== =================
-VDD                            0.53%             0.53%           0.67%
-VDD_SW  0.42%                  0.87%             1.29%           1.61%
-VSS     0.48%                  0.86%             1.33%           1.67%
-======= ====================== ================= =============== =================
+======= ======================= ================== =============== =================
+Rail    Engine (engine-full-14) Top (top-full-10)  Sum at the peak Sum at 1.25 times
+======= ======================= ================== =============== =================
+VDD                             0.97%              0.97%           1.21%
+VDD_SW  0.41%                   0.87%              1.27%           1.59%
+VSS     0.41%                   0.97%              1.38%           1.72%
+======= ======================= ================== =============== =================
+
+These are release 1.3's figures (``check-ir`` in checks-final-8). Release
+1.2 gave the top 0.53% on VDD and 0.86% on VSS; the rise on those rails to
+0.97% was not traced to a cause and stays within the top's 1.9% budget.
 
 The limit is 3% at 1.25 times the peak, shared as 0.5% for the engine and
 1.9% for the top (Gorai-FFTC plan, Power). It ends at the bumps, so the
@@ -319,11 +323,21 @@ FF     214.0 and 222.7      217.7 and 224.4      205.0 and 120.9
 ====== ==================== ==================== ==============================
 
 The engine's model has the same kind of table for each transition on its
-clock pin. Its ``cell_fall`` tables count from the rising edge at the port,
-so they lie half a period (588 ps) above the falling edge's latency: read its
-``cell_rise`` tables. The engine's model is an input of the top's layout,
-which release 1.2 keeps byte-identical to release 1.1's, so it was left as
-written.
+clock pin, with the mean early and late latency of its 435 port registers.
+Both edges count from the same edge at the engine's clock pin. At the
+smallest clock transition, without derates (release 1.3's engine views):
+
+====== ======================= =======================
+Corner Rising, early and late  Falling, early and late
+       (ps)                    (ps)
+====== ======================= =======================
+SS     158.7 and 193.1         162.4 and 196.3
+TT     120.6 and 144.9         123.0 and 148.1
+FF     98.9 and 117.8          101.1 and 121.2
+====== ======================= =======================
+
+Release 1.2's engine views counted the falling edge from the rising one, half
+a period (588 ps) too late, and the views check now fails on them.
 
 Every timed output of both models has two arcs from its clock: the late one,
 and an early one in a timing group with ``sdf_cond``. Your timer takes the
