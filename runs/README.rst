@@ -185,6 +185,11 @@ spares-1.3           project checks  not run  not run  not run   not run   not r
 spares-bad-1         project checks  not run  not run  not run   not run   not run   fails, 34.3 um
 area-final-1.3       project checks  not run  not run  not run   not run   not run   check-area: PASS
 hold-buffers-1.3     report          not run  not run  not run   not run   not run   3,324 hold buffers
+engine-full-14       sign-off        +0.022   0        +0.009    0         0         SIGNOFF PASS, 1.3
+top-full-10          sign-off        +0.121   0        +0.007    0         0         SIGNOFF PASS, 1.3
+checks-final-8       project checks  +0.046   0        +0.009    not run   not run   every check passed
+handoff-6            hand-off views  not run  not run  not run   not run   not run   45 files, 611 MB
+handoff-bad-6        hand-off views  not run  not run  not run   not run   not run   8 bad inputs failed
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -231,8 +236,9 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``spare-slack-2``, ``spare-top-check-1``, ``spare-top-record-1``,
 ``spare-top-power-1``, ``flat-final-1.3``, ``ci-clone-9``,
 ``scan-out-bad-1``, ``checks-placed-1``, ``ci-layout-1``,
-``floorplan-check-1``, ``spares-1.3``, ``spares-bad-1``, ``area-final-1.3``
-and ``hold-buffers-1.3``). ``gorai_engine_spares.png`` and
+``floorplan-check-1``, ``spares-1.3``, ``spares-bad-1``, ``area-final-1.3``,
+``hold-buffers-1.3``, and the release run's ``engine-full-14``,
+``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``

@@ -168,3 +168,88 @@ spare-top-record-1, 14.5 mW, left the engines out, because the engine's run
 folder was being written again at the time. spare-top-power-1 renewed it
 with the engines. The rows of ``gorai_fftc_eco`` are gone with its
 configuration.
+
+Release run
+-----------
+
+In a clean clone of commit 3cc5496, ``make signoff SIGNOFF_FLAGS=--release``
+ran uninterrupted from 14:12:24 to 16:04:23 (6,719 s), and ``make handoff``
+then took 618 s and ``make handoff-bad`` 60 s in the same clone. The
+engine's layout took about five minutes, the top's from its synthesized
+netlist (14:46:21) to its GDS (14:48:47) 146 s by the files' times, and the
+top's DRC 4,101 s of its sign-off::
+
+    SIGNOFF PASS gorai_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gorai_fftc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    Spare cells of build/gorai_engine/6_final.def: PASS
+    Spare cells of build/gorai_fftc/6_final.def: PASS
+    checks-final: PASS
+    signoff: PASS
+    handoff: PASS, build/handoff
+    handoff_bad: PASS (every bad input failed)
+
+These are runs engine-full-14, top-full-10, checks-final-8, handoff-6 and
+handoff-bad-6. Both records passed (18 of 18 and 20 of 20 rows), so the
+cell area, wire length and power of both layouts equal those of
+spare-engine-full-4 and spare-top-record-1. ``checks-final`` gave::
+
+    checked 5240 core cycles, 0 with an unknown output
+    power_x: spares: 576 of 576 top cells on VDD/VSS, 450 of 450 engine cells on the engine's VDD/VSS
+    power_x: 59999 cycles checked, 0 with an unknown clamp output, 0 with an unknown top output
+    Flat: func FF, propagated clocks: setup 247.9 ps (TNS 0.0), hold 8.5 ps (TNS 0.0)
+    Flat: shift FF, propagated clocks: setup 922.6 ps (TNS 0.0), hold 10.7 ps (TNS 0.0)
+    Flat: func SS, propagated clocks: setup 46.3 ps (TNS 0.0), hold 27.2 ps (TNS 0.0)
+    Area: core 99.58 x 99.63 um, cells 3847.1 um2, spares 52.5 um2, macros 1351.8 um2, utilization 52.4% without spares, 52.9% with them
+    Area: 40947 logic cells, RVT 38706, LVT 2241, SLVT 0 (0.0%, limit 28%)
+    ir_budget: VDD          0.000   0.965   0.965    1.206
+    ir_budget: VDD_SW       0.405   0.869   1.274    1.593
+    ir_budget: VSS          0.408   0.970   1.378    1.723
+    upf: PASS
+
+(The ``power_x`` spare line is shortened from the UPF check's.) The top's
+40,947 logic cells include its 576 spares and ties. Every standalone SDC
+read back within 0.000 ps of sign-off, and the cluster's views give 133
+timed outputs an early and a late arc at each corner, the early 18.0 to
+310.0 ps ahead at SS. ``make handoff-bad`` failed on all eight bad inputs,
+the engine's fall-edge case among them (``+587.344 ps from cell_rise``).
+
+Before and after
+----------------
+
+Release 1.2's figures are those of its release run (engine-full-13,
+eco-full-3, checks-final-7, handoff-5), release 1.3's those of the runs
+above unless the row names another. Power and leakage are at TT over the
+full-issue window; the SRAMs' views are typical only, so power and drop are
+estimates.
+
+================================== ====================== ======================================
+Figure                             Release 1.2            Release 1.3
+================================== ====================== ======================================
+engine logic cells, floorplan      19,694                 19,694, and 450 spares and ties
+engine spares (ties aside)         none                   400: 50 INVx2, 50 BUFx2, 50 each of
+                                                          NAND2x1, NOR2x1, AND2x2, 25 each of
+                                                          OR2x2, XOR2x1, AOI21x1, OAI21x1,
+                                                          50 SDFHx1
+top logic cells besides spares     38,988                 40,371 (+3.5%, area-final-1.3)
+top spares (ties aside)            none                   512 in 32 groups, the same kinds
+farthest cell from a group         no groups              engine 19.7 µm, top 39.0 µm
+engine utilization, floorplan      52.4%                  52.9% with spares, 52.4% without
+engine setup and hold              +15.5 / +8.8 ps        +22.0 / +8.5 ps
+top setup and hold                 +133.4 / +11.0 ps      +120.6 / +6.5 ps
+flat setup (SS) and hold (FF)      +45.8 / +8.8 ps        +46.3 / +8.5 ps (shift +10.7)
+top hold buffers                   2,152                  3,324 (hold-buffers-1.3)
+cluster power, TT                  173.59 mW              173.99 mW (engine 19.94 mW each)
+top leakage, TT                    12.0 µW                11.44 µW (spare-top-power-1)
+spares' leakage, TT                none                   0.076 µW top, 0.059 µW per engine
+drop VDD / VDD_SW / VSS, sum       0.53 / 1.29 / 1.33%    0.97 / 1.27 / 1.38%
+release run, signoff               120 min 5 s (with ECO) 111 min 59 s
+handoff                            9 min 59 s             10 min 18 s
+================================== ====================== ======================================
+
+The
+spares account for 0.13 µW of the top's and engines' leakage together
+against a change of -0.56 µW at the top, and for no dynamic power, since
+no spare toggles; the rest of the change in power (+0.40 mW) comes with the
+new layouts, mostly the engines' (+0.05 mW each). The top's drop on VDD and
+VSS rose from 0.53 and 0.86% to 0.97%, within its 1.9% budget, and was not
+traced to a cause.
