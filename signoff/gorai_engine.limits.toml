@@ -18,6 +18,7 @@ uncertainty_ns = [0.008, 0.035]
 
 [[goal]]
 figure = "die_area_um2"
+min = 10355
 max = 10356
 
 [limits]

@@ -85,6 +85,7 @@ max = 3300
 
 [[goal]]
 figure = "die_area_um2"
+min = 120412
 max = 120413
 
 [limits]

@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 54000
+
+[timing]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+min = 10355
+max = 10356
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M6"
