@@ -397,7 +397,8 @@ the accesses and clear the bit.
    * - 10
      - the next transform's input is in the data memories
    * - 16
-     - fault: reserved instruction, pattern, C kind or sync event
+     - fault: reserved instruction, pattern, C kind or sync event, or a group
+       operation past stage 5
    * - 17
      - fault: destination that the pattern does not allow
    * - 18
@@ -407,7 +408,9 @@ the accesses and clear the bit.
 
 A program fault stops the sequencer once the operations ahead of the faulty
 word have finished, and the engine is idle again. The fault bits stay set until
-software writes 1 to them.
+software writes 1 to them. A fault leaves the transform in progress unfinished
+and can hold the other engines, so correct the program and recover with a core
+reset.
 
 Ports and timing
 ----------------

@@ -397,8 +397,9 @@ engine reset   a flop per engine, driven by the power        each engine, synchr
 Both resets assert asynchronously and release at the second edge of their
 own clock. Every other flop has a synchronous reset, so keep both clocks
 running while a reset is held. The testbench holds both for four ``ring_clk``
-cycles. ``pwr_req`` is a flop, and it is 1 from the first ``ring_clk`` edge
-of a core reset.
+cycles. A pulse of at least one cycle of its own clock resets the whole
+domain, the core reset's copy on ``ring_clk`` included. ``pwr_req`` is a flop,
+and it is 1 from the first ``ring_clk`` edge of a core reset.
 
 At SoC power-up, start both clocks, assert both resets and release them in
 either order. On the release of ``core_rst_n`` the sequencer starts in

@@ -273,7 +273,9 @@ its 1,024 result beats at the east edge instead of sending them. CTRL.ABORT
 reads 1 until the last zero beat has been inserted, and ``s_in_ready`` then
 rises again under the rules above. TRANSFORMS.DROPPED counts the dropped
 transform. If no transform is partly received, an abort does nothing and
-CTRL.ABORT clears within three cycles.
+CTRL.ABORT clears within three cycles. An abort never drops a complete
+transform: if the beats taken before ``s_in_ready`` falls complete it, the
+abort does nothing.
 
 Result output
 -------------
@@ -290,8 +292,8 @@ next.
 ``r_out_valid`` and ``r_out_data`` come from a two-entry register at the east
 edge, and ``r_out_ready`` goes to a flop there. You can hold ``r_out_ready`` at
 0 for as long as you like, and no beat is lost or repeated. With
-``r_out_ready`` held at 1 the port sends one beat per cycle while results are
-available.
+``r_out_ready`` held at 1 the port sends one beat per cycle while the result
+output holds results (its two-entry register and four-entry FIFO).
 
 The result output counts transforms: TRANSFORMS.DELIVERED rises when the
 1,024th beat of a transform leaves the port. A beat that reaches the east end
@@ -380,7 +382,8 @@ Blocked stations
 
 While the engines are off, or being powered off or on, the power sequencer
 holds every engine station's block flag. A blocked station answers each new
-access to its engine at once with status 1 and never touches the engine. An
+access to its engine at once with status 1 and never touches the engine.
+Status 2 for address bits 15:12 not 0 takes precedence, as in a broadcast. An
 access that was already in progress when the flag rose completes normally,
 and only then does the station acknowledge the block. The cluster station is
 never blocked.
@@ -389,7 +392,8 @@ Cluster control registers (station 8)
 -------------------------------------
 
 Addresses are word addresses. Every access is 32 bits. An address that is
-not in the table returns status 2 and has no effect.
+not in the table returns status 2 and has no effect. A write to a read-only
+register returns status 0 and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +450,7 @@ CTRL
    * - 3
      - ABORT
      - Write 1 to abort a partial transform. Reads 1 until the abort is done.
+       A write of 1 while ABORT reads 1 has no further effect.
    * - 31:4
      -
      - read 0, writes ignored
@@ -990,5 +995,8 @@ Where requests meet
      - the partial transform is padded and dropped, then the power-off runs
    * - a power-on request during power-off, or the reverse
      - held, and run after the current sequence ends
+   * - POWER_ON and POWER_OFF in one CTRL write
+     - each follows its rule for the current state, so from ON the cluster
+       powers off and from OFF it powers on
    * - a CTRL write of RUN = 1 outside state ON
      - ignored, RUN stays 0

@@ -639,8 +639,12 @@ The specification allows 3% static drop at 1.25 times the peak workload, which
 is 2.4% at the peak itself. That is shared as 0.5% inside the engine and 1.9%
 in the top, for each rail and for VSS. The peak is the full-issue window above,
 not the run's average, and the power analysis takes its activity from that
-window of the testbench's workload run. Each SRAM is taken at 2.5 mW, 80 mW for
-the 32 (estimate).
+window of the testbench's workload run. The analysis takes each SRAM's typical
+library power at that activity, about 2.4 mW for the bank and program SRAMs
+and 4.8 mW for each data memory, 14.4 mW an engine (estimate). With every SRAM
+at the specification's 2.5 mW instead, the engine's worst drop (0.41% at the
+program SRAM, run engine-full-14) would be at most 0.43%, because the drop is
+linear in the currents and no SRAM's current rises by more than 2.5/2.4.
 
 Clocking
 --------
@@ -848,4 +852,4 @@ Known risks
   point a bump, VDD_SW dropped 6.12% (run top-full-2); the pad-wide feed and
   the denser straps over the engines above took it to 0.87% (run top-ir-2).
 - The SRAMs have only abstract and typical views, so the outline, the one-cycle
-  SRAM access and the 2.5 mW per SRAM are estimates.
+  SRAM access and the SRAMs' power are estimates.

@@ -24,7 +24,9 @@ BEATS = POINTS // 2
 
 # Error bound per output component, for inputs of magnitude up to 32767. The
 # twiddle scale of 32767 loses 2^-16 of gain a stage, so the bound grows with
-# the output magnitude (11 stages give 1/5958, bounded by 1/4096).
+# the output magnitude (11 stages give 1/5958, bounded by 1/4096). The rms
+# bound holds for the self-check's full-scale stimulus sets below, not for
+# every input.
 ERROR_BOUND_LSB = 3.0
 ERROR_BOUND_GAIN = 1.0 / 4096
 ERROR_BOUND_RMS = 0.5
