@@ -5,31 +5,18 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set site_width 0.054
 
-# Sum the cell area with every flop at the size of its scan twin, and the macros
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set twin [regsub {^DFF([HL])QNx([0-9])} [$master getName] {SDF\1x\2}]
-    if {$twin ne [$master getName]} {
-        set master [[ord::get_db] findMaster $twin]
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
+# Draw the outline frozen at RTL freeze, the core inside the margin on whole
+# sites and rows
+set sites [expr {($die_width - 2 * $core_margin) / $site_width}]
+set rows [expr {($die_height - 2 * $core_margin) / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "Floorplan: the frozen die %.3f x %.3f um leaves a core of %.3f sites by %.3f rows, not whole ones" \
+        $die_width $die_height $sites $rows]
 }
-
-# Size a square core for the target utilization, on whole rows and sites
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um at %.0f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+set core_width [expr {round($sites) * $site_width}]
+set core_height [expr {round($rows) * $row_height}]
+puts [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um, %d sites by %d rows" \
+    $die_width $die_height $core_width $core_height [expr {round($sites)}] [expr {round($rows)}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

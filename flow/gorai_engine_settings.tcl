@@ -1,8 +1,12 @@
 # Engine layout settings
 
-# Floorplan
-set utilization 0.52
+# Floorplan: the outline frozen at RTL freeze, which the netlist must fit at
+# no more than the utilization target plus its tolerance
+set die_width 101.736
+set die_height 101.790
 set core_margin 1.08
+set utilization 0.52
+set utilization_tolerance 0.01
 set site asap7sc7p5t
 set pin_edge bottom
 set pin_layers_horizontal M4

@@ -5,19 +5,29 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 set site_width 0.054
 
-# Size the die from the engine outline: four engines and three channels
-# across, two engines and the spine high
+# Draw the die frozen at RTL freeze, the core inside the margin on whole
+# sites and rows
+set sites [expr {($die_width - 2 * $edge_margin) / $site_width}]
+set rows [expr {($die_height - 2 * $edge_margin) / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error [format "Floorplan: the frozen die %.3f x %.3f um leaves a core of %.3f sites by %.3f rows, not whole ones" \
+        $die_width $die_height $sites $rows]
+}
+set core_width [expr {round($sites) * $site_width}]
+set core_height [expr {round($rows) * $row_height}]
+
+# Fit four engines and three channels across, two engines and the spine high
 set engine_master [[ord::get_db] findMaster gorai_engine]
 set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
 set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
-set core_width [expr {4 * $engine_width + 3 * $channel}]
-set core_height [expr {2 * $engine_height + $spine_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $edge_margin}]
-set die_height [expr {$core_height + 2 * $edge_margin}]
-puts [format "Outline: engine %.2f x %.2f um, die %.2f x %.2f um" \
-    $engine_width $engine_height $die_width $die_height]
+set needed_width [expr {4 * $engine_width + 3 * $channel}]
+set needed_height [expr {2 * $engine_height + $spine_height}]
+if {round($needed_width * $dbu) > round($core_width * $dbu) || round($needed_height * $dbu) > round($core_height * $dbu)} {
+    error [format "Floorplan: engines of %.3f x %.3f um need a core of %.3f x %.3f um, more than the frozen %.3f x %.3f um" \
+        $engine_width $engine_height $needed_width $needed_height $core_width $core_height]
+}
+puts [format "Outline: engine %.3f x %.3f um, die %.3f x %.3f um, core %.3f x %.3f um" \
+    $engine_width $engine_height $die_width $die_height $core_width $core_height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $edge_margin $edge_margin [expr {$edge_margin + $core_width}] [expr {$edge_margin + $core_height}]]

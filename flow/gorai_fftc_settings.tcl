@@ -1,6 +1,9 @@
 # Cluster top layout settings
 
-# Floorplan: two rows of four engines around the spine
+# Floorplan: the die frozen at RTL freeze, two rows of four engines around
+# the spine
+set die_width 441.558
+set die_height 272.700
 set site asap7sc7p5t
 set engine_rows {{0 1 2 3} {4 5 6 7}}
 set channel 8.64
