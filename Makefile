@@ -44,7 +44,7 @@ ENGINE_VIEWS := $(ENGINE)/views
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LAYOUT_DONT_USE
 
 .PHONY: synth-engine place-engine route-engine gds-engine views-engine synth-top place-top route-top gds-top \
-    bench-top signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan check-scan-out-bad pictures clean-engine clean-top deps
+    bench-top signoff-engine signoff-top signoff report-place ci-flow equiv-engine early check-floorplan check-floorplan-bad check-scan-out-bad pictures clean-engine clean-top deps
 
 # Python packages of the scripts
 deps:
@@ -294,6 +294,12 @@ check_floorplan = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SETTINGS=$(2) LIMITS=signof
 check-floorplan: $(ENGINE)/3_place.odb $(TOP)/3_place.odb
 	$(call check_floorplan,gorai_engine,flow/gorai_engine_settings.tcl)
 	MACRO_LEFS="$(MACRO_LEFS) $(ENGINE_VIEWS)/gorai_engine.lef" $(call check_floorplan,gorai_fftc,flow/gorai_fftc_settings.tcl)
+
+# The floorplan check on the engine with bad settings, and the engine's
+# floorplan stage in a frozen die too small for its netlist; each must fail
+check-floorplan-bad: $(ENGINE)/3_place.odb
+	LAYOUT="$(LAYOUT)" CELL_LIBS="$(call cell_libs,SS)" ENGINE=$(ENGINE) OUT=$(BUILD)/checks/floorplan_bad \
+	scripts/check_floorplan_bad.sh
 
 # Placed layout pictures, reduced to a small palette
 picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2).full.png openroad -exit -no_init flow/picture.tcl && \

@@ -3,8 +3,8 @@
 # The Makefile includes this file last. `make ci` runs the testbench, coverage
 # and mutants at both levels beside the engine's flow through placement, its
 # equivalence check, the early constraint checks of both levels and the
-# floorplan and scan target check, and the flat parasitics' stitcher on its
-# good and bad inputs.
+# floorplan and scan target check with its bad inputs, and the flat
+# parasitics' stitcher on its good and bad inputs.
 
 CI := $(BUILD)/ci
 CI_JOBS ?= 6
@@ -32,7 +32,7 @@ ci-layout:
 	signoff run signoff/gorai_engine.toml --early $(ENGINE)/3_place.def --out $(CI)/engine_early
 	$(MAKE) ci-early-top
 	$(call check_floorplan,gorai_engine,flow/gorai_engine_settings.tcl)
-	$(MAKE) check-stitch check-stitch-bad
+	$(MAKE) check-floorplan-bad check-stitch check-stitch-bad
 
 # The top is not placed in CI, so its early check reads its synthesized
 # netlist, with the engine as a block of RTL ports and no timing arcs

@@ -29,7 +29,23 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
 
-# Utilization of the floorplan: its cells, taps and macros over the core
+# Outline frozen at RTL freeze
+if {![info exists die_width] || ![info exists die_height]} {
+    lappend faults "no frozen outline (die_width, die_height) in $::env(SETTINGS)"
+} else {
+    puts [format "Check: die %.3f x %.3f um at (%.3f, %.3f), frozen %.3f x %.3f um" \
+        [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] [expr {double([$die xMin]) / $dbu}] \
+        [expr {double([$die yMin]) / $dbu}] $die_width $die_height]
+    if {[$die xMin] != 0 || [$die yMin] != 0 ||
+        [$die dx] != round($die_width * $dbu) || [$die dy] != round($die_height * $dbu)} {
+        lappend faults [format "die %.3f x %.3f um is not the frozen %.3f x %.3f um" \
+            [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] $die_width $die_height]
+    }
+}
+incr checked
+
+# Utilization of the floorplan, its cells, taps and macros over the frozen
+# core, bounded from above
 if {[info exists utilization]} {
     set area 0.0
     set file [open $out/1_floorplan.def]
@@ -43,9 +59,10 @@ if {[info exists utilization]} {
     }
     close $file
     set used [expr {$area / $core_area}]
-    puts [format "Check: floorplan utilization %.1f%%, target %.1f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
-    if {abs($used - $utilization) > 0.01} {
-        lappend faults [format "utilization %.1f%% is not within 1 point of %.1f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+    set limit [expr {$utilization + $utilization_tolerance}]
+    puts [format "Check: floorplan utilization %.1f%%, at most %.1f%%" [expr {100 * $used}] [expr {100 * $limit}]]
+    if {$used > $limit} {
+        lappend faults [format "utilization %.1f%% is above %.1f%%" [expr {100 * $used}] [expr {100 * $limit}]]
     }
     incr checked
 }
