@@ -65,9 +65,9 @@ says so.
        256-point phase 1 and its twiddles do not fit one data memory.
      - medium
      - ``LANES`` is 2. Any other value needs a new mapping, memory plan and
-       review. The first synthesis gave 19,025 cells, and the plan sizes the
-       outline from that count.
-     - run: engine-place-c172638
+       review. The outline frozen at RTL freeze was sized from the two-lane
+       netlist of 19,730 cells.
+     - run: engine-place-c172638; run: engine-full-3
    * - R5. Power-off in mid-transform deadlocks
      - The request arrives after beat 600 of 1,024. Input stops at once, no
        lane can finish phase 1 and the drain waits forever.
@@ -137,15 +137,17 @@ says so.
        clocks); run: top-full-7 (the sample ports met at every corner with
        the built tree)
    * - A2. The engine cell ceiling allows more than the outline holds
-     - None. The outline is sized from the measured count at RTL freeze.
+     - None. The outline was sized from the measured netlist at RTL freeze
+       and is fixed since.
      - medium as reported, answered without a change
      - The ceiling stays at twice the estimate because synthesis settings
-       alone move the count by half. The floorplan script holds engine
-       utilization to 52%.
-     - run: engine-place-c172638 (floorplan check passed at 52.3% with the
-       taps); run: checks-final-3 (``check-area`` passes at 52.4% at the
+       alone move the count by half. The engine's floorplan stage stops when
+       the netlist fills more than 53% of the frozen core, and the floorplan
+       check fails on the same bound.
+     - run: checks-final-3 (``check-area`` passes at 52.4% at the
        floorplan, the measure that the specification's 52% sets; placement
-       and routing add repair and clock cells on top)
+       and routing add repair and clock cells on top); run: floorplan-bad-1
+       (the stage stops at 55.0% in a smaller die)
    * - C1. Stage 7 needs the exchange area before the results have left it
      - The results of a transform fill the exchange area at the end of its
        phase 2, and stage 7 of the next transform writes the same words

@@ -60,9 +60,9 @@ and the stage FIFO index all use *p*.
 Engine
 ------
 
-Each engine has two lanes, a sequencer and four SRAMs. Its first synthesis
-gave 19,025 cells (run engine-place-c172638), against the 27,000 of the
-estimate, and the outline under Floorplan is sized from that count. A lane
+Each engine has two lanes, a sequencer and four SRAMs. Its synthesis at RTL
+freeze gave 19,730 cells (run engine-full-3), against the 27,000 of the
+estimate, and the outline under Floorplan was sized from that netlist. A lane
 contains:
 
 - a complex multiply-add C ± A×B on 16-bit I/Q operands with optional
@@ -501,31 +501,54 @@ Floorplan
 ---------
 
 Two rows of four engines face a central spine that runs west to east. The
-south row is mirrored (MX), so every engine's pin edge faces the spine. The
-engine outline comes from the area of its first synthesis (run
-engine-place-c172638) at 52% utilization:
+south row is mirrored (MX), so every engine's pin edge faces the spine.
+
+The outlines are fixed at RTL freeze. The engine die is 101.736 × 101.790 µm
+and the cluster die 441.558 × 272.700 µm, and both are held in the layout
+settings (``flow/gorai_engine_settings.tcl``, ``flow/gorai_fftc_settings.tcl``)
+and in the locked limits as die areas of 10,355 to 10,356 µm² and 120,412 to
+120,413 µm². The floorplan draws them whatever the netlist holds, with the
+core inside the margins on whole sites and rows.
+
+The engine outline was sized from the synthesis at RTL freeze (run
+engine-full-3, 19,730 cells): the area of its cells with every flop at the
+size of its scan twin, and of its macros, at 52% utilization, in a square
+core on whole sites and rows. The current netlist (19,698 cells, run
+outline-frozen-1) gives the same outline by the same sizing:
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - Item
-     - Area
-   * - 19,025 cells, with every flop at the size of its scan twin
-     - 3,646.5 µm²
+     - Area or size
+   * - cells, with every flop at the size of its scan twin
+     - 3,800.8 µm²
    * - two ``fakeregfile_128x64``, 8.36 × 33.6 µm
      - 561.8 µm²
    * - one ``fakeram_256x64``, 16.72 × 42.0 µm
      - 702.2 µm²
    * - one ``fakeram7_64x28``, 14.63 × 6.0 µm
      - 87.8 µm²
-   * - core at 52%, (3,646.5 + 1,351.8) / 0.52
-     - 9,612 µm², 98.06 × 98.28 µm on whole sites and rows
+   * - core at 52%, (3,800.8 + 1,351.8) / 0.52
+     - 9,908.8 µm²
+   * - core width, √9,908.8 = 99.54 µm rounded up to whole 0.054 µm sites
+     - 99.576 µm (1,844 sites)
+   * - core height, 9,908.8 / 99.576 = 99.51 µm rounded up to whole 0.27 µm rows
+     - 99.630 µm (369 rows)
+   * - die, with a 1.08 µm margin on every side
+     - 101.736 × 101.790 µm
 
-With a 1.08 µm margin on every side the engine die is 100.22 × 100.44 µm. The
-plan first sized it from the estimate of 27,000 cells, with a quarter added
-for scan, clock tree and repair, at about 107 µm square. The macro sizes come
-from abstract views, so these figures are estimates.
+The floorplan then reads 52.4%, because the taps add to the cells. The
+macro sizes come from abstract views, so these figures are estimates.
+
+The netlist must fit the frozen core. After the scan swap, the engine's
+floorplan stage adds up its cells, taps and macros, and stops with an error
+when they fill more than 53% of the core, 1 point above the 52% target. The
+floorplan check (``make check-floorplan``) fails when a die differs from the
+settings' figures or the engine's floorplan is above the same bound. The
+spare cells come at placement and are not counted. A netlist that no longer
+fits needs a new outline, and with it new locked limits.
 
 The bank sits next to the pin edge because the spine reaches it, each data
 memory beside its lane, and the program SRAM beside the sequencer. Macro pins
@@ -556,10 +579,14 @@ engines of two lanes, and neither one nor three lanes map (Design review, R4).
 The count follows from that design. No logic is added to approach 233,000,
 and two lanes meet the period with 1,505 cycles against 1,650.
 
-The channels between engines are 8.64 µm, within the specification's 12 µm.
-Four engine outlines and three channels across, and two outlines and the spine
-high, with a 4.32 µm margin on every side and the core rounded up to the
-placement grid, give a die of 435.51 × 270.00 µm (run top-place-c172638).
+The cluster die was sized at RTL freeze from the engine outline. Four
+engines and three channels of 8.64 µm across need 432.864 µm, which the
+sizing rounded up to 432.918 µm (8,017 sites). Two engines and the spine high
+need 264.060 µm (978 rows). A 4.32 µm margin on every side gives the die of
+441.558 × 272.700 µm. The cluster's floorplan stops with an error when the
+engines, channels and spine no longer fit its frozen core. The engines are
+placed on the top's tracks, so the channels measure 8.57 to 8.71 µm (run
+project-checks-1), within the specification's 12 µm.
 
 .. list-table::
    :header-rows: 1

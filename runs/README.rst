@@ -190,6 +190,11 @@ top-full-10          sign-off        +0.121   0        +0.007    0         0    
 checks-final-8       project checks  +0.046   0        +0.009    not run   not run   every check passed
 handoff-6            hand-off views  not run  not run  not run   not run   not run   45 files, 611 MB
 handoff-bad-6        hand-off views  not run  not run  not run   not run   not run   8 bad inputs failed
+outline-base         placement       +0.058   0        -0.009    not run   not run   engine; top +0.073 ns
+outline-frozen-1     placement       +0.058   0        -0.009    not run   not run   DEFs equal outline-base
+floorplan-check-2    project checks  not run  not run  not run   not run   not run   both levels PASS
+floorplan-bad-1      project checks  not run  not run  not run   not run   not run   3 bad inputs failed
+outline-early-1      early checks    not run  not run  not run   not run   not run   5 groups PASS each
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -238,7 +243,9 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``scan-out-bad-1``, ``checks-placed-1``, ``ci-layout-1``,
 ``floorplan-check-1``, ``spares-1.3``, ``spares-bad-1``, ``area-final-1.3``,
 ``hold-buffers-1.3``, and the release run's ``engine-full-14``,
-``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``). ``gorai_engine_spares.png`` and
+``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``)
+and ``frozen-outline.rst`` (runs ``outline-base``, ``outline-frozen-1``,
+``floorplan-check-2``, ``floorplan-bad-1`` and ``outline-early-1``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
