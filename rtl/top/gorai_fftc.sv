@@ -126,6 +126,7 @@ module gorai_fftc (
   logic [ENGINES-1:0][63:0] smb_req_wdata;
   logic [ENGINES-1:0]       smb_rsp_valid;
   logic [ENGINES-1:0][63:0] smb_rsp_rdata;
+  logic                     bank_response_mismatch;
   logic                     bank_response_error;
 
   // Register ring by station
@@ -373,8 +374,13 @@ module gorai_fftc (
     .smb_req_wdata    (smb_req_wdata),
     .smb_rsp_valid    (smb_rsp_valid),
     .smb_rsp_rdata    (smb_rsp_rdata),
-    .response_error   (bank_response_error)
+    .response_error   (bank_response_mismatch)
   );
+
+  // Judge the bank answers only while the clamps pass them
+  // A power-off whose drain RUN 0 ends closes the clamps with bank reads in
+  // flight, and the clamps then force their answers to 0.
+  assign bank_response_error = bank_response_mismatch && pass;
 
   // Register ring on ring_clk
   gorai_ring_input u_ring_input (
