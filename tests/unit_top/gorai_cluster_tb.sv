@@ -771,6 +771,243 @@ module gorai_cluster_tb;
     end
   endtask
 
+  // Real engines: program, twiddles and one golden transform
+  localparam int PROGRAM_WORDS = 64;
+  localparam int TWIDDLES = 96;
+  localparam int PHASE1_TWIDDLES = 32;
+  localparam int TWIDDLE_SLOT = 128;
+  localparam logic [15:0] LANE_SLOT_BASE [2] = '{16'h0400, 16'h0500};
+  localparam int STATE_DRAIN = 6;
+
+  logic [27:0] program_words [PROGRAM_WORDS];
+  logic [31:0] twiddle_slots [8 * 2 * TWIDDLES];
+  logic [63:0] case_in [BEATS];
+  logic [63:0] case_out [BEATS];
+
+  task automatic read_engine_files();
+    program_words[PROGRAM_WORDS - 1] = 'x;
+    twiddle_slots[8 * 2 * TWIDDLES - 1] = 'x;
+    case_in[BEATS - 1] = 'x;
+    case_out[BEATS - 1] = 'x;
+    $readmemh("tests/cases/program.hex", program_words);
+    $readmemh("tests/cases/twiddles.hex", twiddle_slots);
+    $readmemh("tests/cases/transform_random_full_in.hex", case_in);
+    $readmemh("tests/cases/transform_random_full_out.hex", case_out);
+    if ($isunknown(program_words[PROGRAM_WORDS - 1]) || $isunknown(twiddle_slots[8 * 2 * TWIDDLES - 1])
+        || $isunknown(case_in[BEATS - 1]) || $isunknown(case_out[BEATS - 1])) begin
+      $display("ERROR a program, twiddle or transform file is missing or short");
+      errors++;
+    end
+  endtask
+
+  function automatic logic [31:0] twiddle(input int position, input int lane, input int slot);
+    return twiddle_slots[position * 2 * TWIDDLES + lane * TWIDDLES + slot];
+  endfunction
+
+  // Queue a ring write without waiting for its answer
+  int writes_posted = 0;
+
+  task automatic post_write(input int station, input logic [15:0] addr, input logic [31:0] data);
+    ring_queue.push_back({2'd1, 2'd0, 4'(station), 8'(ring_tag), addr, data});
+    ring_tag++;
+    writes_posted++;
+  endtask
+
+  // Load the program and twiddles into every engine, then read some back
+  task automatic load_engines();
+    int guard;
+    ring_received.delete();
+    writes_posted = 0;
+    for (int w = 0; w < PROGRAM_WORDS; w++) begin
+      post_write(15, 16'(w), {4'h0, program_words[w]});
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < PHASE1_TWIDDLES; n++) begin
+        post_write(15, LANE_SLOT_BASE[lane] + 16'(TWIDDLE_SLOT + n), twiddle(0, lane, n));
+      end
+    end
+
+    // Send each round from station 7 down, so all stations work at once
+    for (int n = PHASE1_TWIDDLES; n < TWIDDLES; n++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int e = 7; e >= 0; e--) begin
+          post_write(e, LANE_SLOT_BASE[lane] + 16'(TWIDDLE_SLOT + n),
+                     twiddle(int'(POSITIONS[3 * e +: 3]), lane, n));
+        end
+      end
+    end
+    guard = 0;
+    while ((ring_received.size() < writes_posted) && (guard < 100000)) begin
+      @(posedge ring_clk);
+      guard++;
+    end
+    if (ring_received.size() != writes_posted) begin
+      $display("ERROR %0d of %0d load writes answered", ring_received.size(), writes_posted);
+      errors++;
+    end
+    while (ring_received.size() != 0) begin
+      logic [63:0] answer;
+      answer = ring_received.pop_front();
+      if (answer[63:62] != 2'd2 || answer[61:60] != 2'd0) begin
+        $display("ERROR load write answered %h", answer);
+        errors++;
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      expect_read(e, 16'h0002, {4'h0, program_words[2]});
+      expect_read(e, LANE_SLOT_BASE[1] + 16'(TWIDDLE_SLOT + TWIDDLES - 1),
+                  twiddle(int'(POSITIONS[3 * e +: 3]), 1, TWIDDLES - 1));
+    end
+  endtask
+
+  // Queue the golden transform, with or without its results
+  task automatic send_case(input bit expect_results);
+    for (int b = 0; b < BEATS; b++) begin
+      source_queue.push_back(case_in[b]);
+      if (expect_results) begin
+        expected.push_back(case_out[b]);
+      end
+    end
+  endtask
+
+  task automatic poll_power_state(input int state, input int limit);
+    logic [31:0] data;
+    logic [1:0]  status;
+    int          polls;
+    polls = 0;
+    reg_read(8, 16'h0001, data, status);
+    while ((data[3:0] != 4'(state)) && (polls < limit)) begin
+      reg_read(8, 16'h0001, data, status);
+      polls++;
+    end
+    if (data[3:0] != 4'(state)) begin
+      $display("ERROR STATUS %h, expected power state %0d", data, state);
+      errors++;
+    end
+  endtask
+
+  // Bank reads whose answers are due after the clamps close
+  logic [7:0] reads_pending;
+  int         reads_cut = 0;
+  logic       isolation_before = 1'b1;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_reads
+    assign reads_pending[b] = dut.u_crossbar.g_bank[b].u_port.read_stage1
+                            || dut.u_crossbar.g_bank[b].u_port.read_stage2
+                            || (dut.smb_req_valid[b] && !dut.smb_req_write[b]);
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.isolation && !isolation_before) begin
+      reads_cut <= $countones(reads_pending);
+    end
+    isolation_before <= dut.isolation;
+  end
+
+  // Power-offs whose drain RUN 0 ends, with the engines reading the banks
+  task automatic test_drain_cut();
+    int          waits [7] = '{0, 40, 333, 790, 1234, 1650, 2000};
+    int          cut_total;
+    int          beats_start;
+    int          beats_before;
+    int          delivered;
+    logic [31:0] data;
+    logic [1:0]  status;
+    $display("cluster: power-offs whose drain RUN 0 ends, then one exact transform");
+    read_engine_files();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    #1.3;
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_power_state(STATE_ON, 5000);
+    rail_may_drop = 1'b1;
+    cut_total = 0;
+
+    foreach (waits[i]) begin
+      load_engines();
+      write_ok(8, 16'h0000, 32'h1);
+
+      // Three transforms against a stalled output
+      sink_percent = 0;
+      beats_start = beats_taken;
+      for (int t = 0; t < 3; t++) begin
+        send_case(1'b1);
+      end
+      for (int cycle = 0; (beats_taken < beats_start + BEATS + 300) && (cycle < 20000); cycle++) begin
+        @(posedge core_clk);
+      end
+      write_ok(8, 16'h0000, 32'h3);
+      for (int cycle = 0; (beats_taken < beats_start + 2 * BEATS) && (cycle < 20000); cycle++) begin
+        @(posedge core_clk);
+      end
+      repeat (20) @(posedge core_clk);
+      if (power_state() != STATE_DRAIN || s_in_ready || beats_taken != beats_start + 2 * BEATS) begin
+        $display("ERROR power-off %0d: state %0d, s_in_ready %b, %0d beats taken", i, power_state(),
+                 s_in_ready, beats_taken - beats_start);
+        errors++;
+      end
+
+      // Release the output and clear RUN after the wait
+      repeat (waits[i]) @(posedge core_clk);
+      reads_cut = -1;
+      beats_before = beats_out;
+      sink_percent = 100;
+      write_ok(8, 16'h0000, 32'h0);
+      poll_power_state(STATE_OFF, 200);
+      reg_read(8, 16'h0002, data, status);
+      $display("cluster: power-off %0d after %0d cycles in DRAIN: %0d bank reads cut, %0d beats out, ERRORS %h",
+               i, waits[i], reads_cut, beats_out - beats_before, data);
+      if (status != 2'd0 || data != 32'h0) begin
+        $display("ERROR power-off %0d after %0d cycles in DRAIN: ERRORS %h, status %0d", i, waits[i], data, status);
+        errors++;
+        write_ok(8, 16'h0002, 32'h0000_0700);
+      end
+      cut_total += (reads_cut > 0) ? reads_cut : 0;
+
+      // Forget the lost transforms and power on
+      source_queue.delete();
+      expected.delete();
+      write_ok(8, 16'h0000, 32'h4);
+      poll_power_state(STATE_ON, 200);
+    end
+    if (cut_total == 0) begin
+      $display("ERROR no power-off cut a bank read in flight");
+      errors++;
+    end
+
+    // One transform after the last power-on must be exact
+    load_engines();
+    reg_read(8, 16'h0003, data, status);
+    delivered = int'(data[15:0]);
+    write_ok(8, 16'h0000, 32'h1);
+    send_case(1'b1);
+    wait_results_out();
+    repeat (20) @(posedge core_clk);
+    expect_read(8, 16'h0003, {16'h0, 16'(delivered + 1)});
+    expect_read(8, 16'h0002, 32'h0);
+    $display("cluster: %0d result beats after the power-offs checked", BEATS);
+
+    // A bank that drops a read answer while the engines are on still sets BANK_RESPONSE
+    sink_percent = 0;
+    send_case(1'b0);
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (dut.u_crossbar.g_bank[2].u_port.read_stage2 !== 1'b1);
+    force dut.u_engine_1.smb_rsp_valid = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+    release dut.u_engine_1.smb_rsp_valid;
+    reg_read(8, 16'h0002, data, status);
+    $display("cluster: ERRORS %h after bank 2 dropped a read answer with the engines on", data);
+    if (status != 2'd0 || data != 32'h0000_0200) begin
+      $display("ERROR dropped bank answer: ERRORS %h, status %0d, expected BANK_RESPONSE alone", data, status);
+      errors++;
+    end
+  endtask
+
   initial begin
     s_in_valid = 1'b0;
     s_in_data = '0;
@@ -791,6 +1028,7 @@ module gorai_cluster_tb;
       "core_reset": test_core_reset();
       "scan": test_scan();
       "engine": test_engine();
+      "drain_cut": test_drain_cut();
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;
