@@ -514,7 +514,7 @@ ERRORS
    * - 9
      - BANK_RESPONSE
      - a bank's ``smb_rsp_valid`` differed from the read the crossbar
-       expected in that cycle. Write 1 to clear.
+       expected in that cycle while the clamps were open. Write 1 to clear.
    * - 10
      - RESULT_LAST
      - the last flag from chain position 7 was not on the 1,024th result
@@ -959,11 +959,15 @@ returns the new data, and if the read is granted first it returns the old data.
 Two writes to one word leave the data of the one granted last. Requests of a
 single master to one word take effect in its own order.
 
-The power sequencer powers the engines off only after their traffic has
-stopped, and all engines share one switched domain, so in functional operation
-a request can never target an engine that is off. The sample input, the stage
-FIFOs, the crossbar and the result output (except its counters) are reset with
-the engines, so that both sides start empty after every power-on.
+After a full drain the engines' traffic has stopped when the power sequencer
+isolates them. A drain that RUN 0 ends isolates them with bank reads in
+flight. Those reads are lost with the transforms, and because the clamps are
+closed when their answers are due, they do not set BANK_RESPONSE. The sample
+input, the stage FIFOs, the crossbar and the result output (except its
+counters) are reset with the engines, two cycles after isolation and long
+before the rail falls, so that both sides start empty after every power-on.
+All engines share one switched domain, so in functional operation a request
+can never target an engine that is off.
 
 Where requests meet
 -------------------
