@@ -69,8 +69,10 @@ set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tile 60
 set spare_reach 40
 
-# Scan: four chains on the core clock and two on the ring clock, numbered as
-# the scan ports
+# Scan: six chains balanced over both clocks, numbered as the scan ports and
+# grouped by the clock that their ports are timed on. The ring clock has too
+# few flops for its two chains, so each takes a band of core flops in its
+# middle and still starts and ends on ring flops.
 set scan_chains {core_clk {32 33 34 35} ring_clk {36 37}}
 set sync_first_stage {*.stage1$*}
 
