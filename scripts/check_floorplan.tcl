@@ -164,8 +164,9 @@ foreach inst [$block getInsts] {
 incr checked
 
 # Scan chains: each from its scan input to its scan output, through the
-# top's scan output clamps, balanced, every scan flop in one chain, none
-# ending on a synchronizer's first stage
+# top's scan output clamps, balanced over the level, starting and ending on
+# flops of the clock that its ports are timed on, every scan flop in one
+# chain, none ending on a synchronizer's first stage
 proc reached {net} {
     set found {}
     set nets [list $net]
@@ -188,8 +189,37 @@ proc reached {net} {
     }
     return $found
 }
+
+# Name the clock port behind a flop, through buffers and clock gates
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
 set in_chain 0
 set lengths {}
+set joins 0
 foreach {clock ports} $scan_chains {
     foreach index $ports {
         set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -202,7 +232,15 @@ foreach {clock ports} $scan_chains {
                 break
             }
             incr length
-            set last [$block findInst [lindex $next 0]]
+            set flop [$block findInst [lindex $next 0]]
+            set flop_clock [clock_port $flop]
+            if {$last eq ""} {
+                set first_clock $flop_clock
+            } elseif {$flop_clock ne $last_clock} {
+                incr joins
+            }
+            set last $flop
+            set last_clock $flop_clock
             set net [[$last findITerm QN] getNet]
         }
         set names [lmap end $ends {expr {[string match *BTerm* $end] ? [$end getName] : ""}}]
@@ -212,8 +250,11 @@ foreach {clock ports} $scan_chains {
         if {$last ne "" && [string match $sync_first_stage [$last getName]]} {
             lappend faults "chain $index ends on the synchronizer stage [$last getName]"
         }
-        puts "Check: chain $index on $clock, $length flops"
-        dict lappend lengths $clock $length
+        if {$last ne "" && ($first_clock ne $clock || $last_clock ne $clock)} {
+            lappend faults "chain $index starts on $first_clock and ends on $last_clock, its ports are on $clock"
+        }
+        puts "Check: chain $index, ports on $clock, $length flops"
+        lappend lengths $length
         incr in_chain $length
     }
 }
@@ -231,14 +272,12 @@ foreach inst [$block getInsts] {
         incr scan_flops
     }
 }
-puts "Check: $scan_flops scan flops for the chains, $spare_flops spare flops left out"
+puts "Check: $scan_flops scan flops for the chains, $spare_flops spare flops left out, $joins joins between clocks"
 if {$in_chain != $scan_flops} {
     lappend faults "$in_chain flops in chains, $scan_flops scan flops in the design besides the spares"
 }
-dict for {clock counts} $lengths {
-    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 2} {
-        lappend faults "chains on $clock are not balanced: $counts"
-    }
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+    lappend faults "chains are not balanced: $lengths"
 }
 incr checked
 
