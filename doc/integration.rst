@@ -413,24 +413,38 @@ and leaves the engines running.
 Scan
 ----
 
-Each engine has four chains on ``core_clk``, and the top has four on
-``core_clk`` and two on ``ring_clk``. The engines' chains go to the cluster's
-ports through their clamps, with no top flop added, and each of the top's
-chains through an AND gate enabled by ``scan_mode`` next to its port
-(``scan_out_clamp_32`` to ``scan_out_clamp_37``, placed by the scan stitch). The lengths and the
-inverted outputs come from the scan check of run checks-final-4, and they can
-change with each layout, because the chains are stitched by place.
+Each engine has four chains on ``core_clk``. The top has six chains of its
+own, balanced over both its clocks. Chains 32 to 35 hold ``core_clk`` flops
+alone. Chains 36 and 37 start and end on ``ring_clk`` flops, on which their
+ports are timed, and each carries a band of ``core_clk`` flops in its middle,
+so the top's chains cross between the clocks at four joins. The joins are
+plain shift paths from flop to flop, timed with the one ``scan_clk`` that you
+apply to both clock ports in shift (`Clocks`_). The engines' chains go to the
+cluster's ports through their clamps, with no top flop added, and each of the
+top's chains through an AND gate enabled by ``scan_mode`` next to its port
+(``scan_out_clamp_32`` to ``scan_out_clamp_37``, placed by the scan stitch).
 
-======================================= ====================== ===================== ===============
-Ports                                   Chain                  Flops                 ``scan_out``
-======================================= ====================== ===================== ===============
-``scan_in[4e+k]``, ``scan_out[4e+k]``   engine *e*, chain *k*  1,497 for *k* = 0,    inverted for
-                                                               1,498 for *k* = 1 to  *k* = 0
-                                                               3
-``scan_in[35:32]``, ``scan_out[35:32]`` top, ``core_clk``      2,232 each            true
-``scan_in[36]``, ``scan_out[36]``       top, ``ring_clk``      391                   inverted
-``scan_in[37]``, ``scan_out[37]``       top, ``ring_clk``      392                   true
-======================================= ====================== ===================== ===============
+The lengths and the inverted outputs below come from the scan check of run
+scan-place-1, on the placed layouts of both levels. They can change with each
+layout, because the chains are stitched by place, but the top's chains stay
+within 2 flops of each other. The longest chain of the cluster, 1,619 flops,
+sets the number of shift cycles of a pattern.
+
+======================================= ========================= ===================== ===============
+Ports                                   Chain                     Flops                 ``scan_out``
+======================================= ========================= ===================== ===============
+``scan_in[4e+k]``, ``scan_out[4e+k]``   engine *e*, chain *k*     1,497 for *k* = 0,    inverted for
+                                                                  1,498 for *k* = 1 to  *k* = 0
+                                                                  3
+``scan_in[32]``, ``scan_out[32]``       top, ``core_clk``         1,618                 true
+``scan_in[33]``, ``scan_out[33]``       top, ``core_clk``         1,619                 inverted
+``scan_in[34]``, ``scan_out[34]``       top, ``core_clk``         1,618                 true
+``scan_in[35]``, ``scan_out[35]``       top, ``core_clk``         1,619                 inverted
+``scan_in[36]``, ``scan_out[36]``       top, ``ring_clk`` ends,   1,618                 true
+                                        1,227 ``core_clk`` flops
+``scan_in[37]``, ``scan_out[37]``       top, ``ring_clk`` ends,   1,619                 inverted
+                                        1,227 ``core_clk`` flops
+======================================= ========================= ===================== ===============
 
 Hold ``scan_mode`` at 1 for a whole test session and at 0 in function.
 While it is 1, every clamp passes and ``pwr_req`` is 1, whatever the

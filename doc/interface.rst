@@ -661,7 +661,8 @@ The engine outputs pass through clamps of their own, which pass only while
 ``scan_mode`` is 1, so ``scan_out[31:0]`` is 0 in functional operation.
 ``scan_in[35:32]`` and
 ``scan_out[35:32]`` are the top's four ``core_clk`` chains and
-``scan_in[37:36]`` and ``scan_out[37:36]`` its two ``ring_clk`` chains. The
+``scan_in[37:36]`` and ``scan_out[37:36]`` its two chains that start and end
+on ``ring_clk`` flops, with ``core_clk`` flops in their middle. The
 top's chains are stitched after synthesis, so in the RTL these inputs are not
 read and these outputs are 0. In the netlist each top chain ends on its
 ``scan_out`` port through an AND gate of its own, enabled by ``scan_mode``

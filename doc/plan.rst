@@ -697,10 +697,15 @@ Scan
 ----
 
 Full scan with clock gating. Each engine has four balanced chains, brought to
-top ports. The top has four chains on ``core_clk`` and two on ``ring_clk``,
-so ``scan_in`` and ``scan_out`` are 38 bits. No chain ends on a
-synchronizer's first stage. While ``scan_mode`` is 1 the clamps are held open
-and ``pwr_req`` high, so shift and capture keep both rails up.
+top ports. The top has six chains, balanced over both its clocks, so
+``scan_in`` and ``scan_out`` are 38 bits. The ``ring_clk`` flops fill only
+about a quarter of two such chains, so chains 36 and 37 start and end on
+``ring_clk`` flops, on which their ports are timed, and carry a band of
+``core_clk`` flops in the middle. In shift one clock drives both trees, so
+these four joins are ordinary shift paths and need no lock-up latch. No
+chain ends on a synchronizer's first stage. While ``scan_mode`` is 1 the
+clamps are held open and ``pwr_req`` high, so shift and capture keep both
+rails up.
 
 The engines' 32 scan outputs have clamps of their own, which pass only while
 ``scan_mode`` is 1. The stitching orders flops by place after global

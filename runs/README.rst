@@ -190,6 +190,9 @@ top-full-10          sign-off        +0.121   0        +0.007    0         0    
 checks-final-8       project checks  +0.046   0        +0.009    not run   not run   every check passed
 handoff-6            hand-off views  not run  not run  not run   not run   not run   45 files, 611 MB
 handoff-bad-6        hand-off views  not run  not run  not run   not run   not run   8 bad inputs failed
+scan-base-1          GDS             +0.111   0        +0.008    not read  0         top chains 2,232 long
+scan-place-1         GDS             +0.125   0        +0.007    not read  0         top chains 1,619 long
+scan-bad-1           project checks  not run  not run  not run   not run   not run   7 bad inputs failed
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -238,7 +241,9 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``scan-out-bad-1``, ``checks-placed-1``, ``ci-layout-1``,
 ``floorplan-check-1``, ``spares-1.3``, ``spares-bad-1``, ``area-final-1.3``,
 ``hold-buffers-1.3``, and the release run's ``engine-full-14``,
-``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``). ``gorai_engine_spares.png`` and
+``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``) and
+``scan-balance.rst`` (runs ``scan-base-1``, ``scan-place-1`` and
+``scan-bad-1``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
