@@ -195,6 +195,9 @@ outline-frozen-1     placement       +0.058   0        -0.009    not run   not r
 floorplan-check-2    project checks  not run  not run  not run   not run   not run   both levels PASS
 floorplan-bad-1      project checks  not run  not run  not run   not run   not run   3 bad inputs failed
 outline-early-1      early checks    not run  not run  not run   not run   not run   5 groups PASS each
+scan-base-1          GDS             +0.111   0        +0.008    not read  0         top chains 2,232 long
+scan-place-1         GDS             +0.125   0        +0.007    not read  0         top chains 1,619 long
+scan-bad-1           project checks  not run  not run  not run   not run   not run   7 bad inputs failed
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -243,9 +246,11 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``scan-out-bad-1``, ``checks-placed-1``, ``ci-layout-1``,
 ``floorplan-check-1``, ``spares-1.3``, ``spares-bad-1``, ``area-final-1.3``,
 ``hold-buffers-1.3``, and the release run's ``engine-full-14``,
-``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``)
-and ``frozen-outline.rst`` (runs ``outline-base``, ``outline-frozen-1``,
-``floorplan-check-2``, ``floorplan-bad-1`` and ``outline-early-1``). ``gorai_engine_spares.png`` and
+``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``),
+``frozen-outline.rst`` (runs ``outline-base``, ``outline-frozen-1``,
+``floorplan-check-2``, ``floorplan-bad-1`` and ``outline-early-1``) and
+``scan-balance.rst`` (runs ``scan-base-1``, ``scan-place-1`` and
+``scan-bad-1``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
 ``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
