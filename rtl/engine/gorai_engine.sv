@@ -10,6 +10,7 @@ module gorai_engine (
   output logic        ctl_busy,
   output logic        ctl_drained,
   output logic        ctl_error,
+  output logic        ctl_ready,
 
   // Register port
   input  logic        cfg_req_valid,
@@ -258,8 +259,30 @@ module gorai_engine (
   assign ctl_busy = busy;
   assign ctl_error = error;
 
-  // Start when the input is in place and no register access is open
-  assign start = run && input_ready && !stop && !access_pending && !busy;
+  // Start every transform together with the other engines
+  // The top raises ctl_run only while every engine shows ctl_ready, so the
+  // registered ctl_run seen while idle with the input in place commits the
+  // engine: every other engine saw the same ctl_run and starts too. A stop bit
+  // set since then cannot hold it, and an open register access only delays
+  // the start until the access ends.
+  logic commit;
+  logic start_pending;
+  logic ready;
+
+  assign commit = run && input_ready && !busy && !start_pending;
+  assign start = (commit || start_pending) && !access_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      start_pending <= (commit || start_pending) && access_pending;
+      ready <= input_ready && !busy && !stop && !access_pending && !commit && !start_pending;
+    end
+  end
+
+  assign ctl_ready = ready;
 
   // Share the program memory with the register port while idle
   gorai_prog_ram u_program (

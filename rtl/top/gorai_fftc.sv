@@ -26,7 +26,7 @@ module gorai_fftc (
 
   localparam int ENGINES = gorai_pkg::ENGINES;
   localparam int STATIONS = ENGINES + 1;
-  localparam int CLAMPED_BITS = 247;
+  localparam int CLAMPED_BITS = 248;
 
   // Chain position of each engine
   localparam logic [ENGINES-1:0][2:0] POSITION = 24'hF59D10;
@@ -72,6 +72,7 @@ module gorai_fftc (
   logic [ENGINES-1:0] engine_busy;
   logic [ENGINES-1:0] engine_drained;
   logic [ENGINES-1:0] engine_error;
+  logic [ENGINES-1:0] engine_ready;
   logic [ENGINES-1:0] blocked;
   logic               ctl_run;
   logic               ctl_drained_all;
@@ -155,6 +156,7 @@ module gorai_fftc (
   logic [ENGINES-1:0]       busy_raw;
   logic [ENGINES-1:0]       drained_raw;
   logic [ENGINES-1:0]       error_raw;
+  logic [ENGINES-1:0]       ready_raw;
   logic [ENGINES-1:0]       cfg_rsp_valid_raw;
   logic [ENGINES-1:0][31:0] cfg_rsp_rdata_raw;
   logic [ENGINES-1:0]       smm_req_valid_raw;
@@ -256,12 +258,14 @@ module gorai_fftc (
   end
 
   // Register engine control inputs
+  // ctl_run rises only while every engine can start, so that all eight start
+  // each transform in the same cycle and none waits for an engine that stays idle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       ctl_run <= 1'b0;
       ctl_drained_all <= 1'b0;
     end else begin
-      ctl_run <= run && engines_up;
+      ctl_run <= run && engines_up && (engine_ready == '1);
       ctl_drained_all <= (engine_drained == '1);
     end
   end
@@ -534,6 +538,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[0]),
     .ctl_drained      (drained_raw[0]),
     .ctl_error        (error_raw[0]),
+    .ctl_ready        (ready_raw[0]),
     .cfg_req_valid    (cfg_req_valid[0]),
     .cfg_req_write    (cfg_req_write[0]),
     .cfg_req_addr     (cfg_req_addr[0][11:0]),
@@ -580,6 +585,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[1]),
     .ctl_drained      (drained_raw[1]),
     .ctl_error        (error_raw[1]),
+    .ctl_ready        (ready_raw[1]),
     .cfg_req_valid    (cfg_req_valid[1]),
     .cfg_req_write    (cfg_req_write[1]),
     .cfg_req_addr     (cfg_req_addr[1][11:0]),
@@ -626,6 +632,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[2]),
     .ctl_drained      (drained_raw[2]),
     .ctl_error        (error_raw[2]),
+    .ctl_ready        (ready_raw[2]),
     .cfg_req_valid    (cfg_req_valid[2]),
     .cfg_req_write    (cfg_req_write[2]),
     .cfg_req_addr     (cfg_req_addr[2][11:0]),
@@ -672,6 +679,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[3]),
     .ctl_drained      (drained_raw[3]),
     .ctl_error        (error_raw[3]),
+    .ctl_ready        (ready_raw[3]),
     .cfg_req_valid    (cfg_req_valid[3]),
     .cfg_req_write    (cfg_req_write[3]),
     .cfg_req_addr     (cfg_req_addr[3][11:0]),
@@ -719,6 +727,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[4]),
     .ctl_drained      (drained_raw[4]),
     .ctl_error        (error_raw[4]),
+    .ctl_ready        (ready_raw[4]),
     .cfg_req_valid    (cfg_req_valid[4]),
     .cfg_req_write    (cfg_req_write[4]),
     .cfg_req_addr     (cfg_req_addr[4][11:0]),
@@ -765,6 +774,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[5]),
     .ctl_drained      (drained_raw[5]),
     .ctl_error        (error_raw[5]),
+    .ctl_ready        (ready_raw[5]),
     .cfg_req_valid    (cfg_req_valid[5]),
     .cfg_req_write    (cfg_req_write[5]),
     .cfg_req_addr     (cfg_req_addr[5][11:0]),
@@ -811,6 +821,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[6]),
     .ctl_drained      (drained_raw[6]),
     .ctl_error        (error_raw[6]),
+    .ctl_ready        (ready_raw[6]),
     .cfg_req_valid    (cfg_req_valid[6]),
     .cfg_req_write    (cfg_req_write[6]),
     .cfg_req_addr     (cfg_req_addr[6][11:0]),
@@ -857,6 +868,7 @@ module gorai_fftc (
     .ctl_busy         (busy_raw[7]),
     .ctl_drained      (drained_raw[7]),
     .ctl_error        (error_raw[7]),
+    .ctl_ready        (ready_raw[7]),
     .cfg_req_valid    (cfg_req_valid[7]),
     .cfg_req_write    (cfg_req_write[7]),
     .cfg_req_addr     (cfg_req_addr[7][11:0]),
@@ -901,7 +913,7 @@ module gorai_fftc (
     logic [CLAMPED_BITS-1:0] outputs_raw;
     logic [CLAMPED_BITS-1:0] outputs_clamped;
 
-    assign outputs_raw = {busy_raw[e], drained_raw[e], error_raw[e],
+    assign outputs_raw = {ready_raw[e], busy_raw[e], drained_raw[e], error_raw[e],
                           cfg_rsp_valid_raw[e], cfg_rsp_rdata_raw[e],
                           smm_req_valid_raw[e], smm_req_write_raw[e], smm_req_exchange_raw[e],
                           smm_req_bank_raw[e], smm_req_addr_raw[e], smm_req_wdata_raw[e],
@@ -917,7 +929,7 @@ module gorai_fftc (
       .data_out (outputs_clamped)
     );
 
-    assign {engine_busy[e], engine_drained[e], engine_error[e],
+    assign {engine_ready[e], engine_busy[e], engine_drained[e], engine_error[e],
             cfg_rsp_valid[e], cfg_rsp_rdata[e],
             smm_req_valid[P], smm_req_write[P], smm_req_exchange[P],
             smm_req_bank[P], smm_req_addr[P], smm_req_wdata[P],

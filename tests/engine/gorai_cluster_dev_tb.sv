@@ -40,6 +40,8 @@ module gorai_cluster_dev_tb;
   logic [ENGINES-1:0]       ctl_busy;
   logic [ENGINES-1:0]       ctl_drained;
   logic [ENGINES-1:0]       ctl_error;
+  logic [ENGINES-1:0]       ctl_ready;
+  logic                     run;
   logic                     ctl_run;
   logic                     ctl_drained_all;
   logic [ENGINES-1:0]       cfg_req_valid;
@@ -94,6 +96,7 @@ module gorai_cluster_dev_tb;
       .ctl_busy         (ctl_busy[p]),
       .ctl_drained      (ctl_drained[p]),
       .ctl_error        (ctl_error[p]),
+      .ctl_ready        (ctl_ready[p]),
       .cfg_req_valid    (cfg_req_valid[p]),
       .cfg_req_write    (cfg_req_write[p]),
       .cfg_req_addr     (cfg_req_addr[p]),
@@ -252,10 +255,13 @@ module gorai_cluster_dev_tb;
     .response_error   (response_error)
   );
 
+  // Register the engines' control inputs as the top does
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
+      ctl_run <= 1'b0;
       ctl_drained_all <= 1'b0;
     end else begin
+      ctl_run <= run && (ctl_ready == '1);
       ctl_drained_all <= (ctl_drained == '1);
     end
   end
@@ -478,7 +484,7 @@ module gorai_cluster_dev_tb;
   // Reset and start
   task automatic reset_cluster();
     core_rst_n = 1'b0;
-    ctl_run = 1'b0;
+    run = 1'b0;
     cfg_req_valid = '0;
     cfg_req_write = '0;
     for (int p = 0; p < ENGINES; p++) begin
@@ -507,7 +513,7 @@ module gorai_cluster_dev_tb;
     end
     $display("%0d: run, %0d transforms, input gaps %0d%%, sink ready %0d%%", cycle, count, source_gap_percent,
              sink_ready_percent);
-    ctl_run <= 1'b1;
+    run <= 1'b1;
     wait (results == count * BEATS);
     repeat (200) @(posedge core_clk);
     if (expected.size() != 0 || ctl_drained != '1 || ctl_busy != '0) begin
@@ -547,11 +553,11 @@ module gorai_cluster_dev_tb;
     load_all(hazard_words);
     queue_transform(0);
     record_issues = 1'b1;
-    ctl_run <= 1'b1;
+    run <= 1'b1;
     wait (ctl_busy == '1);
     $display("%0d: hazard program started", cycle);
     wait (ctl_busy == '0);
-    ctl_run <= 1'b0;
+    run <= 1'b0;
     record_issues = 1'b0;
     $display("%0d: hazard program ended", cycle);
 

@@ -24,6 +24,7 @@ module gorai_engine_reset_tb;
     logic        ctl_busy;
     logic        ctl_drained;
     logic        ctl_error;
+    logic        ctl_ready;
     logic        cfg_rsp_valid;
     logic [31:0] cfg_rsp_rdata;
     logic        smm_req_valid;
@@ -50,6 +51,7 @@ module gorai_engine_reset_tb;
       .ctl_busy         (ctl_busy),
       .ctl_drained      (ctl_drained),
       .ctl_error        (ctl_error),
+      .ctl_ready        (ctl_ready),
       .cfg_req_valid    (1'b0),
       .cfg_req_write    (1'b0),
       .cfg_req_addr     (12'd0),
@@ -94,6 +96,7 @@ module gorai_engine_reset_tb;
       if ($isunknown(ctl_busy)) names = {names, " ctl_busy"};
       if ($isunknown(ctl_drained)) names = {names, " ctl_drained"};
       if ($isunknown(ctl_error)) names = {names, " ctl_error"};
+      if ($isunknown(ctl_ready)) names = {names, " ctl_ready"};
       if ($isunknown(cfg_rsp_valid)) names = {names, " cfg_rsp_valid"};
       if ($isunknown(cfg_rsp_rdata)) names = {names, " cfg_rsp_rdata"};
       if ($isunknown(smm_req_valid)) names = {names, " smm_req_valid"};

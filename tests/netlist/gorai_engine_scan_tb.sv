@@ -29,6 +29,7 @@ module gorai_engine_scan_tb;
     .ctl_busy         (),
     .ctl_drained      (),
     .ctl_error        (),
+    .ctl_ready        (),
     .cfg_req_valid    (1'b0),
     .cfg_req_write    (1'b0),
     .cfg_req_addr     (12'd0),

@@ -8,6 +8,7 @@ module gorai_engine (
   output logic        ctl_busy,
   output logic        ctl_drained,
   output logic        ctl_error,
+  output logic        ctl_ready,
   input  logic        cfg_req_valid,
   input  logic        cfg_req_write,
   input  logic [11:0] cfg_req_addr,
@@ -47,7 +48,7 @@ module gorai_engine (
 
   `include "engine_x.svh"
 
-  localparam int OUTPUT_BITS = 3 + 1 + 32 + 3 + 3 + 8 + 64 + 1 + 64 + 1 + 1 + 64 + 1 + 1 + 4;
+  localparam int OUTPUT_BITS = 4 + 1 + 32 + 3 + 3 + 8 + 64 + 1 + 64 + 1 + 1 + 64 + 1 + 1 + 4;
 
   logic                   rail_up;
   logic [OUTPUT_BITS-1:0] outputs;
@@ -99,18 +100,19 @@ module gorai_engine (
     .ctl_busy         (outputs[0]),
     .ctl_drained      (outputs[1]),
     .ctl_error        (outputs[2]),
+    .ctl_ready        (outputs[3]),
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_write    (cfg_req_write),
     .cfg_req_addr     (cfg_req_addr),
     .cfg_req_wdata    (cfg_req_wdata),
-    .cfg_rsp_valid    (outputs[3]),
-    .cfg_rsp_rdata    (outputs[35:4]),
-    .smm_req_valid    (outputs[36]),
-    .smm_req_write    (outputs[37]),
-    .smm_req_exchange (outputs[38]),
-    .smm_req_bank     (outputs[41:39]),
-    .smm_req_addr     (outputs[49:42]),
-    .smm_req_wdata    (outputs[113:50]),
+    .cfg_rsp_valid    (outputs[4]),
+    .cfg_rsp_rdata    (outputs[36:5]),
+    .smm_req_valid    (outputs[37]),
+    .smm_req_write    (outputs[38]),
+    .smm_req_exchange (outputs[39]),
+    .smm_req_bank     (outputs[42:40]),
+    .smm_req_addr     (outputs[50:43]),
+    .smm_req_wdata    (outputs[114:51]),
     .smm_req_credit   (smm_req_credit),
     .smm_rsp_valid    (smm_rsp_valid),
     .smm_rsp_rdata    (smm_rsp_rdata),
@@ -119,27 +121,27 @@ module gorai_engine (
     .smb_req_exchange (smb_req_exchange),
     .smb_req_addr     (smb_req_addr),
     .smb_req_wdata    (smb_req_wdata),
-    .smb_rsp_valid    (outputs[114]),
-    .smb_rsp_rdata    (outputs[178:115]),
+    .smb_rsp_valid    (outputs[115]),
+    .smb_rsp_rdata    (outputs[179:116]),
     .fifo_in_valid    (fifo_in_valid),
     .fifo_in_data     (fifo_in_data),
     .fifo_in_result   (fifo_in_result),
     .fifo_in_last     (fifo_in_last),
-    .fifo_in_ready    (outputs[179]),
-    .fifo_out_valid   (outputs[180]),
-    .fifo_out_data    (outputs[244:181]),
-    .fifo_out_result  (outputs[245]),
-    .fifo_out_last    (outputs[246]),
+    .fifo_in_ready    (outputs[180]),
+    .fifo_out_valid   (outputs[181]),
+    .fifo_out_data    (outputs[245:182]),
+    .fifo_out_result  (outputs[246]),
+    .fifo_out_last    (outputs[247]),
     .fifo_out_ready   (fifo_out_ready),
     .scan_en          (shift_unknown ? 1'b1 : scan_en),
     .scan_in          (shift_unknown ? 4'bxxxx : scan_in),
-    .scan_out         (outputs[250:247])
+    .scan_out         (outputs[251:248])
   );
 
   // Drive unknown outputs while the rail is down
   assign {scan_out, fifo_out_last, fifo_out_result, fifo_out_data, fifo_out_valid, fifo_in_ready,
           smb_rsp_rdata, smb_rsp_valid, smm_req_wdata, smm_req_addr, smm_req_bank, smm_req_exchange,
-          smm_req_write, smm_req_valid, cfg_rsp_rdata, cfg_rsp_valid, ctl_error, ctl_drained,
+          smm_req_write, smm_req_valid, cfg_rsp_rdata, cfg_rsp_valid, ctl_ready, ctl_error, ctl_drained,
           ctl_busy} = rail_up ? outputs : {OUTPUT_BITS{1'bx}};
 
 endmodule
