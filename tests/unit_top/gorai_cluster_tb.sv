@@ -334,8 +334,8 @@ module gorai_cluster_tb;
     end
   end
 
-  // Bring the cluster up to ON with RUN set
-  task automatic start_cluster();
+  // Bring the cluster up to ON
+  task automatic power_up();
     core_rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
     repeat (5) @(posedge ring_clk);
@@ -343,6 +343,11 @@ module gorai_cluster_tb;
     ring_rst_n <= 1'b1;
     wait_power_state(STATE_ON, 5000);
     repeat (5) @(posedge ring_clk);
+  endtask
+
+  // Bring the cluster up with RUN set
+  task automatic start_cluster();
+    power_up();
     write_ok(8, 16'h0000, 32'h1);
     expect_read(8, 16'h0000, 32'h1);
   endtask
@@ -771,6 +776,256 @@ module gorai_cluster_tb;
     end
   endtask
 
+  // Transform program, twiddles and golden beats for the real engines
+  localparam int CASES = 4;
+  localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
+  localparam int PROGRAM_WORDS = 64;
+  localparam int TWIDDLES = 96;
+  localparam int PHASE1_TWIDDLES = 32;
+  localparam logic [31:0] UNREAD = 32'hDEAD_BEEF;
+  localparam logic [15:0] ENGINE_STATUS = 16'h0800;
+  localparam logic [15:0] ENGINE_TRANSFORMS = 16'h0804;
+  localparam logic [15:0] ENGINE_CONTROL = 16'h0808;
+
+  logic [27:0] program_words [PROGRAM_WORDS];
+  logic [31:0] twiddle_slots [8 * 2 * TWIDDLES];
+  logic [63:0] case_in [CASES * BEATS];
+  logic [63:0] case_out [CASES * BEATS];
+  int          cases_sent = 0;
+
+  task automatic read_cases();
+    program_words[PROGRAM_WORDS - 1] = UNREAD[27:0];
+    twiddle_slots[8 * 2 * TWIDDLES - 1] = UNREAD;
+    $readmemh("tests/cases/program.hex", program_words);
+    $readmemh("tests/cases/twiddles.hex", twiddle_slots);
+    if (program_words[PROGRAM_WORDS - 1] == UNREAD[27:0] || twiddle_slots[8 * 2 * TWIDDLES - 1] == UNREAD) begin
+      $display("ERROR program or twiddle file is missing or short");
+      errors++;
+    end
+    for (int c = 0; c < CASES; c++) begin
+      case_in[c * BEATS + BEATS - 1] = {2{UNREAD}};
+      case_out[c * BEATS + BEATS - 1] = {2{UNREAD}};
+      $readmemh($sformatf("tests/cases/transform_%s_in.hex", CASE_NAMES[c]), case_in, c * BEATS,
+                c * BEATS + BEATS - 1);
+      $readmemh($sformatf("tests/cases/transform_%s_out.hex", CASE_NAMES[c]), case_out, c * BEATS,
+                c * BEATS + BEATS - 1);
+      if (case_in[c * BEATS + BEATS - 1] == {2{UNREAD}} || case_out[c * BEATS + BEATS - 1] == {2{UNREAD}}) begin
+        $display("ERROR case %s is missing or short", CASE_NAMES[c]);
+        errors++;
+      end
+    end
+  endtask
+
+  // Queue the next golden case and its result beats
+  task automatic send_case();
+    int c;
+    c = cases_sent % CASES;
+    for (int b = 0; b < BEATS; b++) begin
+      source_queue.push_back(case_in[c * BEATS + b]);
+      expected.push_back(case_out[c * BEATS + b]);
+    end
+    cases_sent++;
+  endtask
+
+  // Posted writes: up to 32 frames in flight, each answer matched by its tag
+  bit posted [256];
+  int posted_count = 0;
+
+  task automatic collect_posted();
+    int i;
+    i = 0;
+    while (i < ring_received.size()) begin
+      logic [7:0] tag;
+      tag = ring_received[i][55:48];
+      if (posted[tag]) begin
+        if (ring_received[i][61:60] != 2'd0) begin
+          $display("ERROR posted write with tag %0d: status %0d", tag, ring_received[i][61:60]);
+          errors++;
+        end
+        posted[tag] = 1'b0;
+        posted_count--;
+        ring_received.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endtask
+
+  task automatic post_write(input int station, input logic [15:0] addr, input logic [31:0] data);
+    logic [7:0] tag;
+    while (posted_count >= 32) begin
+      @(posedge ring_clk);
+      collect_posted();
+    end
+    tag = 8'(ring_tag);
+    ring_tag++;
+    posted[tag] = 1'b1;
+    posted_count++;
+    ring_queue.push_back({2'd1, 2'd0, 4'(station), tag, addr, data});
+  endtask
+
+  task automatic wait_posted();
+    int guard;
+    guard = 0;
+    while ((posted_count != 0) && (guard < 20000)) begin
+      @(posedge ring_clk);
+      collect_posted();
+      guard++;
+    end
+    if (posted_count != 0) begin
+      $display("ERROR %0d posted writes never answered", posted_count);
+      errors++;
+    end
+  endtask
+
+  function automatic logic [15:0] twiddle_address(input int lane, input int n);
+    return 16'h0400 + 16'(256 * lane + 128 + n);
+  endfunction
+
+  function automatic logic [31:0] twiddle_of(input int e, input int lane, input int n);
+    return twiddle_slots[int'(POSITIONS[3 * e +: 3]) * 2 * TWIDDLES + lane * TWIDDLES + n];
+  endfunction
+
+  // Load the transform program and twiddles into every engine
+  // The program and the phase-1 twiddles are the same everywhere and go out
+  // as broadcasts. Each round of phase-2 twiddles runs from station 7 down, so
+  // that the stations work on their writes at once.
+  task automatic load_engines();
+    $display("cluster: loading the program and twiddles at cycle %0d", core_cycle);
+    for (int w = 0; w < PROGRAM_WORDS; w++) begin
+      post_write(15, 16'(w), {4'h0, program_words[w]});
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = 0; n < PHASE1_TWIDDLES; n++) begin
+        post_write(15, twiddle_address(lane, n), twiddle_of(0, lane, n));
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = PHASE1_TWIDDLES; n < TWIDDLES; n++) begin
+        for (int e = 7; e >= 0; e--) begin
+          post_write(e, twiddle_address(lane, n), twiddle_of(e, lane, n));
+        end
+      end
+    end
+    wait_posted();
+    for (int e = 0; e < 8; e++) begin
+      expect_read(e, 16'(PROGRAM_WORDS - 1), {4'h0, program_words[PROGRAM_WORDS - 1]});
+      expect_read(e, twiddle_address(1, TWIDDLES - 1), twiddle_of(e, 1, TWIDDLES - 1));
+    end
+    $display("cluster: engines loaded at cycle %0d", core_cycle);
+  endtask
+
+  task automatic write_stop_bits(input bit broadcast, input logic [31:0] value);
+    if (broadcast) begin
+      write_ok(15, ENGINE_CONTROL, value);
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        write_ok(e, ENGINE_CONTROL, value);
+      end
+    end
+  endtask
+
+  // Real engines: stop bits set while transforms stream must leave every engine idle
+  // Each round sets every CONTROL stop bit, by one broadcast or by eight writes
+  // from engine 0 up, at a random point 500 to 3,500 cycles into the stream,
+  // and reads STATUS of every engine every 200 cycles. An engine that started a
+  // transform before its bit took effect must finish it within one period of
+  // the specification's 1,650-cycle limit. A poll interval and a round of
+  // eight reads add less than one more period, so every engine must read idle
+  // within two periods of the last stop write.
+  localparam int STOP_ROUNDS = 8;
+  localparam int PERIOD_LIMIT = 1650;
+  localparam int POLL_CYCLES = 200;
+  localparam int IDLE_LIMIT = 2 * PERIOD_LIMIT;
+  localparam int HANG_CYCLES = 20000;
+
+  task automatic test_stop();
+    logic [31:0] words [8];
+    logic [31:0] data;
+    logic [1:0]  status;
+    bit          broadcast;
+    bit          idle;
+    int          offset;
+    int          stopped;
+    int          polled;
+    int          round_cycles;
+
+    $display("cluster: stop bits set while transforms stream");
+    read_cases();
+    if (errors != 0) begin
+      return;
+    end
+    power_up();
+    load_engines();
+    send_case();
+    send_case();
+    write_ok(8, 16'h0000, 32'h1);
+    $display("cluster: RUN set at cycle %0d", core_cycle);
+
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      broadcast = (round % 2 == 0);
+      offset = $urandom_range(3500, 500);
+      while (source_queue.size() < 3 * BEATS) begin
+        send_case();
+      end
+      repeat (offset) @(posedge core_clk);
+      $display("cluster: round %0d, stop bits by %0s at cycle %0d, %0d cycles into the stream, %0d beats taken",
+               round, broadcast ? "one broadcast" : "eight writes", core_cycle, offset, beats_taken);
+      write_stop_bits(broadcast, 32'h1);
+      stopped = core_cycle;
+
+      // Poll until every engine reads idle
+      idle = 1'b0;
+      while (!idle && (core_cycle - stopped < HANG_CYCLES)) begin
+        repeat (POLL_CYCLES) @(posedge core_clk);
+        polled = core_cycle;
+        idle = 1'b1;
+        for (int e = 0; e < 8; e++) begin
+          reg_read(e, ENGINE_STATUS, words[e], status);
+          if (status != 2'd0) begin
+            $display("ERROR engine %0d STATUS read: status %0d", e, status);
+            errors++;
+          end
+          idle = idle && !words[e][4];
+        end
+        round_cycles = core_cycle - polled;
+      end
+      if (!idle) begin
+        $display("ERROR round %0d: engines still busy %0d cycles after the stop bits, STATUS %h %h %h %h %h %h %h %h",
+                 round, core_cycle - stopped, words[0], words[1], words[2], words[3], words[4], words[5],
+                 words[6], words[7]);
+        errors++;
+        return;
+      end
+      $display("cluster: every engine idle at the poll %0d cycles after the stop bits (a poll round takes %0d cycles)",
+               polled - stopped, round_cycles);
+      if (polled - stopped > IDLE_LIMIT) begin
+        $display("ERROR round %0d: engines idle only after %0d cycles, limit %0d", round, polled - stopped,
+                 IDLE_LIMIT);
+        errors++;
+      end
+      if (POLL_CYCLES + round_cycles > PERIOD_LIMIT) begin
+        $display("ERROR a poll interval and round take %0d cycles, more than the period that the limit allows",
+                 POLL_CYCLES + round_cycles);
+        errors++;
+      end
+
+      // Clear the bits with nothing loaded, and stream on
+      write_stop_bits(broadcast, 32'h0);
+    end
+
+    // Every transform sent must leave exactly, and every engine must count it
+    wait_results_out();
+    $display("cluster: %0d transforms out at cycle %0d", cases_sent, core_cycle);
+    for (int e = 0; e < 8; e++) begin
+      reg_read(e, ENGINE_TRANSFORMS, data, status);
+      if (status != 2'd0 || data != 32'(cases_sent)) begin
+        $display("ERROR engine %0d TRANSFORMS %0d, status %0d, expected %0d", e, data, status, cases_sent);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     s_in_valid = 1'b0;
     s_in_data = '0;
@@ -791,6 +1046,7 @@ module gorai_cluster_tb;
       "core_reset": test_core_reset();
       "scan": test_scan();
       "engine": test_engine();
+      "stop": test_stop();
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;
