@@ -26,9 +26,12 @@ A transform runs through the steps below. The numbers are for the program in
    high sample into lane 1, at phase-1 position bitrev7(*m*). It runs from the
    start of a transform's phase 2 until all 128 words of the next transform
    are in place.
-#. The sequencer starts when ``ctl_run`` is 1, the 128 words are in place, the
-   CONTROL stop bit is 0 and no register access is open. Stages 0 to 5 run in
-   place in the data memories (768 operations).
+#. All eight engines start the transform in the same cycle. An engine shows
+   ``ctl_ready`` while its 128 words are in place, it is idle, its CONTROL
+   stop bit is 0 and no register access is open. The top raises ``ctl_run``
+   only while all eight show it, and every engine then starts, once its own
+   open register access has ended. Stages 0 to 5 run in place in the data
+   memories (768 operations).
 #. The program waits until ``ctl_drained_all`` is 1, and then runs stage 6,
    whose 128 results per lane go straight to the shared memory as exchange
    writes. Engine *p* starts at bank *p* and moves to the next bank with every
@@ -45,7 +48,8 @@ A transform runs through the steps below. The numbers are for the program in
    waits for another transform.
 
 The steady-state period is 1,505 cycles (see `Verification`_), and the engine
-is busy for all of it. It is made of the program's 1,408 operations, about 40
+is busy for all of it but the 4 cycles in which the engines start the next
+transform together. It is made of the program's 1,408 operations, about 40
 cycles of loop words, syncs and pipeline fill, 10 cycles waiting for the first
 column operands, about 30 cycles waiting for ``ctl_drained_all`` while the
 previous results leave the chain, and about 10 cycles waiting for the last
@@ -366,7 +370,8 @@ The engine answers every 12-bit address on ``cfg_req_addr``.
      - TRANSFORMS (bits 15:0, completed transforms since reset)
      - read
    * - 0x808
-     - CONTROL (bit 0 stop: no new transform starts)
+     - CONTROL (bit 0 stop: every engine stops at the next transform
+       boundary)
      - read, write
    * - 0x80C
      - SEQUENCER (bits 5:0 fetch address, 14:8 outer index, 22:16 inner
@@ -375,9 +380,15 @@ The engine answers every 12-bit address on ``cfg_req_addr``.
 
 Other addresses read 0, and writes to them have no effect. While the engine
 is busy (``ctl_busy`` = 1), a program or data-memory access completes with no
-effect and a read returns 0. To change the program or the twiddles between
-transforms, set CONTROL bit 0, wait until STATUS shows the engine idle, make
-the accesses and clear the bit.
+effect and a read returns 0.
+
+The stop bit of any one engine holds every engine at the next transform
+boundary, because the engines start each transform together. To change the
+program or the twiddles between transforms, set the stop bit of each engine
+you change (one broadcast write sets all eight), wait until STATUS shows
+those engines idle, make the accesses and clear the bits. An engine that the
+top has already started on its next transform when the bit arrives finishes
+that transform first, so it goes idle within one transform period.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -422,10 +433,22 @@ memory pin.
 
    * - ports
      - timing
-   * - ``ctl_position``, ``ctl_run``, ``ctl_drained_all``
-     - Registered on entry. A transform can start two cycles after ``ctl_run``
-       rises. The program waits at its drained sync until the registered
-       ``ctl_drained_all`` is 1.
+   * - ``ctl_position``, ``ctl_drained_all``
+     - Registered on entry. The program waits at its drained sync until the
+       registered ``ctl_drained_all`` is 1.
+   * - ``ctl_run``
+     - Registered on entry. An engine that sees the registered ``ctl_run``
+       while it is idle with its input in place starts two cycles after
+       ``ctl_run`` rises, or as soon as its open register access ends. It
+       starts even if its stop bit has been set since, because the other
+       engines start on the same ``ctl_run``.
+   * - ``ctl_ready``
+     - 1 while the engine can start: its input is in place, it is idle, its
+       stop bit is 0, no register access is open and no start is pending.
+       It falls one cycle after the engine has registered ``ctl_run`` at 1,
+       at the edge at which ``ctl_busy`` rises unless the start waits for an
+       open access. ``ctl_run`` therefore stays high for three cycles and
+       starts one transform.
    * - ``ctl_busy``
      - Rises in the cycle after a start and falls after the end word, once
        the last result has been written.
@@ -474,12 +497,29 @@ checks that the committed images match their generators, compares the RTL
 address patterns with the model over every reachable index, and runs the
 development bench ``tests/engine/gorai_cluster_dev_tb.sv`` in Verilator and in
 the simulator. That bench connects eight engines by position to the cluster's
-crossbar and stage FIFOs, loads them through their register ports, and checks
+crossbar and stage FIFOs, registers ``ctl_run`` and ``ctl_drained_all`` as
+the top does, loads the engines through their register ports, and checks
 every result beat. Its hazard run executes ``tests/cases/hazard_program.hex``,
 which reads a C operand produced two operations earlier, forwards C on the
 next cycle, reads A from the previous operation and loads a register that an
 older operation still writes. It then compares the data memory with the
-model.
+model. Its late-stop run writes the CONTROL stop bit of position 3 so that
+the write reaches the engine in the cycle after ``ctl_run`` rises. The engine
+must start once the write has ended, finish the transform with the others,
+and then hold every engine at the boundary for 2,000 cycles until the bit is
+cleared.
+
+The top's unit bench runs the cluster with these engines
+(``tests/unit_top/run.sh cluster_engine``). Its ``stop`` run loads the
+program and twiddles through the ring, sets RUN and streams transforms back
+to back. Eight times, at a random point 500 to 3,500 cycles into the stream,
+it sets every stop bit, by one broadcast or by eight writes from engine 0 up,
+and reads STATUS of every engine every 200 cycles. Every engine must read
+idle within 3,300 cycles of the last stop write. That is one transform at the
+specification's limit of 1,650 cycles, and less than one more for a poll
+interval and a round of eight reads (1,294 cycles, which the run checks).
+After the bits are cleared every result beat is checked, and every engine's
+TRANSFORMS must count every transform.
 
 .. list-table:: Results of ``tests/engine/run.sh both``
    :header-rows: 1
@@ -493,21 +533,33 @@ model.
    * - bench, hazard program (Verilator and the simulator)
      - pass
    * - bench, 8 transforms back to back
-     - pass, FIGURE transform_cycles 1466 (output), 1505 (input)
+     - pass, FIGURE transform_cycles 1469 (output), 1505 (input)
    * - bench, 4 transforms, 30% input gaps, sink ready 60%
      - pass
+   * - bench, late stop (Verilator and the simulator)
+     - pass, position 3 starts 4 cycles after the others
    * - bench, 3 transforms, in the simulator
      - pass
+   * - top unit bench, ``stop`` (Verilator and the simulator)
+     - pass, 8 rounds, every engine idle at the first poll at most 1,493
+       cycles after the stop write
 
 Each check has been seen to fail. ``program_check.py --fault`` disturbs one
 twiddle and mismatches 74 beats. The address comparison failed on a dump of an
 older address generator. The hazard run fails when the C-operand stall is
 removed from the sequencer (through the assertion) and when the load's wait
-for an older write is removed (wrong data in slot 14 of lane 0).
+for an older write is removed (wrong data in slot 14 of lane 0). The
+late-stop run fails when an open access cancels the start instead of delaying
+it, and when the stop bit cancels a pending start (``busy f7 after the stop
+write``). The ``stop`` run fails when each engine decides its own start
+(``run && input_ready && !stop && !access_pending && !busy``). Engines 6 and 7
+then stay busy in phase 1, waiting for exchange words, for 20,000 cycles.
 
-The cluster testbench ``tb/gorai_fftc_tb.sv`` also passes all eight of its
+The cluster testbench ``tb/gorai_fftc_tb.sv`` passes eleven of its twelve
 runs on this engine, and its workload run reports a transform period of 1,505
-cycles. A bench built with a clock-gate model that updates its latch with a
+cycles. Its ``contention`` run fails, because it expects the even positions
+to start while the odd ones are held by their stop bits, which the joint
+start does not allow. A bench built with a clock-gate model that updates its latch with a
 non-blocking assignment gave results that changed with unrelated bench code.
 The engine's bench therefore uses its own model
 (``tests/engine/cells/ICGx1_ASAP7_75t_R.sv``).

@@ -69,7 +69,7 @@ core                      4.32 from every die edge (432.918 × 264.060)
 ========================= ============================================ ===========
 
 The south row is mirrored so that every engine's pin edge faces the spine.
-Each engine has its 518 signal pins on that edge (M3 and M5) and its supply
+Each engine has its 519 signal pins on that edge (M3 and M5) and its supply
 pins on M6. The channels between engines are 8.57 to 8.71 µm (run
 checks-final-4), against the 12 µm of the specification, section Power domains
 and floorplan. The plan gives 8.64 µm, and the engines move a little from it
@@ -238,12 +238,12 @@ Isolation and clamps
 
 Every engine output is clamped low in the top by an AND gate
 (``AND2x2_ASAP7_75t_R``) on VDD, placed in the engine's clamp strip. There are
-251 a engine, in two groups:
+252 a engine, in two groups:
 
 ========== ==== ===================================== ============================
 Group      Bits Pass while                            Instances
 ========== ==== ===================================== ============================
-functional 247  ``pass = !isolation || scan_mode``    ``g_clamp[e].u_clamps``
+functional 248  ``pass = !isolation || scan_mode``    ``g_clamp[e].u_clamps``
 scan       4    ``scan_mode``                         ``g_clamp[e].u_scan_clamps``
 ========== ==== ===================================== ============================
 

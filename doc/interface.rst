@@ -706,7 +706,8 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
    * - ``ctl_run``
      - in
      - 1
-     - transforms may start: CTRL.RUN and state ON or DRAIN, registered
+     - start the next transform in every engine: CTRL.RUN, state ON or
+       DRAIN and ``ctl_ready`` of all eight engines, registered
    * - ``ctl_drained_all``
      - in
      - 1
@@ -725,6 +726,11 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
      - out
      - 1
      - sticky program fault
+   * - ``ctl_ready``
+     - out
+     - 1
+     - the engine can start: its input is in place, it is idle, its CONTROL
+       stop bit is 0 and no register access is open
    * - ``cfg_req_valid``
      - in
      - 1

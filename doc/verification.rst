@@ -400,57 +400,62 @@ same figures.
      - Notes
    * - ``workload``
      - pass, 1.6 s
-     - pass, 2.5 s
+     - pass, 1.6 s
      - period 1,505 cycles, window 38,718.1 to 39,178.1 ns (391 cycles, 391
        result beats in it)
    * - ``backpressure +seed=1``
-     - pass, 1.6 s
-     - pass, 1.8 s
+     - pass, 1.2 s
+     - pass, 1.0 s
      -
    * - ``core_reset``
-     - pass, 2.1 s
-     - pass, 2.0 s
+     - pass, 1.9 s
+     - pass, 1.1 s
      -
    * - ``ring_reset``
+     - pass, 0.9 s
      - pass, 1.1 s
-     - pass, 1.7 s
      -
    * - ``power_cycle``
-     - pass, 2.1 s
-     - pass, 2.1 s
-     - 66 engine reads with data and 14 blocked around the power-off
+     - pass, 1.6 s
+     - pass, 1.2 s
+     - 64 engine reads with data and 16 blocked around the power-off
    * - ``power_abort``
-     - pass, 2.2 s
-     - pass, 2.0 s
+     - pass, 1.9 s
+     - pass, 1.2 s
      -
    * - ``lone_transform``
-     - pass, 1.1 s
-     - pass, 2.0 s
+     - pass, 1.0 s
+     - pass, 0.9 s
      -
    * - ``run_gate``
-     - pass, 1.1 s
-     - pass, 2.0 s
+     - pass, 0.9 s
+     - pass, 0.9 s
      -
    * - ``contention``
-     - pass, 1.4 s
-     - pass, 2.2 s
-     -
+     - fail, 0.8 s
+     - fail, 1.0 s
+     - ``position 0 STATUS 00000600 while the odd positions are held,
+       expected phase 1``
    * - ``bank_order``
-     - pass, 0.6 s
-     - pass, 1.8 s
+     - pass, 0.5 s
+     - pass, 0.9 s
      - 24 meetings on one word, all 1,024 bank words as predicted
    * - ``forward_hazard``
-     - pass, 1.1 s
-     - pass, 1.3 s
+     - pass, 1.0 s
+     - pass, 0.9 s
      -
    * - ``program_fault``
-     - pass, 0.7 s
-     - pass, 1.4 s
+     - pass, 1.0 s
+     - pass, 0.9 s
      -
    * - all runs
-     - 16.9 s
-     - 22.7 s
+     - 14.4 s
+     - 12.6 s
      - limit 40 s
+
+The ``contention`` run expects the even positions to start while the odd
+ones are held by their stop bits. The engines start every transform together,
+so a stop bit holds all eight, and the run fails at its first check.
 
 With these runs, sign-off's own checks gave 99.2% of lines and 99.2% of
 branches covered, and took 19.5 s for all runs. What the runs leave uncovered
