@@ -45,11 +45,6 @@ INPUT_QUEUE = 2
 WRITE_LATENCY = isa.WRITE_LATENCY
 CONTROL_DELAY = 2
 
-# Start every engine together, three cycles after the last one can start:
-# the engine's ready register, the top's run register and the engine's input
-# register
-START_DELAY = 3
-
 
 def bitrev(value, bits):
     result = 0
@@ -289,19 +284,15 @@ class Engine:
         # Count chain words
         self.word_count = 0
         self.forward_count = 0
-        self.ready = False
 
     # Sequencer
 
     def step_sequencer(self, cycle):
         issued = False
         if self.index is None:
-            if not self.input_in_place():
-                self.count("input")
-            else:
-                if self.cluster.run_seen():
-                    self.index = 0
-                self.count("start")
+            if self.mover_returned.get(self.transform, 0) == RING_WORDS:
+                self.index = 0
+            self.count("input")
         else:
             kind, detail = self.items[self.index][0], self.items[self.index][-1]
             if kind == "bubble":
@@ -317,9 +308,6 @@ class Engine:
 
     def count(self, reason):
         self.reason_log.append(reason)
-
-    def input_in_place(self):
-        return self.mover_returned.get(self.transform, 0) == RING_WORDS
 
     def in_phase1(self):
         return self.index is not None and 1 <= self.index <= self.last_exchange + 1
@@ -538,8 +526,6 @@ class Engine:
             self.forward_count = 0
 
     def end_cycle(self):
-        self.ready = self.index is None and self.input_in_place()
-
         # Move the take register into the input queue
         if self.take_moves:
             self.input_queue.append(self.take)
@@ -575,7 +561,6 @@ class Cluster:
         self.queues = [deque() for _ in range(POSITIONS)]
         self.events = {}
         self.drained_history = deque([True] * CONTROL_DELAY)
-        self.run_history = deque([False] * START_DELAY)
         self.marks = {}
 
         # Build the chain, a stage FIFO and an engine input buffer a position
@@ -604,9 +589,6 @@ class Cluster:
 
     def drained_all_seen(self):
         return self.drained_history[0]
-
-    def run_seen(self):
-        return self.run_history[0]
 
     # Crossbar
 
@@ -716,8 +698,6 @@ class Cluster:
             engine.phase_log.append(engine.in_phase1())
         self.drained_history.append(all(engine.drained for engine in self.engines))
         self.drained_history.popleft()
-        self.run_history.append(all(engine.ready for engine in self.engines))
-        self.run_history.popleft()
         self.drain_active_log.append(all(engine.phase2 or engine.results_total > engine.drain_returned
                                          for engine in self.engines))
 

@@ -6,11 +6,12 @@ module gorai_engine (
   // Control and status
   input  logic [2:0]  ctl_position,
   input  logic        ctl_run,
+  input  logic        ctl_join,
   input  logic        ctl_drained_all,
   output logic        ctl_busy,
   output logic        ctl_drained,
   output logic        ctl_error,
-  output logic        ctl_ready,
+  output logic        ctl_stop,
 
   // Register port
   input  logic        cfg_req_valid,
@@ -70,16 +71,19 @@ module gorai_engine (
   // Register the control inputs
   logic [2:0] position;
   logic       run;
+  logic       join_started;
   logic       drained_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
       run <= 1'b0;
+      join_started <= 1'b0;
       drained_all <= 1'b0;
     end else begin
       position <= ctl_position;
       run <= ctl_run;
+      join_started <= ctl_join;
       drained_all <= ctl_drained_all;
     end
   end
@@ -258,31 +262,13 @@ module gorai_engine (
 
   assign ctl_busy = busy;
   assign ctl_error = error;
+  assign ctl_stop = stop;
 
-  // Start every transform together with the other engines
-  // The top raises ctl_run only while every engine shows ctl_ready, so the
-  // registered ctl_run seen while idle with the input in place commits the
-  // engine: every other engine saw the same ctl_run and starts too. A stop bit
-  // set since then cannot hold it, and an open register access only delays
-  // the start until the access ends.
-  logic commit;
-  logic start_pending;
-  logic ready;
-
-  assign commit = run && input_ready && !busy && !start_pending;
-  assign start = (commit || start_pending) && !access_pending;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_pending <= 1'b0;
-      ready <= 1'b0;
-    end else begin
-      start_pending <= (commit || start_pending) && access_pending;
-      ready <= input_ready && !busy && !stop && !access_pending && !commit && !start_pending;
-    end
-  end
-
-  assign ctl_ready = ready;
+  // Start when the input is in place and no register access is open
+  // A set stop bit holds the engine unless the top reports that another
+  // stopped engine has started this transform (ctl_join). The engine then
+  // joins it, so that a stop reaches every engine at the same boundary.
+  assign start = run && input_ready && (!stop || join_started) && !access_pending && !busy;
 
   // Share the program memory with the register port while idle
   gorai_prog_ram u_program (

@@ -72,9 +72,10 @@ module gorai_fftc (
   logic [ENGINES-1:0] engine_busy;
   logic [ENGINES-1:0] engine_drained;
   logic [ENGINES-1:0] engine_error;
-  logic [ENGINES-1:0] engine_ready;
+  logic [ENGINES-1:0] engine_stop;
   logic [ENGINES-1:0] blocked;
   logic               ctl_run;
+  logic [ENGINES-1:0] ctl_join;
   logic               ctl_drained_all;
 
   // Stage chain by position
@@ -156,7 +157,7 @@ module gorai_fftc (
   logic [ENGINES-1:0]       busy_raw;
   logic [ENGINES-1:0]       drained_raw;
   logic [ENGINES-1:0]       error_raw;
-  logic [ENGINES-1:0]       ready_raw;
+  logic [ENGINES-1:0]       stop_raw;
   logic [ENGINES-1:0]       cfg_rsp_valid_raw;
   logic [ENGINES-1:0][31:0] cfg_rsp_rdata_raw;
   logic [ENGINES-1:0]       smm_req_valid_raw;
@@ -258,15 +259,37 @@ module gorai_fftc (
   end
 
   // Register engine control inputs
-  // ctl_run rises only while every engine can start, so that all eight start
-  // each transform in the same cycle and none waits for an engine that stays idle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       ctl_run <= 1'b0;
       ctl_drained_all <= 1'b0;
     end else begin
-      ctl_run <= run && engines_up && (engine_ready == '1);
+      ctl_run <= run && engines_up;
       ctl_drained_all <= (engine_drained == '1);
+    end
+  end
+
+  // Let a stopped engine join a transform that another stopped engine started
+  // Each engine's start parity flips as its busy rises. No engine gets more
+  // than one transform ahead of another, because every transform's exchange
+  // needs all eight, so a parity that differs from engine k's belongs to an
+  // engine that has started a transform which k has not. ctl_join of k falls
+  // two cycles after k's busy rises, so k sees it fall while busy and one
+  // join starts one transform.
+  logic [ENGINES-1:0] busy_seen;
+  logic [ENGINES-1:0] start_parity;
+
+  always_ff @(posedge core_clk) begin
+    if (!datapath_rst_n) begin
+      busy_seen <= '0;
+      start_parity <= '0;
+      ctl_join <= '0;
+    end else begin
+      busy_seen <= engine_busy;
+      start_parity <= start_parity ^ (engine_busy & ~busy_seen);
+      for (int k = 0; k < ENGINES; k++) begin
+        ctl_join[k] <= |(engine_stop & (start_parity ^ {ENGINES{start_parity[k]}}));
+      end
     end
   end
 
@@ -534,11 +557,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[0]),
     .ctl_position     (POSITION[0]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[0]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[0]),
     .ctl_drained      (drained_raw[0]),
     .ctl_error        (error_raw[0]),
-    .ctl_ready        (ready_raw[0]),
+    .ctl_stop         (stop_raw[0]),
     .cfg_req_valid    (cfg_req_valid[0]),
     .cfg_req_write    (cfg_req_write[0]),
     .cfg_req_addr     (cfg_req_addr[0][11:0]),
@@ -581,11 +605,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[1]),
     .ctl_position     (POSITION[1]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[1]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[1]),
     .ctl_drained      (drained_raw[1]),
     .ctl_error        (error_raw[1]),
-    .ctl_ready        (ready_raw[1]),
+    .ctl_stop         (stop_raw[1]),
     .cfg_req_valid    (cfg_req_valid[1]),
     .cfg_req_write    (cfg_req_write[1]),
     .cfg_req_addr     (cfg_req_addr[1][11:0]),
@@ -628,11 +653,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[2]),
     .ctl_position     (POSITION[2]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[2]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[2]),
     .ctl_drained      (drained_raw[2]),
     .ctl_error        (error_raw[2]),
-    .ctl_ready        (ready_raw[2]),
+    .ctl_stop         (stop_raw[2]),
     .cfg_req_valid    (cfg_req_valid[2]),
     .cfg_req_write    (cfg_req_write[2]),
     .cfg_req_addr     (cfg_req_addr[2][11:0]),
@@ -675,11 +701,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[3]),
     .ctl_position     (POSITION[3]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[3]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[3]),
     .ctl_drained      (drained_raw[3]),
     .ctl_error        (error_raw[3]),
-    .ctl_ready        (ready_raw[3]),
+    .ctl_stop         (stop_raw[3]),
     .cfg_req_valid    (cfg_req_valid[3]),
     .cfg_req_write    (cfg_req_write[3]),
     .cfg_req_addr     (cfg_req_addr[3][11:0]),
@@ -723,11 +750,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[4]),
     .ctl_position     (POSITION[4]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[4]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[4]),
     .ctl_drained      (drained_raw[4]),
     .ctl_error        (error_raw[4]),
-    .ctl_ready        (ready_raw[4]),
+    .ctl_stop         (stop_raw[4]),
     .cfg_req_valid    (cfg_req_valid[4]),
     .cfg_req_write    (cfg_req_write[4]),
     .cfg_req_addr     (cfg_req_addr[4][11:0]),
@@ -770,11 +798,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[5]),
     .ctl_position     (POSITION[5]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[5]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[5]),
     .ctl_drained      (drained_raw[5]),
     .ctl_error        (error_raw[5]),
-    .ctl_ready        (ready_raw[5]),
+    .ctl_stop         (stop_raw[5]),
     .cfg_req_valid    (cfg_req_valid[5]),
     .cfg_req_write    (cfg_req_write[5]),
     .cfg_req_addr     (cfg_req_addr[5][11:0]),
@@ -817,11 +846,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[6]),
     .ctl_position     (POSITION[6]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[6]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[6]),
     .ctl_drained      (drained_raw[6]),
     .ctl_error        (error_raw[6]),
-    .ctl_ready        (ready_raw[6]),
+    .ctl_stop         (stop_raw[6]),
     .cfg_req_valid    (cfg_req_valid[6]),
     .cfg_req_write    (cfg_req_write[6]),
     .cfg_req_addr     (cfg_req_addr[6][11:0]),
@@ -864,11 +894,12 @@ module gorai_fftc (
     .core_rst_n       (engine_rst_n[7]),
     .ctl_position     (POSITION[7]),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join[7]),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (busy_raw[7]),
     .ctl_drained      (drained_raw[7]),
     .ctl_error        (error_raw[7]),
-    .ctl_ready        (ready_raw[7]),
+    .ctl_stop         (stop_raw[7]),
     .cfg_req_valid    (cfg_req_valid[7]),
     .cfg_req_write    (cfg_req_write[7]),
     .cfg_req_addr     (cfg_req_addr[7][11:0]),
@@ -913,7 +944,7 @@ module gorai_fftc (
     logic [CLAMPED_BITS-1:0] outputs_raw;
     logic [CLAMPED_BITS-1:0] outputs_clamped;
 
-    assign outputs_raw = {ready_raw[e], busy_raw[e], drained_raw[e], error_raw[e],
+    assign outputs_raw = {stop_raw[e], busy_raw[e], drained_raw[e], error_raw[e],
                           cfg_rsp_valid_raw[e], cfg_rsp_rdata_raw[e],
                           smm_req_valid_raw[e], smm_req_write_raw[e], smm_req_exchange_raw[e],
                           smm_req_bank_raw[e], smm_req_addr_raw[e], smm_req_wdata_raw[e],
@@ -929,7 +960,7 @@ module gorai_fftc (
       .data_out (outputs_clamped)
     );
 
-    assign {engine_ready[e], engine_busy[e], engine_drained[e], engine_error[e],
+    assign {engine_stop[e], engine_busy[e], engine_drained[e], engine_error[e],
             cfg_rsp_valid[e], cfg_rsp_rdata[e],
             smm_req_valid[P], smm_req_write[P], smm_req_exchange[P],
             smm_req_bank[P], smm_req_addr[P], smm_req_wdata[P],

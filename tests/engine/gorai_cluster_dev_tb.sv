@@ -40,9 +40,10 @@ module gorai_cluster_dev_tb;
   logic [ENGINES-1:0]       ctl_busy;
   logic [ENGINES-1:0]       ctl_drained;
   logic [ENGINES-1:0]       ctl_error;
-  logic [ENGINES-1:0]       ctl_ready;
+  logic [ENGINES-1:0]       ctl_stop;
   logic                     run;
   logic                     ctl_run;
+  logic [ENGINES-1:0]       ctl_join;
   logic                     ctl_drained_all;
   logic [ENGINES-1:0]       cfg_req_valid;
   logic [ENGINES-1:0]       cfg_req_write;
@@ -92,11 +93,12 @@ module gorai_cluster_dev_tb;
       .core_rst_n       (core_rst_n),
       .ctl_position     (3'(p)),
       .ctl_run          (ctl_run),
+      .ctl_join         (ctl_join[p]),
       .ctl_drained_all  (ctl_drained_all),
       .ctl_busy         (ctl_busy[p]),
       .ctl_drained      (ctl_drained[p]),
       .ctl_error        (ctl_error[p]),
-      .ctl_ready        (ctl_ready[p]),
+      .ctl_stop         (ctl_stop[p]),
       .cfg_req_valid    (cfg_req_valid[p]),
       .cfg_req_write    (cfg_req_write[p]),
       .cfg_req_addr     (cfg_req_addr[p]),
@@ -256,13 +258,24 @@ module gorai_cluster_dev_tb;
   );
 
   // Register the engines' control inputs as the top does
+  logic [ENGINES-1:0] busy_seen;
+  logic [ENGINES-1:0] start_parity;
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       ctl_run <= 1'b0;
       ctl_drained_all <= 1'b0;
+      busy_seen <= '0;
+      start_parity <= '0;
+      ctl_join <= '0;
     end else begin
-      ctl_run <= run && (ctl_ready == '1);
+      ctl_run <= run;
       ctl_drained_all <= (ctl_drained == '1);
+      busy_seen <= ctl_busy;
+      start_parity <= start_parity ^ (ctl_busy & ~busy_seen);
+      for (int k = 0; k < ENGINES; k++) begin
+        ctl_join[k] <= |(ctl_stop & (start_parity ^ {ENGINES{start_parity[k]}}));
+      end
     end
   end
 
@@ -605,109 +618,6 @@ module gorai_cluster_dev_tb;
     $display("position 0 waited for the held exchange words in all %0d transforms", count);
   endtask
 
-  // Stop one engine just as ctl_run starts the others
-  // The CONTROL write reaches the engine's register port in the cycle after
-  // ctl_run rises, so the engine sees the registered ctl_run with the write
-  // open and takes the stop bit a cycle later. It must start once the write
-  // has ended, finish the transform with the others, and then hold every
-  // engine at the boundary until its bit is cleared.
-  localparam int LATE_POSITION = 3;
-  localparam logic [ENGINES-1:0] LATE_OTHERS = ~(ENGINES'(1) << LATE_POSITION);
-  localparam int HOLD_CYCLES = 2000;
-
-  logic            late_armed;
-  logic            late_sent;
-  longint unsigned others_started;
-  longint unsigned late_started;
-
-  initial begin
-    late_armed = 1'b0;
-    late_sent = 1'b0;
-    others_started = 0;
-    late_started = 0;
-  end
-
-  // Send the write in the edge at which ctl_run rises, and note the starts
-  always @(posedge core_clk) begin
-    if (late_armed && !late_sent && ctl_ready == '1) begin
-      cfg_req_valid[LATE_POSITION] <= 1'b1;
-      cfg_req_write[LATE_POSITION] <= 1'b1;
-      cfg_req_addr[LATE_POSITION] <= 12'h808;
-      cfg_req_wdata[LATE_POSITION] <= 32'h1;
-      late_sent <= 1'b1;
-    end else if (late_sent && cfg_req_valid[LATE_POSITION] && cfg_rsp_valid[LATE_POSITION]) begin
-      cfg_req_valid[LATE_POSITION] <= 1'b0;
-    end
-    if (late_sent && others_started == 0 && (ctl_busy & LATE_OTHERS) == LATE_OTHERS) begin
-      others_started <= cycle;
-    end
-    if (late_sent && late_started == 0 && ctl_busy[LATE_POSITION]) begin
-      late_started <= cycle;
-    end
-  end
-
-  task automatic run_late_stop(input int count);
-    logic [31:0]     value;
-    longint unsigned idle_cycle;
-
-    load_all(program_words);
-    for (int t = 0; t < count; t++) begin
-      queue_transform(t % CASES);
-      for (int b = 0; b < BEATS; b++) begin
-        expected.push_back(case_out[(t % CASES) * BEATS + b]);
-      end
-    end
-    run <= 1'b1;
-    late_armed = 1'b1;
-    wait (late_sent && !cfg_req_valid[LATE_POSITION]);
-    late_armed = 1'b0;
-    $display("%0d: stop bit of position %0d written as ctl_run rose", cycle, LATE_POSITION);
-    repeat (8) @(posedge core_clk);
-    if (others_started == 0 || late_started == 0) begin
-      fail($sformatf("busy %02x after the stop write, expected every engine", ctl_busy));
-    end
-    if (late_started <= others_started) begin
-      fail($sformatf("position %0d started at cycle %0d, not after the others at cycle %0d", LATE_POSITION,
-                     late_started, others_started));
-    end
-    cfg_read(LATE_POSITION, 12'h808, value);
-    if (value != 32'h1) begin
-      fail($sformatf("CONTROL of position %0d reads %08x, expected the stop bit", LATE_POSITION, value));
-    end
-    $display("%0d: position %0d started with its stop bit set at cycle %0d, %0d cycles after the others", cycle,
-             LATE_POSITION, late_started, late_started - others_started);
-
-    // Check that every engine stops after the first transform
-    wait (results == BEATS);
-    wait (ctl_busy == '0);
-    idle_cycle = cycle;
-    repeat (HOLD_CYCLES) begin
-      @(posedge core_clk);
-      if (ctl_busy != '0) begin
-        fail($sformatf("busy %02x while position %0d is stopped", ctl_busy, LATE_POSITION));
-      end
-    end
-    if ((ctl_ready & LATE_OTHERS) != LATE_OTHERS || ctl_ready[LATE_POSITION]) begin
-      fail($sformatf("ready %02x while position %0d is stopped, expected the other engines alone", ctl_ready,
-                     LATE_POSITION));
-    end
-    $display("%0d: every engine held for %0d cycles from cycle %0d", cycle, HOLD_CYCLES, idle_cycle);
-
-    // Release the engine and finish the rest
-    cfg_write(LATE_POSITION, 12'h808, 32'h0);
-    wait (results == count * BEATS);
-    repeat (200) @(posedge core_clk);
-    if (expected.size() != 0 || ctl_drained != '1 || ctl_busy != '0) begin
-      fail("cluster not idle and drained after the last transform");
-    end
-    for (int p = 0; p < ENGINES; p++) begin
-      cfg_read(p, 12'h804, value);
-      if (value != 32'(count)) begin
-        fail($sformatf("position %0d counted %0d transforms, expected %0d", p, value, count));
-      end
-    end
-  endtask
-
   initial begin
     string test;
     int count;
@@ -723,7 +633,6 @@ module gorai_cluster_dev_tb;
       "transforms": run_transforms(count);
       "forward_hazard": run_hazards();
       "exchange_wait": run_exchange_wait(count);
-      "late_stop": run_late_stop(count);
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("DEV PASS %s", test);

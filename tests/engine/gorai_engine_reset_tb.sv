@@ -24,7 +24,7 @@ module gorai_engine_reset_tb;
     logic        ctl_busy;
     logic        ctl_drained;
     logic        ctl_error;
-    logic        ctl_ready;
+    logic        ctl_stop;
     logic        cfg_rsp_valid;
     logic [31:0] cfg_rsp_rdata;
     logic        smm_req_valid;
@@ -47,11 +47,12 @@ module gorai_engine_reset_tb;
       .core_rst_n       (core_rst_n),
       .ctl_position     (3'(p)),
       .ctl_run          (1'b0),
+      .ctl_join         (1'b0),
       .ctl_drained_all  (1'b1),
       .ctl_busy         (ctl_busy),
       .ctl_drained      (ctl_drained),
       .ctl_error        (ctl_error),
-      .ctl_ready        (ctl_ready),
+      .ctl_stop         (ctl_stop),
       .cfg_req_valid    (1'b0),
       .cfg_req_write    (1'b0),
       .cfg_req_addr     (12'd0),
@@ -96,7 +97,7 @@ module gorai_engine_reset_tb;
       if ($isunknown(ctl_busy)) names = {names, " ctl_busy"};
       if ($isunknown(ctl_drained)) names = {names, " ctl_drained"};
       if ($isunknown(ctl_error)) names = {names, " ctl_error"};
-      if ($isunknown(ctl_ready)) names = {names, " ctl_ready"};
+      if ($isunknown(ctl_stop)) names = {names, " ctl_stop"};
       if ($isunknown(cfg_rsp_valid)) names = {names, " cfg_rsp_valid"};
       if ($isunknown(cfg_rsp_rdata)) names = {names, " cfg_rsp_rdata"};
       if ($isunknown(smm_req_valid)) names = {names, " smm_req_valid"};

@@ -4,11 +4,12 @@ module gorai_engine (
   input  logic        core_rst_n,
   input  logic [2:0]  ctl_position,
   input  logic        ctl_run,
+  input  logic        ctl_join,
   input  logic        ctl_drained_all,
   output logic        ctl_busy,
   output logic        ctl_drained,
   output logic        ctl_error,
-  output logic        ctl_ready,
+  output logic        ctl_stop,
   input  logic        cfg_req_valid,
   input  logic        cfg_req_write,
   input  logic [11:0] cfg_req_addr,
@@ -96,11 +97,12 @@ module gorai_engine (
     .core_rst_n       (core_rst_n),
     .ctl_position     (ctl_position),
     .ctl_run          (ctl_run),
+    .ctl_join         (ctl_join),
     .ctl_drained_all  (ctl_drained_all),
     .ctl_busy         (outputs[0]),
     .ctl_drained      (outputs[1]),
     .ctl_error        (outputs[2]),
-    .ctl_ready        (outputs[3]),
+    .ctl_stop         (outputs[3]),
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_write    (cfg_req_write),
     .cfg_req_addr     (cfg_req_addr),
@@ -141,7 +143,7 @@ module gorai_engine (
   // Drive unknown outputs while the rail is down
   assign {scan_out, fifo_out_last, fifo_out_result, fifo_out_data, fifo_out_valid, fifo_in_ready,
           smb_rsp_rdata, smb_rsp_valid, smm_req_wdata, smm_req_addr, smm_req_bank, smm_req_exchange,
-          smm_req_write, smm_req_valid, cfg_rsp_rdata, cfg_rsp_valid, ctl_ready, ctl_error, ctl_drained,
+          smm_req_write, smm_req_valid, cfg_rsp_rdata, cfg_rsp_valid, ctl_stop, ctl_error, ctl_drained,
           ctl_busy} = rail_up ? outputs : {OUTPUT_BITS{1'bx}};
 
 endmodule

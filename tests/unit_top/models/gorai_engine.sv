@@ -1,18 +1,18 @@
 // Engine model for the top's unit tests
 // It follows the engine's port rules but computes nothing: each position
 // returns the chain words it took as its results, so the cluster's output
-// repeats the re-paired input words in order. ctl_ready stays 1, so ctl_run
-// follows RUN.
+// repeats the re-paired input words in order.
 module gorai_engine (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [2:0]  ctl_position,
   input  logic        ctl_run,
+  input  logic        ctl_join,
   input  logic        ctl_drained_all,
   output logic        ctl_busy,
   output logic        ctl_drained,
   output logic        ctl_error,
-  output logic        ctl_ready,
+  output logic        ctl_stop,
   input  logic        cfg_req_valid,
   input  logic        cfg_req_write,
   input  logic [11:0] cfg_req_addr,
@@ -69,7 +69,7 @@ module gorai_engine (
   assign ctl_busy = core_rst_n ? busy_q : 1'bx;
   assign ctl_drained = core_rst_n ? drained_q : 1'bx;
   assign ctl_error = core_rst_n ? 1'b0 : 1'bx;
-  assign ctl_ready = core_rst_n ? 1'b1 : 1'bx;
+  assign ctl_stop = core_rst_n ? 1'b0 : 1'bx;
   assign cfg_rsp_valid = core_rst_n ? cfg_rsp_valid_q : 1'bx;
   assign cfg_rsp_rdata = core_rst_n ? cfg_rsp_rdata_q : 'x;
   assign smm_req_valid = core_rst_n ? 1'b0 : 1'bx;
