@@ -298,6 +298,42 @@ module gorai_cluster_dev_tb;
     end
   end
 
+  // Check every start against the stop bits
+  // An engine whose stop bit is set may start only a transform that another
+  // stopped engine has already started.
+  int                 starts [ENGINES];
+  logic [ENGINES-1:0] busy_before;
+  logic [ENGINES-1:0] stop_before;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int p = 0; p < ENGINES; p++) begin
+        starts[p] = 0;
+      end
+      busy_before <= '0;
+      stop_before <= '0;
+    end else begin
+      busy_before <= ctl_busy;
+      stop_before <= ctl_stop;
+      for (int p = 0; p < ENGINES; p++) begin
+        if (ctl_busy[p] && !busy_before[p]) begin
+          if (stop_before[p]) begin
+            bit led;
+            led = 1'b0;
+            for (int q = 0; q < ENGINES; q++) begin
+              led = led || (q != p && stop_before[q] && starts[q] == starts[p] + 1);
+            end
+            if (!led) begin
+              fail($sformatf("position %0d started transform %0d with its stop bit set and no stopped engine ahead",
+                             p, starts[p]));
+            end
+          end
+          starts[p] = starts[p] + 1;
+        end
+      end
+    end
+  end
+
   // Watch bank 0 fill with exchange words and position 0 start phase 2
   // ctl_drained falls when phase 2 starts, and the word address tells the
   // writer (bits 3:1 are its position).
@@ -618,6 +654,108 @@ module gorai_cluster_dev_tb;
     $display("position 0 waited for the held exchange words in all %0d transforms", count);
   endtask
 
+  // Hold one engine with its stop bit, then stop the others
+  // With the bit of position 3 alone set, the others start the first transform
+  // and wait for its exchange words, and position 3 stays idle. A stop bit set
+  // on one of those engines must make position 3 join the transform, three
+  // cycles later through the join register and its own input register. Every
+  // engine then holds at the next boundary until the bits are cleared.
+  localparam int HELD_POSITION = 3;
+  localparam logic [ENGINES-1:0] HELD_OTHERS = ~(ENGINES'(1) << HELD_POSITION);
+  localparam int HOLD_CYCLES = 2000;
+  localparam int JOIN_CYCLES = 3;
+
+  longint unsigned others_stopped;
+  longint unsigned held_started;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      others_stopped <= 0;
+      held_started <= 0;
+    end else begin
+      if (others_stopped == 0 && (ctl_stop & HELD_OTHERS) != '0) begin
+        others_stopped <= cycle;
+      end
+      if (held_started == 0 && ctl_busy[HELD_POSITION]) begin
+        held_started <= cycle;
+      end
+    end
+  end
+
+  // Hold for a while and check busy, and join where it would start an engine
+  task automatic hold_check(input logic [ENGINES-1:0] busy, input string what);
+    repeat (HOLD_CYCLES) begin
+      @(posedge core_clk);
+      if (ctl_busy != busy || (ctl_join & ~busy) != '0) begin
+        fail($sformatf("busy %02x and join %02x %s, expected busy %02x", ctl_busy, ctl_join, what, busy));
+      end
+    end
+  endtask
+
+  task automatic run_join_stop(input int count);
+    logic [31:0] value;
+
+    load_all(program_words);
+    for (int t = 0; t < count; t++) begin
+      queue_transform(t % CASES);
+      for (int b = 0; b < BEATS; b++) begin
+        expected.push_back(case_out[(t % CASES) * BEATS + b]);
+      end
+    end
+    cfg_write(HELD_POSITION, 12'h808, 32'h1);
+    run <= 1'b1;
+
+    // Check that the bit holds its own engine alone
+    wait ((ctl_busy & HELD_OTHERS) == HELD_OTHERS);
+    $display("%0d: every engine but position %0d started", cycle, HELD_POSITION);
+    hold_check(HELD_OTHERS, $sformatf("while position %0d alone is stopped", HELD_POSITION));
+    $display("%0d: position %0d held for %0d cycles with no join", cycle, HELD_POSITION, HOLD_CYCLES);
+
+    // Stop the others, position 0 first
+    for (int p = 0; p < ENGINES; p++) begin
+      if (p != HELD_POSITION) begin
+        cfg_write(p, 12'h808, 32'h1);
+      end
+    end
+    if (held_started == 0) begin
+      fail($sformatf("position %0d did not join after every stop bit was set", HELD_POSITION));
+    end
+    $display("%0d: position %0d joined %0d cycles after the first other stop bit", cycle, HELD_POSITION,
+             held_started - others_stopped);
+    if (held_started - others_stopped > JOIN_CYCLES) begin
+      fail($sformatf("position %0d joined %0d cycles after the first other stop bit, limit %0d", HELD_POSITION,
+                     held_started - others_stopped, JOIN_CYCLES));
+    end
+
+    // Check that every engine finishes the transform and stops
+    wait (results == BEATS);
+    wait (ctl_busy == '0);
+    hold_check('0, "with every stop bit set");
+    for (int p = 0; p < ENGINES; p++) begin
+      cfg_read(p, 12'h804, value);
+      if (value != 32'd1) begin
+        fail($sformatf("position %0d counted %0d transforms with every stop bit set, expected 1", p, value));
+      end
+    end
+    $display("%0d: every engine held for %0d cycles after the first transform", cycle, HOLD_CYCLES);
+
+    // Clear the bits and finish the rest
+    for (int p = 0; p < ENGINES; p++) begin
+      cfg_write(p, 12'h808, 32'h0);
+    end
+    wait (results == count * BEATS);
+    repeat (200) @(posedge core_clk);
+    if (expected.size() != 0 || ctl_drained != '1 || ctl_busy != '0) begin
+      fail("cluster not idle and drained after the last transform");
+    end
+    for (int p = 0; p < ENGINES; p++) begin
+      cfg_read(p, 12'h804, value);
+      if (value != 32'(count)) begin
+        fail($sformatf("position %0d counted %0d transforms, expected %0d", p, value, count));
+      end
+    end
+  endtask
+
   initial begin
     string test;
     int count;
@@ -633,6 +771,7 @@ module gorai_cluster_dev_tb;
       "transforms": run_transforms(count);
       "forward_hazard": run_hazards();
       "exchange_wait": run_exchange_wait(count);
+      "join_stop": run_join_stop(count);
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("DEV PASS %s", test);

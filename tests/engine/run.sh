@@ -58,11 +58,13 @@ fi
 # Cluster bench runs, each a name and its plusargs
 runs=("forward_hazard|+test=forward_hazard"
       "exchange_wait|+test=exchange_wait +transforms=3"
+      "join_stop|+test=join_stop +transforms=3"
       "transforms_8|+test=transforms +transforms=8"
       "transforms_gaps|+test=transforms +transforms=4 +gap=30 +ready=60")
 sim_runs=("forward_hazard|+test=forward_hazard"
           "exchange_wait|+test=exchange_wait +transforms=3"
-              "transforms_3|+test=transforms +transforms=3")
+          "join_stop|+test=join_stop +transforms=3"
+          "transforms_3|+test=transforms +transforms=3")
 list=tests/engine/gorai_cluster_dev_tb.f
 top=gorai_cluster_dev_tb
 

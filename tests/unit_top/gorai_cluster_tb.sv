@@ -925,14 +925,49 @@ module gorai_cluster_tb;
     end
   endtask
 
+  // Check every engine start against the stop bits
+  // An engine whose stop bit is set may start only a transform that another
+  // stopped engine has already started. Such a start is a join.
+  bit         watch_starts = 1'b0;
+  int         starts [8] = '{default: 0};
+  int         joins = 0;
+  logic [7:0] busy_before;
+  logic [7:0] stop_before;
+
+  always @(posedge core_clk) begin
+    busy_before <= dut.engine_busy;
+    stop_before <= dut.engine_stop;
+    if (watch_starts) begin
+      for (int e = 0; e < 8; e++) begin
+        if (dut.engine_busy[e] && !busy_before[e]) begin
+          if (stop_before[e]) begin
+            bit led;
+            led = 1'b0;
+            for (int other = 0; other < 8; other++) begin
+              led = led || (other != e && stop_before[other] && starts[other] == starts[e] + 1);
+            end
+            if (!led) begin
+              $display("ERROR engine %0d started transform %0d with its stop bit set and no stopped engine ahead",
+                       e, starts[e]);
+              errors++;
+            end
+            joins++;
+          end
+          starts[e]++;
+        end
+      end
+    end
+  end
+
   // Real engines: stop bits set while transforms stream must leave every engine idle
   // Each round sets every CONTROL stop bit, by one broadcast or by eight writes
   // from engine 0 up, at a random point 500 to 3,500 cycles into the stream,
   // and reads STATUS of every engine every 200 cycles. An engine that started a
-  // transform before its bit took effect must finish it within one period of
-  // the specification's 1,650-cycle limit. A poll interval and a round of
-  // eight reads add less than one more period, so every engine must read idle
-  // within two periods of the last stop write.
+  // transform before its bit took effect, and every engine that joins it, must
+  // finish that transform within one period of the specification's 1,650-cycle
+  // limit. A poll interval and a round of eight reads add less than one more
+  // period, so every engine must read idle within two periods of the last stop
+  // write.
   localparam int STOP_ROUNDS = 8;
   localparam int PERIOD_LIMIT = 1650;
   localparam int POLL_CYCLES = 200;
@@ -949,6 +984,7 @@ module gorai_cluster_tb;
     int          stopped;
     int          polled;
     int          round_cycles;
+    int          round_joins;
 
     $display("cluster: stop bits set while transforms stream");
     read_cases();
@@ -956,6 +992,7 @@ module gorai_cluster_tb;
       return;
     end
     power_up();
+    watch_starts = 1'b1;
     load_engines();
     send_case();
     send_case();
@@ -971,6 +1008,7 @@ module gorai_cluster_tb;
       repeat (offset) @(posedge core_clk);
       $display("cluster: round %0d, stop bits by %0s at cycle %0d, %0d cycles into the stream, %0d beats taken",
                round, broadcast ? "one broadcast" : "eight writes", core_cycle, offset, beats_taken);
+      round_joins = joins;
       write_stop_bits(broadcast, 32'h1);
       stopped = core_cycle;
 
@@ -997,8 +1035,8 @@ module gorai_cluster_tb;
         errors++;
         return;
       end
-      $display("cluster: every engine idle at the poll %0d cycles after the stop bits (a poll round takes %0d cycles)",
-               polled - stopped, round_cycles);
+      $display("cluster: every engine idle at the poll %0d cycles after the stop bits, %0d joined (a poll round %0d cycles)",
+               polled - stopped, joins - round_joins, round_cycles);
       if (polled - stopped > IDLE_LIMIT) begin
         $display("ERROR round %0d: engines idle only after %0d cycles, limit %0d", round, polled - stopped,
                  IDLE_LIMIT);
@@ -1014,13 +1052,14 @@ module gorai_cluster_tb;
       write_stop_bits(broadcast, 32'h0);
     end
 
-    // Every transform sent must leave exactly, and every engine must count it
+    // Check every result, and that every engine started and counted each transform once
     wait_results_out();
-    $display("cluster: %0d transforms out at cycle %0d", cases_sent, core_cycle);
+    $display("cluster: %0d transforms out at cycle %0d, %0d starts were joins", cases_sent, core_cycle, joins);
     for (int e = 0; e < 8; e++) begin
       reg_read(e, ENGINE_TRANSFORMS, data, status);
-      if (status != 2'd0 || data != 32'(cases_sent)) begin
-        $display("ERROR engine %0d TRANSFORMS %0d, status %0d, expected %0d", e, data, status, cases_sent);
+      if (status != 2'd0 || data != 32'(cases_sent) || starts[e] != cases_sent) begin
+        $display("ERROR engine %0d TRANSFORMS %0d, status %0d, %0d starts, expected %0d", e, data, status, starts[e],
+                 cases_sent);
         errors++;
       end
     end
