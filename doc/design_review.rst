@@ -217,12 +217,11 @@ says so.
        read. In back-to-back operation the drain ends after phase 1, so all
        eight engines leave the wait in one cycle, and phase 2, the movers and
        the next transform then start in one cycle as well. Steady stage 7
-       takes 130 cycles. Every engine also starts each transform in the same
-       cycle (``ctl_ready``), so the first stage 7 after reset or a pause
-       starts in step too, and takes 240 cycles because it meets the next
-       transform's ring writes. The barrier first planned here, with
-       ``ctl_drained`` at 1 only while the engine waits, was not built,
-       because the cycle model gives the same steady period with it.
+       takes 130 cycles. Stage 7 also moves to the next bank with every
+       butterfly, which cuts the first stage 7 after reset or a pause to 223
+       cycles. The barrier first planned here, with ``ctl_drained`` at 1
+       only while the engine waits, was not built, because the cycle model
+       gives the same steady period with it.
      - model: cycle.py (also ``--order block`` and ``--barrier``); bench:
        test=workload
    * - M2. Position 0 fills the chain with its results

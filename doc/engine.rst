@@ -26,12 +26,10 @@ A transform runs through the steps below. The numbers are for the program in
    high sample into lane 1, at phase-1 position bitrev7(*m*). It runs from the
    start of a transform's phase 2 until all 128 words of the next transform
    are in place.
-#. All eight engines start the transform in the same cycle. An engine shows
-   ``ctl_ready`` while its 128 words are in place, it is idle, its CONTROL
-   stop bit is 0 and no register access is open. The top raises ``ctl_run``
-   only while all eight show it, and every engine then starts, once its own
-   open register access has ended. Stages 0 to 5 run in place in the data
-   memories (768 operations).
+#. The sequencer starts when ``ctl_run`` is 1, the 128 words are in place and
+   no register access is open, and either the CONTROL stop bit is 0 or
+   ``ctl_join`` is 1 (see `Stopping the engines`_). Stages 0 to 5 run in
+   place in the data memories (768 operations).
 #. The program waits until ``ctl_drained_all`` is 1, and then runs stage 6,
    whose 128 results per lane go straight to the shared memory as exchange
    writes. Engine *p* starts at bank *p* and moves to the next bank with every
@@ -48,8 +46,7 @@ A transform runs through the steps below. The numbers are for the program in
    waits for another transform.
 
 The steady-state period is 1,505 cycles (see `Verification`_), and the engine
-is busy for all of it but the 4 cycles in which the engines start the next
-transform together. It is made of the program's 1,408 operations, about 40
+is busy for all of it. It is made of the program's 1,408 operations, about 40
 cycles of loop words, syncs and pipeline fill, 10 cycles waiting for the first
 column operands, about 30 cycles waiting for ``ctl_drained_all`` while the
 previous results leave the chain, and about 10 cycles waiting for the last
@@ -370,8 +367,8 @@ The engine answers every 12-bit address on ``cfg_req_addr``.
      - TRANSFORMS (bits 15:0, completed transforms since reset)
      - read
    * - 0x808
-     - CONTROL (bit 0 stop: every engine stops at the next transform
-       boundary)
+     - CONTROL (bit 0 stop: no new transform starts unless the engine joins
+       one, see `Stopping the engines`_)
      - read, write
    * - 0x80C
      - SEQUENCER (bits 5:0 fetch address, 14:8 outer index, 22:16 inner
@@ -381,14 +378,6 @@ The engine answers every 12-bit address on ``cfg_req_addr``.
 Other addresses read 0, and writes to them have no effect. While the engine
 is busy (``ctl_busy`` = 1), a program or data-memory access completes with no
 effect and a read returns 0.
-
-The stop bit of any one engine holds every engine at the next transform
-boundary, because the engines start each transform together. To change the
-program or the twiddles between transforms, set the stop bit of each engine
-you change (one broadcast write sets all eight), wait until STATUS shows
-those engines idle, make the accesses and clear the bits. An engine that the
-top has already started on its next transform when the bit arrives finishes
-that transform first, so it goes idle within one transform period.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -420,6 +409,31 @@ A program fault stops the sequencer once the operations ahead of the faulty
 word have finished, and the engine is idle again. The fault bits stay set until
 software writes 1 to them.
 
+Stopping the engines
+--------------------
+
+To change the program or the twiddles between transforms:
+
+#. Set CONTROL bit 0 of every engine, for example with one broadcast write.
+#. Wait until STATUS shows every engine idle.
+#. Make the accesses.
+#. Clear the bits.
+
+An engine whose stop bit is set starts no new transform, unless another engine
+whose stop bit is also set has already started that transform. It then joins
+the transform, because the others would wait for its exchange writes forever.
+The top sets ``ctl_join`` of an engine while such an engine exists
+(``doc/interface.rst``, Start and join). The stop bits reach the engines at
+different times, so some engines may start one more transform before their
+bit arrives. The others join it, and every engine is idle about one transform
+period after the last bit is set. Wait for every engine before you make any
+access, because a stopped engine that is idle still joins a transform that
+another stopped engine starts.
+
+A stop bit set on some engines alone holds those engines only. The others
+start the next transform and wait in phase 1 for the exchange writes of the
+held engines until their bits are cleared.
+
 Ports and timing
 ----------------
 
@@ -433,22 +447,11 @@ memory pin.
 
    * - ports
      - timing
-   * - ``ctl_position``, ``ctl_drained_all``
-     - Registered on entry. The program waits at its drained sync until the
-       registered ``ctl_drained_all`` is 1.
-   * - ``ctl_run``
-     - Registered on entry. An engine that sees the registered ``ctl_run``
-       while it is idle with its input in place starts two cycles after
-       ``ctl_run`` rises, or as soon as its open register access ends. It
-       starts even if its stop bit has been set since, because the other
-       engines start on the same ``ctl_run``.
-   * - ``ctl_ready``
-     - 1 while the engine can start: its input is in place, it is idle, its
-       stop bit is 0, no register access is open and no start is pending.
-       It falls one cycle after the engine has registered ``ctl_run`` at 1,
-       at the edge at which ``ctl_busy`` rises unless the start waits for an
-       open access. ``ctl_run`` therefore stays high for three cycles and
-       starts one transform.
+   * - ``ctl_position``, ``ctl_run``, ``ctl_join``, ``ctl_drained_all``
+     - Registered on entry. A transform can start two cycles after ``ctl_run``
+       rises, and a stopped engine two cycles after ``ctl_join`` rises. The
+       program waits at its drained sync until the registered
+       ``ctl_drained_all`` is 1.
    * - ``ctl_busy``
      - Rises in the cycle after a start and falls after the end word, once
        the last result has been written.
@@ -458,6 +461,9 @@ memory pin.
    * - ``ctl_error``
      - Rises two cycles after a fault and falls two cycles after software
        clears the fault bits.
+   * - ``ctl_stop``
+     - The CONTROL stop bit. It changes in the cycle in which the engine
+       answers the CONTROL write.
    * - ``cfg_req_*``, ``cfg_rsp_*``
      - The request is registered on entry. A register access answers with
        ``cfg_rsp_valid`` two cycles after the request is first seen at the
@@ -497,29 +503,37 @@ checks that the committed images match their generators, compares the RTL
 address patterns with the model over every reachable index, and runs the
 development bench ``tests/engine/gorai_cluster_dev_tb.sv`` in Verilator and in
 the simulator. That bench connects eight engines by position to the cluster's
-crossbar and stage FIFOs, registers ``ctl_run`` and ``ctl_drained_all`` as
-the top does, loads the engines through their register ports, and checks
-every result beat. Its hazard run executes ``tests/cases/hazard_program.hex``,
-which reads a C operand produced two operations earlier, forwards C on the
-next cycle, reads A from the previous operation and loads a register that an
-older operation still writes. It then compares the data memory with the
-model. Its late-stop run writes the CONTROL stop bit of position 3 so that
-the write reaches the engine in the cycle after ``ctl_run`` rises. The engine
-must start once the write has ended, finish the transform with the others,
-and then hold every engine at the boundary for 2,000 cycles until the bit is
-cleared.
+crossbar and stage FIFOs, registers ``ctl_run``, ``ctl_join`` and
+``ctl_drained_all`` as the top does, loads the engines through their register
+ports, and checks every result beat. In every run it also checks that an
+engine starts with its stop bit set only when another stopped engine has
+started that transform. Its hazard run executes
+``tests/cases/hazard_program.hex``, which reads a C operand produced two
+operations earlier, forwards C on the next cycle, reads A from the previous
+operation and loads a register that an older operation still writes. It then
+compares the data memory with the model.
+
+Its join run sets the stop bit of position 3 before the first transform. The
+other engines must start and wait while position 3 stays idle, with
+``ctl_join`` at 0, for 2,000 cycles. The run then sets the other stop bits,
+position 0 first. Position 3 must be busy at most 3 cycles after the stop
+bit of position 0 shows on ``ctl_stop``, one cycle each for the top's join
+register, its own input register and its start. Every engine must then finish
+the transform, stay idle for 2,000 cycles and count one transform, and after
+the bits are cleared the other two transforms must come out exactly.
 
 The top's unit bench runs the cluster with these engines
-(``tests/unit_top/run.sh cluster_engine``). Its ``stop`` run loads the
-program and twiddles through the ring, sets RUN and streams transforms back
-to back. Eight times, at a random point 500 to 3,500 cycles into the stream,
-it sets every stop bit, by one broadcast or by eight writes from engine 0 up,
-and reads STATUS of every engine every 200 cycles. Every engine must read
-idle within 3,300 cycles of the last stop write. That is one transform at the
-specification's limit of 1,650 cycles, and less than one more for a poll
-interval and a round of eight reads (1,294 cycles, which the run checks).
-After the bits are cleared every result beat is checked, and every engine's
-TRANSFORMS must count every transform.
+(``tests/unit_top/run.sh cluster_engine``). Its ``stop`` run streams
+transforms back to back, and eight times, at a random point 500 to 3,500
+cycles into the stream, it sets every stop bit, by one broadcast or by eight
+writes. Every engine must read idle within 3,300 cycles of the last stop
+write: one transform at the specification's limit of 1,650 cycles, and less
+than one more for the poll interval of 200 cycles and a round of eight STATUS
+reads (1,094 cycles, which the run checks). After the bits are cleared every
+result beat is checked, and every engine must have started and counted every
+transform once. The run passes in both simulators. Every engine reads idle at
+the first poll at most 1,493 cycles after the stop write, and 12 starts in
+Verilator and 20 in the simulator are joins.
 
 .. list-table:: Results of ``tests/engine/run.sh both``
    :header-rows: 1
@@ -533,33 +547,36 @@ TRANSFORMS must count every transform.
    * - bench, hazard program (Verilator and the simulator)
      - pass
    * - bench, 8 transforms back to back
-     - pass, FIGURE transform_cycles 1469 (output), 1505 (input)
+     - pass, FIGURE transform_cycles 1466 (output), 1505 (input)
    * - bench, 4 transforms, 30% input gaps, sink ready 60%
      - pass
-   * - bench, late stop (Verilator and the simulator)
-     - pass, position 3 starts 4 cycles after the others
+   * - bench, join (Verilator and the simulator)
+     - pass, position 3 busy 3 cycles after the first other stop bit
    * - bench, 3 transforms, in the simulator
      - pass
-   * - top unit bench, ``stop`` (Verilator and the simulator)
-     - pass, 8 rounds, every engine idle at the first poll at most 1,493
-       cycles after the stop write
 
 Each check has been seen to fail. ``program_check.py --fault`` disturbs one
 twiddle and mismatches 74 beats. The address comparison failed on a dump of an
 older address generator. The hazard run fails when the C-operand stall is
 removed from the sequencer (through the assertion) and when the load's wait
-for an older write is removed (wrong data in slot 14 of lane 0). The
-late-stop run fails when an open access cancels the start instead of delaying
-it, and when the stop bit cancels a pending start (``busy f7 after the stop
-write``). The ``stop`` run fails when each engine decides its own start
-(``run && input_ready && !stop && !access_pending && !busy``). Engines 6 and 7
-then stay busy in phase 1, waiting for exchange words, for 20,000 cycles.
+for an older write is removed (wrong data in slot 14 of lane 0).
 
-The cluster testbench ``tb/gorai_fftc_tb.sv`` passes eleven of its twelve
+The join run fails when the engine ignores ``ctl_join`` (position 3 never
+joins), when ``ctl_join`` is always 1 (position 3 starts while it alone is
+stopped), when the join register takes one more cycle (position 3 busy 4
+cycles after the stop bit), and when the top joins every stopped engine
+without comparing parities (the engines start the second transform with every
+stop bit set). The last fault, with the start check and the idle check turned
+off, fails the transform count (3 where 1 is expected). The ``stop`` run
+fails on the engines without ``ctl_join``, which decide alone whether to
+start. Engines 6 and 7 then stay busy in phase 1, waiting for exchange words,
+for 20,000 cycles. It also fails when the top joins every stopped
+engine without comparing parities (``engine 0 started transform 1 with its
+stop bit set and no stopped engine ahead``).
+
+The cluster testbench ``tb/gorai_fftc_tb.sv`` also passes all twelve of its
 runs on this engine, and its workload run reports a transform period of 1,505
-cycles. Its ``contention`` run fails, because it expects the even positions
-to start while the odd ones are held by their stop bits, which the joint
-start does not allow. A bench built with a clock-gate model that updates its latch with a
+cycles. A bench built with a clock-gate model that updates its latch with a
 non-blocking assignment gave results that changed with unrelated bench code.
 The engine's bench therefore uses its own model
 (``tests/engine/cells/ICGx1_ASAP7_75t_R.sv``).

@@ -69,7 +69,7 @@ core                      4.32 from every die edge (432.918 × 264.060)
 ========================= ============================================ ===========
 
 The south row is mirrored so that every engine's pin edge faces the spine.
-Each engine has its 519 signal pins on that edge (M3 and M5) and its supply
+Each engine has its 520 signal pins on that edge (M3 and M5) and its supply
 pins on M6. The channels between engines are 8.57 to 8.71 µm (run
 checks-final-4), against the 12 µm of the specification, section Power domains
 and floorplan. The plan gives 8.64 µm, and the engines move a little from it
@@ -255,10 +255,10 @@ test mode. The scan outputs pass in test mode alone, because they carry
 nothing in function and a chain may end on a flop that reset does not clear.
 Their own clamps are new in this revision. In run checks-final-1, before
 them, the clamps of six engines passed an unknown ``scan_out[0]`` from the
-first cycle, and the four-state power cycle failed on it. On the released
-netlists (run checks-final-4) it passes with no unknown at any of the 2,008
-clamp outputs, and ``power_cycle`` in the hand-off holds the verdict on the
-netlists you receive. Every clamp is ``AND2x2_ASAP7_75t_R``, kept from repair,
+first cycle, and the four-state power cycle failed on it. On the release 1.3
+netlists (run checks-final-4), which have 251 clamps an engine, it passes with
+no unknown at any of the 2,008 clamp outputs, and ``power_cycle`` in the
+hand-off holds the verdict on the netlists you receive. Every clamp is ``AND2x2_ASAP7_75t_R``, kept from repair,
 and nothing but its clamp reads an engine output, so no always-on cell has an
 input that floats while the engines are off. Engine inputs have no clamps,
 because the top drives them from VDD.

@@ -706,8 +706,12 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
    * - ``ctl_run``
      - in
      - 1
-     - start the next transform in every engine: CTRL.RUN, state ON or
-       DRAIN and ``ctl_ready`` of all eight engines, registered
+     - transforms may start: CTRL.RUN and state ON or DRAIN, registered
+   * - ``ctl_join``
+     - in
+     - 1
+     - another engine whose ``ctl_stop`` is 1 has started a transform that
+       this engine has not, registered (see below)
    * - ``ctl_drained_all``
      - in
      - 1
@@ -726,11 +730,10 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
      - out
      - 1
      - sticky program fault
-   * - ``ctl_ready``
+   * - ``ctl_stop``
      - out
      - 1
-     - the engine can start: its input is in place, it is idle, its CONTROL
-       stop bit is 0 and no register access is open
+     - the CONTROL stop bit
    * - ``cfg_req_valid``
      - in
      - 1
@@ -871,6 +874,21 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
      - out
      - 4
      - four scan chains, 0 in the RTL
+
+Start and join
+~~~~~~~~~~~~~~
+
+The top keeps a start parity for each engine, which flips in the cycle after
+the engine's clamped ``ctl_busy`` rises and resets with the engines. No engine
+gets more than one transform ahead of another, because every transform's
+exchange needs all eight engines, so two engines whose parities differ are one
+transform apart. The top registers ``ctl_join`` of engine *k* as the OR, over
+every other engine *j*, of ``ctl_stop`` of *j* and a parity of *j* that
+differs from that of *k*. A stopped engine that starts through ``ctl_join``
+sees it fall two cycles after its ``ctl_busy`` rises, while it is busy, so one
+join starts one transform. ``ctl_join`` of an engine that is ahead can be 1 as
+well, which has no effect while that engine is busy. How software uses the
+stop bits is given in ``doc/engine.rst``, Stopping the engines.
 
 Register port
 ~~~~~~~~~~~~~

@@ -196,15 +196,11 @@ Design review.
 - Input ring. An engine writes ring word *m* only after the mover has read
   the previous transform's word *m*, and holds the chain while it cannot.
 - Run. Transforms start, and ``s_in_ready`` rises, only while CTRL.RUN is 1,
-  which reset and power-off clear. The top raises ``ctl_run`` only while all
-  eight engines show ``ctl_ready``, so every engine starts each transform in
-  the same cycle, and an engine held by its stop bit holds the others at the
-  transform boundary instead of leaving them waiting for its exchange words.
+  which reset and power-off clear.
 
-The wait cannot deadlock. Every engine starts each transform, so an engine
-reaches stage 7 of a transform after its own phase 1, which needs only its
-input, and every engine drains its results without waiting for any other
-engine's stage 7.
+The wait cannot deadlock. An engine reaches stage 7 of a transform after its
+own phase 1, which needs only its input, and every engine drains its results
+without waiting for any other engine's stage 7.
 
 The RTL has this drained signal, not the stage-7 barrier of the first plan, in
 which ``ctl_drained`` was 1 only while the engine waited at the start of stage 7.
@@ -214,11 +210,11 @@ previous transform's drain ends after phase 1, so every engine waits for
 starts in the same cycle everywhere, because it waits for the last exchange
 word, and so do the movers and the next transform. After reset or a pause
 ``ctl_drained_all`` is already 1, and each engine starts stage 7 when its phase
-1 ends. The engines started phase 1 together, so they also reach stage 7
-together. That first stage 7 meets the ring writes of the next transform's
+1 ends, 5 cycles after the engine upstream, because its input arrived that much
+later. That first stage 7 also meets the ring writes of the next transform's
 input, which in steady operation end before stage 7, and in the cycle model it
-takes up to 240 cycles instead of 130. With the barrier (``--barrier``) the
-model gives the same steady period and a first stage 7 of 256 cycles, so the
+takes up to 223 cycles instead of 130. With the barrier (``--barrier``) the
+model gives the same steady period and a first stage 7 of 248 cycles, so the
 barrier would gain nothing.
 
 The drain runs whenever results are in the bank and never waits for the next
@@ -254,11 +250,10 @@ Design review gives the failing case behind each.
        was not built.
    * - Stage 7 moves to the next bank with every butterfly instead of every
        second one
-     - Engines that start stage 7 out of step meet less often on a bank.
-       Because the engines start every transform together, the order changes
-       only the first stage 7 after reset, which takes 240 cycles in the
-       cycle model against 221 with ``--order block``. Steady stage 7 takes
-       130 cycles with either order.
+     - Engines that start stage 7 out of step meet less often on a bank. In
+       the cycle model the first stage 7 after reset takes 223 cycles instead
+       of 278 (``--order block``). Steady stage 7 takes 130 cycles with
+       either order.
    * - Exchange-landed counter
      - A late engine's exchange words could be read before they land.
    * - C interlock
@@ -349,47 +344,46 @@ cause.
      - 38 cycles
      -
    * - of which waits
-     - 69 cycles: 51 for ``ctl_drained_all``, 8 for landed exchange words,
-       7 for phase-2 operands, 3 for the joint start
+     - 69 cycles: 53 for ``ctl_drained_all``, 8 for landed exchange words,
+       7 for phase-2 operands, 1 for the mover
      -
    * - stage 7, from the drained wait to the last write
      - 130 cycles, started by all engines in one cycle
      -
    * - first stage 7 after reset
-     - 240 cycles, started by all engines 776 cycles after the phase-1
-       start
+     - 223 cycles, started 776 to 811 cycles after the phase-1 start
      -
    * - phase 2 start, program end
-     - 966 and 1,511 cycles after the phase-1 start
+     - 968 and 1,513 cycles after the phase-1 start
      -
    * - bank use
      - 50.7%, 768 accesses a bank per transform
      -
    * - drain window at the east port
-     - 1,119 to 2,366 cycles after the transform's phase-1 start, 1,248
+     - 1,121 to 2,368 cycles after the transform's phase-1 start, 1,248
        cycles for 1,024 beats
      -
    * - next stage 7
-     - 2,342 cycles after the transform's phase-1 start
+     - 2,344 cycles after the transform's phase-1 start
      -
    * - full-issue window
-     - 128 cycles, from 3 cycles after a phase-1 start, which is 399 cycles
+     - 128 cycles, from 3 cycles after a phase-1 start, which is 397 cycles
        after the first result beat of the previous transform at the east
        port
      -
    * - phase 1 with the drain
-     - 678 cycles from the phase-1 start, all lanes issue in 98.8% of them,
-       23.5% bank use
+     - 680 cycles from the phase-1 start, all lanes issue in 98.8% of them,
+       23.8% bank use
      - 391 cycles in which every engine is in the phase-1 group loop while
        results drain (bench: test=workload)
    * - period, ``r_out_ready`` random at 80%
      - 1,748 cycles (``--ready 0.8``)
-     - 1,712 cycles, the mean spacing of the first result beats of
+     - 1,702 cycles, the mean spacing of the first result beats of
        transforms 1 to 6 (engine development bench, ``+test=transforms
        +transforms=8 +ready=80``)
    * - period, ``r_out_ready`` random at 50%
      - 2,435 cycles
-     - 2,351 cycles, measured the same way (``+ready=50``)
+     - 2,367 cycles, measured the same way (``+ready=50``)
 
 The 768 bank accesses are 128 each of ring writes, mover reads, exchange
 writes, phase-2 operand reads, result writes and drain reads. The full-issue

@@ -400,62 +400,57 @@ same figures.
      - Notes
    * - ``workload``
      - pass, 1.6 s
-     - pass, 1.6 s
+     - pass, 2.0 s
      - period 1,505 cycles, window 38,718.1 to 39,178.1 ns (391 cycles, 391
        result beats in it)
    * - ``backpressure +seed=1``
-     - pass, 1.2 s
-     - pass, 1.0 s
+     - pass, 1.8 s
+     - pass, 1.5 s
      -
    * - ``core_reset``
-     - pass, 1.9 s
+     - pass, 2.5 s
      - pass, 1.1 s
      -
    * - ``ring_reset``
-     - pass, 0.9 s
-     - pass, 1.1 s
+     - pass, 1.0 s
+     - pass, 1.0 s
      -
    * - ``power_cycle``
-     - pass, 1.6 s
-     - pass, 1.2 s
-     - 64 engine reads with data and 16 blocked around the power-off
+     - pass, 1.9 s
+     - pass, 1.3 s
+     - 66 engine reads with data and 14 blocked around the power-off
    * - ``power_abort``
      - pass, 1.9 s
-     - pass, 1.2 s
+     - pass, 1.6 s
      -
    * - ``lone_transform``
+     - pass, 1.4 s
      - pass, 1.0 s
-     - pass, 0.9 s
      -
    * - ``run_gate``
-     - pass, 0.9 s
+     - pass, 1.6 s
      - pass, 0.9 s
      -
    * - ``contention``
-     - fail, 0.8 s
-     - fail, 1.0 s
-     - ``position 0 STATUS 00000600 while the odd positions are held,
-       expected phase 1``
+     - pass, 1.0 s
+     - pass, 1.2 s
+     -
    * - ``bank_order``
-     - pass, 0.5 s
-     - pass, 0.9 s
+     - pass, 0.6 s
+     - pass, 1.2 s
      - 24 meetings on one word, all 1,024 bank words as predicted
    * - ``forward_hazard``
-     - pass, 1.0 s
+     - pass, 0.9 s
      - pass, 0.9 s
      -
    * - ``program_fault``
-     - pass, 1.0 s
+     - pass, 0.6 s
      - pass, 0.9 s
      -
    * - all runs
-     - 14.4 s
-     - 12.6 s
+     - 17.0 s
+     - 14.6 s
      - limit 40 s
-
-The ``contention`` run expects the even positions to start while the odd
-ones are held by their stop bits. The engines start every transform together,
-so a stop bit holds all eight, and the run fails at its first check.
 
 With these runs, sign-off's own checks gave 99.2% of lines and 99.2% of
 branches covered, and took 19.5 s for all runs. What the runs leave uncovered
@@ -482,7 +477,7 @@ both draws. The first line is the run recorded before this bench's
    * - twelve runs, frozen RTL, before the hazard and fault changes
      - 28 of 30
      - 14 of 20
-   * - twelve runs as committed, frozen RTL
+   * - twelve runs as committed
      - 29 of 30
      - 16 of 20
 
@@ -496,7 +491,7 @@ survivors of the current draw change nothing that the ports show.
 
    * - Survivor
      - Why no run sees it
-   * - clamp of engine 7's bank read data bit 45 held open
+   * - clamp of engine 7's bank read data bit 49 held open
      - The crossbar takes bank read data only for a read in flight, and no
        read is in flight while an engine is isolated.
    * - engine register port loading ``cfg_rsp_rdata`` in every cycle
