@@ -713,6 +713,11 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
      - in
      - 1
      - transforms may start: CTRL.RUN and state ON or DRAIN, registered
+   * - ``ctl_join``
+     - in
+     - 1
+     - another engine whose ``ctl_stop`` is 1 has started a transform that
+       this engine has not, registered (see below)
    * - ``ctl_drained_all``
      - in
      - 1
@@ -731,6 +736,10 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
      - out
      - 1
      - sticky program fault
+   * - ``ctl_stop``
+     - out
+     - 1
+     - the CONTROL stop bit
    * - ``cfg_req_valid``
      - in
      - 1
@@ -871,6 +880,21 @@ asserted. Every engine input goes to a flop or a macro pin inside the engine.
      - out
      - 4
      - four scan chains, 0 in the RTL
+
+Start and join
+~~~~~~~~~~~~~~
+
+The top keeps a start parity for each engine, which flips in the cycle after
+the engine's clamped ``ctl_busy`` rises and resets with the engines. No engine
+gets more than one transform ahead of another, because every transform's
+exchange needs all eight engines, so two engines whose parities differ are one
+transform apart. The top registers ``ctl_join`` of engine *k* as the OR, over
+every other engine *j*, of ``ctl_stop`` of *j* and a parity of *j* that
+differs from that of *k*. A stopped engine that starts through ``ctl_join``
+sees it fall two cycles after its ``ctl_busy`` rises, while it is busy, so one
+join starts one transform. ``ctl_join`` of an engine that is ahead can be 1 as
+well, which has no effect while that engine is busy. How software uses the
+stop bits is given in ``doc/engine.rst``, Stopping the engines.
 
 Register port
 ~~~~~~~~~~~~~

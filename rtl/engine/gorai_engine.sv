@@ -6,10 +6,12 @@ module gorai_engine (
   // Control and status
   input  logic [2:0]  ctl_position,
   input  logic        ctl_run,
+  input  logic        ctl_join,
   input  logic        ctl_drained_all,
   output logic        ctl_busy,
   output logic        ctl_drained,
   output logic        ctl_error,
+  output logic        ctl_stop,
 
   // Register port
   input  logic        cfg_req_valid,
@@ -69,16 +71,19 @@ module gorai_engine (
   // Register the control inputs
   logic [2:0] position;
   logic       run;
+  logic       join_started;
   logic       drained_all;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position <= '0;
       run <= 1'b0;
+      join_started <= 1'b0;
       drained_all <= 1'b0;
     end else begin
       position <= ctl_position;
       run <= ctl_run;
+      join_started <= ctl_join;
       drained_all <= ctl_drained_all;
     end
   end
@@ -257,9 +262,13 @@ module gorai_engine (
 
   assign ctl_busy = busy;
   assign ctl_error = error;
+  assign ctl_stop = stop;
 
   // Start when the input is in place and no register access is open
-  assign start = run && input_ready && !stop && !access_pending && !busy;
+  // A set stop bit holds the engine unless the top reports that another
+  // stopped engine has started this transform (ctl_join). The engine then
+  // joins it, so that a stop reaches every engine at the same boundary.
+  assign start = run && input_ready && (!stop || join_started) && !access_pending && !busy;
 
   // Share the program memory with the register port while idle
   gorai_prog_ram u_program (

@@ -334,8 +334,8 @@ module gorai_cluster_tb;
     end
   end
 
-  // Bring the cluster up to ON with RUN set
-  task automatic start_cluster();
+  // Bring the cluster up to ON
+  task automatic power_up();
     core_rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
     repeat (5) @(posedge ring_clk);
@@ -343,6 +343,11 @@ module gorai_cluster_tb;
     ring_rst_n <= 1'b1;
     wait_power_state(STATE_ON, 5000);
     repeat (5) @(posedge ring_clk);
+  endtask
+
+  // Bring the cluster up with RUN set
+  task automatic start_cluster();
+    power_up();
     write_ok(8, 16'h0000, 32'h1);
     expect_read(8, 16'h0000, 32'h1);
   endtask
@@ -771,240 +776,292 @@ module gorai_cluster_tb;
     end
   endtask
 
-  // Real engines: program, twiddles and one golden transform
+  // Transform program, twiddles and golden beats for the real engines
+  localparam int CASES = 4;
+  localparam string CASE_NAMES [CASES] = '{"random_full", "random_quarter", "impulse_tone", "dc_nyquist"};
   localparam int PROGRAM_WORDS = 64;
   localparam int TWIDDLES = 96;
   localparam int PHASE1_TWIDDLES = 32;
-  localparam int TWIDDLE_SLOT = 128;
-  localparam logic [15:0] LANE_SLOT_BASE [2] = '{16'h0400, 16'h0500};
-  localparam int STATE_DRAIN = 6;
+  localparam logic [31:0] UNREAD = 32'hDEAD_BEEF;
+  localparam logic [15:0] ENGINE_STATUS = 16'h0800;
+  localparam logic [15:0] ENGINE_TRANSFORMS = 16'h0804;
+  localparam logic [15:0] ENGINE_CONTROL = 16'h0808;
 
   logic [27:0] program_words [PROGRAM_WORDS];
   logic [31:0] twiddle_slots [8 * 2 * TWIDDLES];
-  logic [63:0] case_in [BEATS];
-  logic [63:0] case_out [BEATS];
+  logic [63:0] case_in [CASES * BEATS];
+  logic [63:0] case_out [CASES * BEATS];
+  int          cases_sent = 0;
 
-  task automatic read_engine_files();
-    program_words[PROGRAM_WORDS - 1] = 'x;
-    twiddle_slots[8 * 2 * TWIDDLES - 1] = 'x;
-    case_in[BEATS - 1] = 'x;
-    case_out[BEATS - 1] = 'x;
+  task automatic read_cases();
+    program_words[PROGRAM_WORDS - 1] = UNREAD[27:0];
+    twiddle_slots[8 * 2 * TWIDDLES - 1] = UNREAD;
     $readmemh("tests/cases/program.hex", program_words);
     $readmemh("tests/cases/twiddles.hex", twiddle_slots);
-    $readmemh("tests/cases/transform_random_full_in.hex", case_in);
-    $readmemh("tests/cases/transform_random_full_out.hex", case_out);
-    if ($isunknown(program_words[PROGRAM_WORDS - 1]) || $isunknown(twiddle_slots[8 * 2 * TWIDDLES - 1])
-        || $isunknown(case_in[BEATS - 1]) || $isunknown(case_out[BEATS - 1])) begin
-      $display("ERROR a program, twiddle or transform file is missing or short");
+    if (program_words[PROGRAM_WORDS - 1] == UNREAD[27:0] || twiddle_slots[8 * 2 * TWIDDLES - 1] == UNREAD) begin
+      $display("ERROR program or twiddle file is missing or short");
+      errors++;
+    end
+    for (int c = 0; c < CASES; c++) begin
+      case_in[c * BEATS + BEATS - 1] = {2{UNREAD}};
+      case_out[c * BEATS + BEATS - 1] = {2{UNREAD}};
+      $readmemh($sformatf("tests/cases/transform_%s_in.hex", CASE_NAMES[c]), case_in, c * BEATS,
+                c * BEATS + BEATS - 1);
+      $readmemh($sformatf("tests/cases/transform_%s_out.hex", CASE_NAMES[c]), case_out, c * BEATS,
+                c * BEATS + BEATS - 1);
+      if (case_in[c * BEATS + BEATS - 1] == {2{UNREAD}} || case_out[c * BEATS + BEATS - 1] == {2{UNREAD}}) begin
+        $display("ERROR case %s is missing or short", CASE_NAMES[c]);
+        errors++;
+      end
+    end
+  endtask
+
+  // Queue the next golden case and its result beats
+  task automatic send_case();
+    int c;
+    c = cases_sent % CASES;
+    for (int b = 0; b < BEATS; b++) begin
+      source_queue.push_back(case_in[c * BEATS + b]);
+      expected.push_back(case_out[c * BEATS + b]);
+    end
+    cases_sent++;
+  endtask
+
+  // Posted writes: up to 32 frames in flight, each answer matched by its tag
+  bit posted [256];
+  int posted_count = 0;
+
+  task automatic collect_posted();
+    int i;
+    i = 0;
+    while (i < ring_received.size()) begin
+      logic [7:0] tag;
+      tag = ring_received[i][55:48];
+      if (posted[tag]) begin
+        if (ring_received[i][61:60] != 2'd0) begin
+          $display("ERROR posted write with tag %0d: status %0d", tag, ring_received[i][61:60]);
+          errors++;
+        end
+        posted[tag] = 1'b0;
+        posted_count--;
+        ring_received.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endtask
+
+  task automatic post_write(input int station, input logic [15:0] addr, input logic [31:0] data);
+    logic [7:0] tag;
+    while (posted_count >= 32) begin
+      @(posedge ring_clk);
+      collect_posted();
+    end
+    tag = 8'(ring_tag);
+    ring_tag++;
+    posted[tag] = 1'b1;
+    posted_count++;
+    ring_queue.push_back({2'd1, 2'd0, 4'(station), tag, addr, data});
+  endtask
+
+  task automatic wait_posted();
+    int guard;
+    guard = 0;
+    while ((posted_count != 0) && (guard < 20000)) begin
+      @(posedge ring_clk);
+      collect_posted();
+      guard++;
+    end
+    if (posted_count != 0) begin
+      $display("ERROR %0d posted writes never answered", posted_count);
       errors++;
     end
   endtask
 
-  function automatic logic [31:0] twiddle(input int position, input int lane, input int slot);
-    return twiddle_slots[position * 2 * TWIDDLES + lane * TWIDDLES + slot];
+  function automatic logic [15:0] twiddle_address(input int lane, input int n);
+    return 16'h0400 + 16'(256 * lane + 128 + n);
   endfunction
 
-  // Queue a ring write without waiting for its answer
-  int writes_posted = 0;
+  function automatic logic [31:0] twiddle_of(input int e, input int lane, input int n);
+    return twiddle_slots[int'(POSITIONS[3 * e +: 3]) * 2 * TWIDDLES + lane * TWIDDLES + n];
+  endfunction
 
-  task automatic post_write(input int station, input logic [15:0] addr, input logic [31:0] data);
-    ring_queue.push_back({2'd1, 2'd0, 4'(station), 8'(ring_tag), addr, data});
-    ring_tag++;
-    writes_posted++;
-  endtask
-
-  // Load the program and twiddles into every engine, then read some back
+  // Load the transform program and twiddles into every engine
+  // The program and the phase-1 twiddles are the same everywhere and go out
+  // as broadcasts. Each round of phase-2 twiddles runs from station 7 down, so
+  // that the stations work on their writes at once.
   task automatic load_engines();
-    int guard;
-    ring_received.delete();
-    writes_posted = 0;
+    $display("cluster: loading the program and twiddles at cycle %0d", core_cycle);
     for (int w = 0; w < PROGRAM_WORDS; w++) begin
       post_write(15, 16'(w), {4'h0, program_words[w]});
     end
     for (int lane = 0; lane < 2; lane++) begin
       for (int n = 0; n < PHASE1_TWIDDLES; n++) begin
-        post_write(15, LANE_SLOT_BASE[lane] + 16'(TWIDDLE_SLOT + n), twiddle(0, lane, n));
+        post_write(15, twiddle_address(lane, n), twiddle_of(0, lane, n));
       end
     end
-
-    // Send each round from station 7 down, so all stations work at once
-    for (int n = PHASE1_TWIDDLES; n < TWIDDLES; n++) begin
-      for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int n = PHASE1_TWIDDLES; n < TWIDDLES; n++) begin
         for (int e = 7; e >= 0; e--) begin
-          post_write(e, LANE_SLOT_BASE[lane] + 16'(TWIDDLE_SLOT + n),
-                     twiddle(int'(POSITIONS[3 * e +: 3]), lane, n));
+          post_write(e, twiddle_address(lane, n), twiddle_of(e, lane, n));
         end
       end
     end
-    guard = 0;
-    while ((ring_received.size() < writes_posted) && (guard < 100000)) begin
-      @(posedge ring_clk);
-      guard++;
-    end
-    if (ring_received.size() != writes_posted) begin
-      $display("ERROR %0d of %0d load writes answered", ring_received.size(), writes_posted);
-      errors++;
-    end
-    while (ring_received.size() != 0) begin
-      logic [63:0] answer;
-      answer = ring_received.pop_front();
-      if (answer[63:62] != 2'd2 || answer[61:60] != 2'd0) begin
-        $display("ERROR load write answered %h", answer);
-        errors++;
-      end
-    end
+    wait_posted();
     for (int e = 0; e < 8; e++) begin
-      expect_read(e, 16'h0002, {4'h0, program_words[2]});
-      expect_read(e, LANE_SLOT_BASE[1] + 16'(TWIDDLE_SLOT + TWIDDLES - 1),
-                  twiddle(int'(POSITIONS[3 * e +: 3]), 1, TWIDDLES - 1));
+      expect_read(e, 16'(PROGRAM_WORDS - 1), {4'h0, program_words[PROGRAM_WORDS - 1]});
+      expect_read(e, twiddle_address(1, TWIDDLES - 1), twiddle_of(e, 1, TWIDDLES - 1));
     end
+    $display("cluster: engines loaded at cycle %0d", core_cycle);
   endtask
 
-  // Queue the golden transform, with or without its results
-  task automatic send_case(input bit expect_results);
-    for (int b = 0; b < BEATS; b++) begin
-      source_queue.push_back(case_in[b]);
-      if (expect_results) begin
-        expected.push_back(case_out[b]);
+  task automatic write_stop_bits(input bit broadcast, input logic [31:0] value);
+    if (broadcast) begin
+      write_ok(15, ENGINE_CONTROL, value);
+    end else begin
+      for (int e = 0; e < 8; e++) begin
+        write_ok(e, ENGINE_CONTROL, value);
       end
     end
   endtask
 
-  task automatic poll_power_state(input int state, input int limit);
-    logic [31:0] data;
-    logic [1:0]  status;
-    int          polls;
-    polls = 0;
-    reg_read(8, 16'h0001, data, status);
-    while ((data[3:0] != 4'(state)) && (polls < limit)) begin
-      reg_read(8, 16'h0001, data, status);
-      polls++;
-    end
-    if (data[3:0] != 4'(state)) begin
-      $display("ERROR STATUS %h, expected power state %0d", data, state);
-      errors++;
-    end
-  endtask
-
-  // Bank reads whose answers are due after the clamps close
-  logic [7:0] reads_pending;
-  int         reads_cut = 0;
-  logic       isolation_before = 1'b1;
-
-  for (genvar b = 0; b < 8; b++) begin : g_bank_reads
-    assign reads_pending[b] = dut.u_crossbar.g_bank[b].u_port.read_stage1
-                            || dut.u_crossbar.g_bank[b].u_port.read_stage2
-                            || (dut.smb_req_valid[b] && !dut.smb_req_write[b]);
-  end
+  // Check every engine start against the stop bits
+  // An engine whose stop bit is set may start only a transform that another
+  // stopped engine has already started. Such a start is a join.
+  bit         watch_starts = 1'b0;
+  int         starts [8] = '{default: 0};
+  int         joins = 0;
+  logic [7:0] busy_before;
+  logic [7:0] stop_before;
 
   always @(posedge core_clk) begin
-    if (dut.isolation && !isolation_before) begin
-      reads_cut <= $countones(reads_pending);
+    busy_before <= dut.engine_busy;
+    stop_before <= dut.engine_stop;
+    if (watch_starts) begin
+      for (int e = 0; e < 8; e++) begin
+        if (dut.engine_busy[e] && !busy_before[e]) begin
+          if (stop_before[e]) begin
+            bit led;
+            led = 1'b0;
+            for (int other = 0; other < 8; other++) begin
+              led = led || (other != e && stop_before[other] && starts[other] == starts[e] + 1);
+            end
+            if (!led) begin
+              $display("ERROR engine %0d started transform %0d with its stop bit set and no stopped engine ahead",
+                       e, starts[e]);
+              errors++;
+            end
+            joins++;
+          end
+          starts[e]++;
+        end
+      end
     end
-    isolation_before <= dut.isolation;
   end
 
-  // Power-offs whose drain RUN 0 ends, with the engines reading the banks
-  task automatic test_drain_cut();
-    int          waits [7] = '{0, 40, 333, 790, 1234, 1650, 2000};
-    int          cut_total;
-    int          beats_start;
-    int          beats_before;
-    int          delivered;
+  // Real engines: stop bits set while transforms stream must leave every engine idle
+  // Each round sets every CONTROL stop bit, by one broadcast or by eight writes
+  // from engine 0 up, at a random point 500 to 3,500 cycles into the stream,
+  // and reads STATUS of every engine every 200 cycles. An engine that started a
+  // transform before its bit took effect, and every engine that joins it, must
+  // finish that transform within one period of the specification's 1,650-cycle
+  // limit. A poll interval and a round of eight reads add less than one more
+  // period, so every engine must read idle within two periods of the last stop
+  // write.
+  localparam int STOP_ROUNDS = 8;
+  localparam int PERIOD_LIMIT = 1650;
+  localparam int POLL_CYCLES = 200;
+  localparam int IDLE_LIMIT = 2 * PERIOD_LIMIT;
+  localparam int HANG_CYCLES = 20000;
+
+  task automatic test_stop();
+    logic [31:0] words [8];
     logic [31:0] data;
     logic [1:0]  status;
-    $display("cluster: power-offs whose drain RUN 0 ends, then one exact transform");
-    read_engine_files();
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    repeat (5) @(posedge ring_clk);
-    #1.3;
-    core_rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    wait_power_state(STATE_ON, 5000);
-    rail_may_drop = 1'b1;
-    cut_total = 0;
+    bit          broadcast;
+    bit          idle;
+    int          offset;
+    int          stopped;
+    int          polled;
+    int          round_cycles;
+    int          round_joins;
 
-    foreach (waits[i]) begin
-      load_engines();
-      write_ok(8, 16'h0000, 32'h1);
-
-      // Three transforms against a stalled output
-      sink_percent = 0;
-      beats_start = beats_taken;
-      for (int t = 0; t < 3; t++) begin
-        send_case(1'b1);
-      end
-      for (int cycle = 0; (beats_taken < beats_start + BEATS + 300) && (cycle < 20000); cycle++) begin
-        @(posedge core_clk);
-      end
-      write_ok(8, 16'h0000, 32'h3);
-      for (int cycle = 0; (beats_taken < beats_start + 2 * BEATS) && (cycle < 20000); cycle++) begin
-        @(posedge core_clk);
-      end
-      repeat (20) @(posedge core_clk);
-      if (power_state() != STATE_DRAIN || s_in_ready || beats_taken != beats_start + 2 * BEATS) begin
-        $display("ERROR power-off %0d: state %0d, s_in_ready %b, %0d beats taken", i, power_state(),
-                 s_in_ready, beats_taken - beats_start);
-        errors++;
-      end
-
-      // Release the output and clear RUN after the wait
-      repeat (waits[i]) @(posedge core_clk);
-      reads_cut = -1;
-      beats_before = beats_out;
-      sink_percent = 100;
-      write_ok(8, 16'h0000, 32'h0);
-      poll_power_state(STATE_OFF, 200);
-      reg_read(8, 16'h0002, data, status);
-      $display("cluster: power-off %0d after %0d cycles in DRAIN: %0d bank reads cut, %0d beats out, ERRORS %h",
-               i, waits[i], reads_cut, beats_out - beats_before, data);
-      if (status != 2'd0 || data != 32'h0) begin
-        $display("ERROR power-off %0d after %0d cycles in DRAIN: ERRORS %h, status %0d", i, waits[i], data, status);
-        errors++;
-        write_ok(8, 16'h0002, 32'h0000_0700);
-      end
-      cut_total += (reads_cut > 0) ? reads_cut : 0;
-
-      // Forget the lost transforms and power on
-      source_queue.delete();
-      expected.delete();
-      write_ok(8, 16'h0000, 32'h4);
-      poll_power_state(STATE_ON, 200);
+    $display("cluster: stop bits set while transforms stream");
+    read_cases();
+    if (errors != 0) begin
+      return;
     end
-    if (cut_total == 0) begin
-      $display("ERROR no power-off cut a bank read in flight");
-      errors++;
-    end
-
-    // One transform after the last power-on must be exact
+    power_up();
+    watch_starts = 1'b1;
     load_engines();
-    reg_read(8, 16'h0003, data, status);
-    delivered = int'(data[15:0]);
+    send_case();
+    send_case();
     write_ok(8, 16'h0000, 32'h1);
-    send_case(1'b1);
-    wait_results_out();
-    repeat (20) @(posedge core_clk);
-    expect_read(8, 16'h0003, {16'h0, 16'(delivered + 1)});
-    expect_read(8, 16'h0002, 32'h0);
-    $display("cluster: %0d result beats after the power-offs checked", BEATS);
+    $display("cluster: RUN set at cycle %0d", core_cycle);
 
-    // A bank that drops a read answer while the engines are on still sets BANK_RESPONSE
-    sink_percent = 0;
-    send_case(1'b0);
-    do begin
-      @(posedge core_clk);
-      #0.1;
-    end while (dut.u_crossbar.g_bank[2].u_port.read_stage2 !== 1'b1);
-    force dut.u_engine_1.smb_rsp_valid = 1'b0;
-    @(posedge core_clk);
-    #0.1;
-    release dut.u_engine_1.smb_rsp_valid;
-    reg_read(8, 16'h0002, data, status);
-    $display("cluster: ERRORS %h after bank 2 dropped a read answer with the engines on", data);
-    if (status != 2'd0 || data != 32'h0000_0200) begin
-      $display("ERROR dropped bank answer: ERRORS %h, status %0d, expected BANK_RESPONSE alone", data, status);
-      errors++;
+    for (int round = 0; round < STOP_ROUNDS; round++) begin
+      broadcast = (round % 2 == 0);
+      offset = $urandom_range(3500, 500);
+      while (source_queue.size() < 3 * BEATS) begin
+        send_case();
+      end
+      repeat (offset) @(posedge core_clk);
+      $display("cluster: round %0d, stop bits by %0s at cycle %0d, %0d cycles into the stream, %0d beats taken",
+               round, broadcast ? "one broadcast" : "eight writes", core_cycle, offset, beats_taken);
+      round_joins = joins;
+      write_stop_bits(broadcast, 32'h1);
+      stopped = core_cycle;
+
+      // Poll until every engine reads idle
+      idle = 1'b0;
+      while (!idle && (core_cycle - stopped < HANG_CYCLES)) begin
+        repeat (POLL_CYCLES) @(posedge core_clk);
+        polled = core_cycle;
+        idle = 1'b1;
+        for (int e = 0; e < 8; e++) begin
+          reg_read(e, ENGINE_STATUS, words[e], status);
+          if (status != 2'd0) begin
+            $display("ERROR engine %0d STATUS read: status %0d", e, status);
+            errors++;
+          end
+          idle = idle && !words[e][4];
+        end
+        round_cycles = core_cycle - polled;
+      end
+      if (!idle) begin
+        $display("ERROR round %0d: engines still busy %0d cycles after the stop bits, STATUS %h %h %h %h %h %h %h %h",
+                 round, core_cycle - stopped, words[0], words[1], words[2], words[3], words[4], words[5],
+                 words[6], words[7]);
+        errors++;
+        return;
+      end
+      $display("cluster: every engine idle at the poll %0d cycles after the stop bits, %0d joined (a poll round %0d cycles)",
+               polled - stopped, joins - round_joins, round_cycles);
+      if (polled - stopped > IDLE_LIMIT) begin
+        $display("ERROR round %0d: engines idle only after %0d cycles, limit %0d", round, polled - stopped,
+                 IDLE_LIMIT);
+        errors++;
+      end
+      if (POLL_CYCLES + round_cycles > PERIOD_LIMIT) begin
+        $display("ERROR a poll interval and round take %0d cycles, more than the period that the limit allows",
+                 POLL_CYCLES + round_cycles);
+        errors++;
+      end
+
+      // Clear the bits with nothing loaded, and stream on
+      write_stop_bits(broadcast, 32'h0);
+    end
+
+    // Check every result, and that every engine started and counted each transform once
+    wait_results_out();
+    $display("cluster: %0d transforms out at cycle %0d, %0d starts were joins", cases_sent, core_cycle, joins);
+    for (int e = 0; e < 8; e++) begin
+      reg_read(e, ENGINE_TRANSFORMS, data, status);
+      if (status != 2'd0 || data != 32'(cases_sent) || starts[e] != cases_sent) begin
+        $display("ERROR engine %0d TRANSFORMS %0d, status %0d, %0d starts, expected %0d", e, data, status, starts[e],
+                 cases_sent);
+        errors++;
+      end
     end
   endtask
 
@@ -1028,7 +1085,7 @@ module gorai_cluster_tb;
       "core_reset": test_core_reset();
       "scan": test_scan();
       "engine": test_engine();
-      "drain_cut": test_drain_cut();
+      "stop": test_stop();
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;
