@@ -816,14 +816,19 @@ module gorai_cluster_tb;
     end
   endtask
 
-  // Queue the next golden case and its result beats
-  task automatic send_case();
-    int c;
-    c = cases_sent % CASES;
+  // Queue one golden case, and its result beats unless they will be lost
+  task automatic queue_case(input int c, input bit expect_results);
     for (int b = 0; b < BEATS; b++) begin
       source_queue.push_back(case_in[c * BEATS + b]);
-      expected.push_back(case_out[c * BEATS + b]);
+      if (expect_results) begin
+        expected.push_back(case_out[c * BEATS + b]);
+      end
     end
+  endtask
+
+  // Queue the next golden case and its result beats
+  task automatic send_case();
+    queue_case(cases_sent % CASES, 1'b1);
     cases_sent++;
   endtask
 
@@ -1065,6 +1070,147 @@ module gorai_cluster_tb;
     end
   endtask
 
+  // Real engines: power-offs whose drain RUN 0 ends, with bank reads in flight
+  localparam int STATE_DRAIN = 6;
+  localparam int RANDOM_FULL = 0;
+  localparam int DRAIN_WAITS [7] = '{0, 40, 333, 790, 1234, 1650, 2000};
+
+  task automatic poll_power_state(input int state, input int limit);
+    logic [31:0] data;
+    logic [1:0]  status;
+    int          polls;
+    polls = 0;
+    reg_read(8, 16'h0001, data, status);
+    while ((data[3:0] != 4'(state)) && (polls < limit)) begin
+      reg_read(8, 16'h0001, data, status);
+      polls++;
+    end
+    if (data[3:0] != 4'(state)) begin
+      $display("ERROR STATUS %h, expected power state %0d", data, state);
+      errors++;
+    end
+  endtask
+
+  // Count the bank reads whose answers are due after the clamps close
+  logic [7:0] reads_pending;
+  int         reads_cut = 0;
+  logic       isolation_before = 1'b1;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_reads
+    assign reads_pending[b] = dut.u_crossbar.g_bank[b].u_port.read_stage1
+                            || dut.u_crossbar.g_bank[b].u_port.read_stage2
+                            || (dut.smb_req_valid[b] && !dut.smb_req_write[b]);
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.isolation && !isolation_before) begin
+      reads_cut <= $countones(reads_pending);
+    end
+    isolation_before <= dut.isolation;
+  end
+
+  task automatic test_drain_cut();
+    int          cut_total;
+    int          beats_start;
+    int          beats_before;
+    int          delivered;
+    logic [31:0] data;
+    logic [1:0]  status;
+
+    $display("cluster: power-offs whose drain RUN 0 ends, then one exact transform");
+    read_cases();
+    if (errors != 0) begin
+      return;
+    end
+    power_up();
+    rail_may_drop = 1'b1;
+    cut_total = 0;
+
+    foreach (DRAIN_WAITS[i]) begin
+      load_engines();
+      write_ok(8, 16'h0000, 32'h1);
+
+      // Offer three transforms against a stalled output
+      sink_percent = 0;
+      beats_start = beats_taken;
+      for (int t = 0; t < 3; t++) begin
+        queue_case(RANDOM_FULL, 1'b1);
+      end
+      for (int cycle = 0; (beats_taken < beats_start + BEATS + 300) && (cycle < 20000); cycle++) begin
+        @(posedge core_clk);
+      end
+      write_ok(8, 16'h0000, 32'h3);
+      for (int cycle = 0; (beats_taken < beats_start + 2 * BEATS) && (cycle < 20000); cycle++) begin
+        @(posedge core_clk);
+      end
+      repeat (20) @(posedge core_clk);
+      if (power_state() != STATE_DRAIN || s_in_ready || beats_taken != beats_start + 2 * BEATS) begin
+        $display("ERROR power-off %0d: state %0d, s_in_ready %b, %0d beats taken", i, power_state(),
+                 s_in_ready, beats_taken - beats_start);
+        errors++;
+      end
+
+      // Release the output and clear RUN after the wait
+      repeat (DRAIN_WAITS[i]) @(posedge core_clk);
+      reads_cut = -1;
+      beats_before = beats_out;
+      sink_percent = 100;
+      write_ok(8, 16'h0000, 32'h0);
+      poll_power_state(STATE_OFF, 200);
+      reg_read(8, 16'h0002, data, status);
+      $display("cluster: power-off %0d after %0d cycles in DRAIN: %0d bank reads cut, %0d beats out, ERRORS %h",
+               i, DRAIN_WAITS[i], reads_cut, beats_out - beats_before, data);
+      if (status != 2'd0 || data != 32'h0) begin
+        $display("ERROR power-off %0d after %0d cycles in DRAIN: ERRORS %h, status %0d", i, DRAIN_WAITS[i], data,
+                 status);
+        errors++;
+        write_ok(8, 16'h0002, 32'h0000_0700);
+      end
+      cut_total += (reads_cut > 0) ? reads_cut : 0;
+
+      // Forget the lost transforms and power on
+      source_queue.delete();
+      expected.delete();
+      write_ok(8, 16'h0000, 32'h4);
+      poll_power_state(STATE_ON, 200);
+    end
+    if (cut_total == 0) begin
+      $display("ERROR no power-off cut a bank read in flight");
+      errors++;
+    end
+
+    // Check one transform after the last power-on
+    load_engines();
+    reg_read(8, 16'h0003, data, status);
+    delivered = int'(data[15:0]);
+    write_ok(8, 16'h0000, 32'h1);
+    queue_case(RANDOM_FULL, 1'b1);
+    wait_results_out();
+    repeat (20) @(posedge core_clk);
+    expect_read(8, 16'h0003, {16'h0, 16'(delivered + 1)});
+    expect_read(8, 16'h0002, 32'h0);
+    $display("cluster: %0d result beats after the power-offs checked", BEATS);
+
+    // Drop one bank 2 answer while the engines are on
+    // Engine 1 holds chain position 2, and with it bank 2.
+    sink_percent = 0;
+    queue_case(RANDOM_FULL, 1'b0);
+    do begin
+      @(posedge core_clk);
+      #0.1;
+    end while (dut.u_crossbar.g_bank[2].u_port.read_stage2 !== 1'b1);
+    force dut.u_engine_1.smb_rsp_valid = 1'b0;
+    @(posedge core_clk);
+    #0.1;
+    release dut.u_engine_1.smb_rsp_valid;
+    reg_read(8, 16'h0002, data, status);
+    $display("cluster: ERRORS %h after bank 2 dropped a read answer with the engines on", data);
+    if (status != 2'd0 || data != 32'h0000_0200) begin
+      $display("ERROR dropped bank answer: ERRORS %h, status %0d, expected BANK_RESPONSE alone", data, status);
+      errors++;
+    end
+  endtask
+
   initial begin
     s_in_valid = 1'b0;
     s_in_data = '0;
@@ -1086,6 +1232,7 @@ module gorai_cluster_tb;
       "scan": test_scan();
       "engine": test_engine();
       "stop": test_stop();
+      "drain_cut": test_drain_cut();
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors++;

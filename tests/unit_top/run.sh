@@ -21,7 +21,7 @@ tests=(
   "crossbar gorai_crossbar_tb gorai_crossbar_tb.f +seed=1"
   "stage_fifo gorai_stage_fifo_tb gorai_stage_fifo_tb.f +seed=1,+seed=2"
   "cluster gorai_cluster_tb gorai_cluster_tb.f +test=stream,+test=ring,+test=power,+test=abort,+test=ring_reset,+test=core_reset,+test=scan"
-  "cluster_engine gorai_cluster_tb gorai_cluster_engine_tb.f +test=engine,+test=stop"
+  "cluster_engine gorai_cluster_tb gorai_cluster_engine_tb.f +test=engine,+test=stop,+test=drain_cut"
 )
 
 wanted=("$@")
