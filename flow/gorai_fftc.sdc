@@ -139,6 +139,14 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $limit $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
+# In shift these inputs are timed from the mean arrival of the one shift
+# clock, which the core tree sets. Give them that reference for hold in the
+# flow's own mode too, against the ring_shift clock, as for the ring chains'
+# scan inputs below.
+if {$mode eq "flow"} {
+    set_input_delay {*}[at_mean_arrival $core] -min 0 -add_delay $inputs
+}
+
 # Scan, north: the top's two ring chains on the ring clock, the rest on the core clock
 set core_names {scan_mode scan_en}
 for {set chain 0} {$chain < 36} {incr chain} {
