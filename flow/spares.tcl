@@ -21,6 +21,26 @@ if {[llength $logic] == 0} {
     error "Spares: no placed logic cells"
 }
 
+# Hold the clock pins within reach too, but give them no tile, because the
+# tree builder puts the clock roots by their pins after the spares are
+# placed, where placement may have put no logic
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set points $logic
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ni $clock_ports} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+
 # Find, in each tile of the core, the logic cell nearest the tile's centre
 set nearest {}
 foreach {x y} $logic {
@@ -38,9 +58,9 @@ foreach tile [lsort -dictionary [dict keys $nearest]] {
 }
 set tiled [expr {[llength $anchors] / 2}]
 
-# Add a group at the farthest logic cell until every one is within reach
+# Add a group at the farthest point until every one is within reach
 set gaps {}
-foreach {x y} $logic {
+foreach {x y} $points {
     set best inf
     foreach {ax ay} $anchors {
         set best [expr {min($best, abs($x - $ax) + abs($y - $ay))}]
@@ -61,11 +81,11 @@ while {1} {
     if {$worst <= $reach} {
         break
     }
-    set ax [lindex $logic [expr {2 * $at}]]
-    set ay [lindex $logic [expr {2 * $at + 1}]]
+    set ax [lindex $points [expr {2 * $at}]]
+    set ay [lindex $points [expr {2 * $at + 1}]]
     lappend anchors $ax $ay
     set index 0
-    foreach {x y} $logic {
+    foreach {x y} $points {
         lset gaps $index [expr {min([lindex $gaps $index], abs($x - $ax) + abs($y - $ay))}]
         incr index
     }
