@@ -93,19 +93,20 @@ corner):
 ====== ==================================================== ====== ==================
 Side   Ports                                                Layers Span
 ====== ==================================================== ====== ==================
-west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.1 to 146.4
-east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.4 to 137.2
+west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.0 to 145.6
+east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.7 to 136.7
        (66)
-south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 14.0 to 334.7
+south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 14.0 to 335.6
        ``ring_in_*``, ``ring_out_*``, ``pwr_req``,
        ``pwr_ack`` (138)
-north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 27.8 to 406.0
+north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 25.9 to 405.8
        ``scan_out`` (78)
 ====== ==================================================== ====== ==================
 
 The west and east pins lie within the spine's height. On the south edge
 ``core_rst_n`` lies at x = 14.0, next to the sample input, and both clocks
-near the middle. These places are from the release 1.3 layout. The exact shapes are in
+near the middle. These places are from the release 1.4 layout, and the pin
+placer can move them within their sides in a later layout. The exact shapes are in
 the cluster's abstract in ``lef``. Leave a routing channel along every side
 whose pins you connect.
 
@@ -151,16 +152,14 @@ your bump grid falls elsewhere on the cluster, run the drop analysis again
 with your points.
 
 ======= ======================= ================== =============== =================
-Rail    Engine (engine-full-14) Top (top-full-10)  Sum at the peak Sum at 1.25 times
+Rail    Engine (engine-full-16) Top (top-full-12)  Sum at the peak Sum at 1.25 times
 ======= ======================= ================== =============== =================
-VDD                             0.97%              0.97%           1.21%
-VDD_SW  0.41%                   0.87%              1.27%           1.59%
-VSS     0.41%                   0.97%              1.38%           1.72%
+VDD                             0.68%              0.68%           0.85%
+VDD_SW  0.41%                   0.86%              1.27%           1.59%
+VSS     0.41%                   0.76%              1.17%           1.46%
 ======= ======================= ================== =============== =================
 
-These are release 1.3's figures (``check-ir`` in checks-final-8). Release
-1.2 gave the top 0.53% on VDD and 0.86% on VSS; the rise on those rails to
-0.97% was not traced to a cause and stays within the top's 1.9% budget.
+These are release 1.4's figures (``check-ir`` in checks-final-10).
 
 The limit is 3% at 1.25 times the peak, shared as 0.5% for the engine and
 1.9% for the top (Gorai-FFTC plan, Power). It ends at the bumps, so the
@@ -253,11 +252,8 @@ group holds ``scan_out[3:0]``. ``isolation`` is a flop of the power
 sequencer. The functional outputs pass whenever the engines are on, and in
 test mode. The scan outputs pass in test mode alone, because they carry
 nothing in function and a chain may end on a flop that reset does not clear.
-Their own clamps are new in this revision. In run checks-final-1, before
-them, the clamps of six engines passed an unknown ``scan_out[0]`` from the
-first cycle, and the four-state power cycle failed on it. On the release 1.3
-netlists (run checks-final-4), which have 251 clamps an engine, it passes with
-no unknown at any of the 2,008 clamp outputs, and ``power_cycle`` in the
+On the release 1.4 netlists (run checks-final-10) the four-state power cycle
+finds no unknown at any of the 2,016 clamp outputs, and ``power_cycle`` in the
 hand-off holds the verdict on the netlists you receive. Every clamp is ``AND2x2_ASAP7_75t_R``, kept from repair,
 and nothing but its clamp reads an engine output, so no always-on cell has an
 input that floats while the engines are off. Engine inputs have no clamps,
@@ -426,9 +422,9 @@ top's chains through an AND gate enabled by ``scan_mode`` next to its port
 (``scan_out_clamp_32`` to ``scan_out_clamp_37``, placed by the scan stitch).
 
 The lengths and the inverted outputs below come from the scan check of run
-scan-place-1, on the placed layouts of both levels. They can change with each
+checks-final-10, on the signed-off netlists of both levels. They can change with each
 layout, because the chains are stitched by place, but the top's chains stay
-within 2 flops of each other. The longest chain of the cluster, 1,619 flops,
+within 2 flops of each other. The longest chain of the cluster, 1,623 flops,
 sets the number of shift cycles of a pattern.
 
 ======================================= ========================= ===================== ===============
@@ -437,14 +433,14 @@ Ports                                   Chain                     Flops         
 ``scan_in[4e+k]``, ``scan_out[4e+k]``   engine *e*, chain *k*     1,497 for *k* = 0,    inverted for
                                                                   1,498 for *k* = 1 to  *k* = 0
                                                                   3
-``scan_in[32]``, ``scan_out[32]``       top, ``core_clk``         1,618                 true
-``scan_in[33]``, ``scan_out[33]``       top, ``core_clk``         1,619                 inverted
-``scan_in[34]``, ``scan_out[34]``       top, ``core_clk``         1,618                 true
-``scan_in[35]``, ``scan_out[35]``       top, ``core_clk``         1,619                 inverted
-``scan_in[36]``, ``scan_out[36]``       top, ``ring_clk`` ends,   1,618                 true
-                                        1,227 ``core_clk`` flops
-``scan_in[37]``, ``scan_out[37]``       top, ``ring_clk`` ends,   1,619                 inverted
-                                        1,227 ``core_clk`` flops
+``scan_in[32]``, ``scan_out[32]``       top, ``core_clk``         1,622                 true
+``scan_in[33]``, ``scan_out[33]``       top, ``core_clk``         1,623                 inverted
+``scan_in[34]``, ``scan_out[34]``       top, ``core_clk``         1,622                 true
+``scan_in[35]``, ``scan_out[35]``       top, ``core_clk``         1,623                 inverted
+``scan_in[36]``, ``scan_out[36]``       top, ``ring_clk`` ends,   1,622                 true
+                                        1,231 ``core_clk`` flops
+``scan_in[37]``, ``scan_out[37]``       top, ``ring_clk`` ends,   1,623                 inverted
+                                        1,231 ``core_clk`` flops
 ======================================= ========================= ===================== ===============
 
 Hold ``scan_mode`` at 1 for a whole test session and at 0 in function.
@@ -483,12 +479,12 @@ tie-high, tie-low       ``TIEHIx1``, ``TIELOx1``                 1 each
 Level      Groups  Spare cells    Share of the       Farthest logic    Rail
                    (ties aside)   logic cells        cell from a group
 ========== ======= ============== ================== ================= ============================
-engine     25      400            1.61%              19.7 µm           the engine's VDD, which is
+engine     25      400            1.64%              20.1 µm           the engine's VDD, which is
                                                                        VDD_SW at the cluster
-top        32      512            1.27%              39.0 µm           always-on VDD
+top        34      544            1.39%              39.3 µm           always-on VDD
 ========== ======= ============== ================== ================= ============================
 
-The cluster holds 4,112 spare cells besides their ties (run spares-1.3).
+The cluster holds 3,744 spare cells besides their ties (run checks-final-10).
 ``runs/gorai_engine_spares.png`` and ``runs/gorai_fftc_spares.png`` show
 where the groups lie. In the engine they form a 5 × 5 grid of 20 µm. In the
 top they run along the spine and the channels, with some at the die edges

@@ -670,7 +670,7 @@ window of the testbench's workload run. The analysis takes each SRAM's typical
 library power at that activity, about 2.4 mW for the bank and program SRAMs
 and 4.8 mW for each data memory, 14.4 mW an engine (estimate). With every SRAM
 at the specification's 2.5 mW instead, the engine's worst drop (0.41% at the
-program SRAM, run engine-full-14) would be at most 0.43%, because the drop is
+program SRAM, run engine-full-16) would be at most 0.43%, because the drop is
 linear in the currents and no SRAM's current rises by more than 2.5/2.4.
 
 Clocking
@@ -812,7 +812,9 @@ chain.
 The groups are spread by the logic they can serve. The core is cut into
 square tiles, and each tile that holds logic gets a group next to the logic
 cell nearest the tile's centre. A group is then added at the farthest logic
-cell until every logic cell lies within a reach of a group. Both are set in
+cell or clock pin until every logic cell and clock pin lies within a reach of
+a group. The clock pins count because the tree builder puts the clock roots
+by them after the spares are placed. Both are set in
 the level's settings, below the targets of 30 µm (engine) and 50 µm (top)
 from a whole group, so that legalization and the cells that the tree and
 repair add later leave the final layout within them. The spares are placed
@@ -831,13 +833,13 @@ SRAMs' pin strips, and stay fixed.
      - 60 µm, 40 µm
    * - groups
      - 25 (a 5 × 5 grid)
-     - 32 (25 tiles and 7 added)
+     - 34 (25 tiles and 9 added)
    * - spare cells other than ties
-     - 400, 1.61% of 24,899 logic cells
-     - 512, 1.27% of 40,334
+     - 400, 1.64% of 24,322 logic cells
+     - 544, 1.39% of 39,118
    * - farthest logic cell from a whole group
-     - 19.7 µm
-     - 39.0 µm
+     - 20.1 µm
+     - 39.3 µm
    * - rail
      - the engine's own, VDD_SW at the cluster
      - always-on VDD
@@ -846,7 +848,8 @@ Tiles of 25 µm gave the engine 16 groups, and 7 more were needed for reach,
 so the regular grid of 20 µm was kept. The engine's 52.5 µm² of spares raise
 its utilization at the floorplan from 52.4% to 52.9%, within the 1-point
 tolerance, and the outline does not change. The figures above are from the
-release build (``make check-spares``, run spares-1.3).
+release 1.4 build, on the routed layouts (``make check-spares`` in run
+checks-final-10).
 
 Power sequence
 --------------

@@ -198,6 +198,27 @@ outline-early-1      early checks    not run  not run  not run   not run   not r
 scan-base-1          GDS             +0.111   0        +0.008    not read  0         top chains 2,232 long
 scan-place-1         GDS             +0.125   0        +0.007    not read  0         top chains 1,619 long
 scan-bad-1           project checks  not run  not run  not run   not run   not run   7 bad inputs failed
+stop-orig-1          unit test       not run  not run  not run   not run   not run   stop run fails on 1.3 RTL
+stop-joint-1         testbench       not run  not run  not run   not run   not run   contention fails, rejected
+stop-join-1          testbench       not run  not run  not run   not run   not run   every bench passes
+drain-cut-orig-1     unit test       not run  not run  not run   not run   not run   7 of 7 set BANK_RESPONSE
+drain-cut-1          unit test       not run  not run  not run   not run   not run   26 of 26 unit runs pass
+merge-1              sign-off part   +0.102   0        +0.009    0         not run   7 checks pass
+engine-record-1.4    sign-off record +0.025   0        +0.005    0         0         SIGNOFF PASS, recorded
+top-slack-1.4        sign-off part   not read not read -0.008    0         not run   shift hold fails at FF
+top-record-1.4       sign-off record +0.100   0        +0.010    0         not run   14 checks PASS
+flat-1.4             project checks  +0.048   0        +0.009    not run   not run   flat timing PASS
+ci-clone-10          CI              not run  not run  not run   not run   not run   PASS in 8 min 32 s
+engine-full-15       sign-off        +0.025   0        +0.005    0         0         SIGNOFF PASS, 182e6b9
+top-full-11          sign-off        +0.100   0        +0.010    0         0         SIGNOFF PASS, 182e6b9
+checks-final-9       project checks  +0.048   0        +0.009    not run   not run   FAIL: check-spares
+spares-1.4           project checks  not run  not run  not run   not run   not run   top worst 39.3 um, PASS
+hold-buffers-1.4     report          not run  not run  not run   not run   not run   2,179 hold buffers
+engine-full-16       sign-off        +0.025   0        +0.005    0         0         SIGNOFF PASS, 1.4
+top-full-12          sign-off        +0.095   0        +0.010    0         0         SIGNOFF PASS, 1.4
+checks-final-10      project checks  +0.048   0        +0.009    not run   not run   every check passed
+handoff-7            hand-off views  not run  not run  not run   not run   not run   45 files, 605 MB
+handoff-bad-7        hand-off views  not run  not run  not run   not run   not run   every bad input failed
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -248,16 +269,22 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``hold-buffers-1.3``, and the release run's ``engine-full-14``,
 ``top-full-10``, ``checks-final-8``, ``handoff-6`` and ``handoff-bad-6``),
 ``frozen-outline.rst`` (runs ``outline-base``, ``outline-frozen-1``,
-``floorplan-check-2``, ``floorplan-bad-1`` and ``outline-early-1``) and
+``floorplan-check-2``, ``floorplan-bad-1`` and ``outline-early-1``),
 ``scan-balance.rst`` (runs ``scan-base-1``, ``scan-place-1`` and
-``scan-bad-1``). ``gorai_engine_spares.png`` and
+``scan-bad-1``), and ``release-1.4.rst`` (runs ``stop-orig-1``,
+``stop-joint-1``, ``stop-join-1``, ``drain-cut-orig-1``, ``drain-cut-1``,
+``merge-1``, ``engine-record-1.4``, ``top-slack-1.4``, ``top-record-1.4``,
+``flat-1.4``, ``ci-clone-10``, the first release run's ``engine-full-15``,
+``top-full-11`` and ``checks-final-9``, ``spares-1.4``, ``hold-buffers-1.4``
+and the release run's ``engine-full-16``, ``top-full-12``,
+``checks-final-10``, ``handoff-7`` and ``handoff-bad-7``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
-``ir_gorai_*.png`` now come from ``engine-full-9`` and ``top-full-9``
-(``check-ir`` in ``checks-final-4``). The
-pictures ``gorai_engine_place.png`` and ``gorai_fftc_place.png`` show the
-placed layouts of the c172638 runs, ``gorai_engine_final.png`` and
-``gorai_fftc_final.png`` the routed layouts of ``engine-route-9`` and
-``top-route-20``, and ``top_buffers_route7.png`` and
+``ir_gorai_*.png`` come from ``engine-full-16`` and ``top-full-12``
+(``check-ir`` in ``checks-final-10``). The
+pictures ``gorai_engine_place.png``, ``gorai_fftc_place.png``,
+``gorai_engine_final.png`` and ``gorai_fftc_final.png`` show the placed and
+routed layouts of release 1.4 (``make pictures`` on a build of commit
+173ee36 whose DEFs equal the release run's), and ``top_buffers_route7.png`` and
 ``top_buffers_route13.png`` the top's slew buffers before and after the
 crosstalk cures were turned off.
