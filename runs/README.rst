@@ -219,6 +219,7 @@ top-full-12          sign-off        +0.095   0        +0.010    0         0    
 checks-final-10      project checks  +0.048   0        +0.009    not run   not run   every check passed
 handoff-7            hand-off views  not run  not run  not run   not run   not run   45 files, 605 MB
 handoff-bad-7        hand-off views  not run  not run  not run   not run   not run   every bad input failed
+ci-clone-11          CI              not run  not run  not run   not run   not run   PASS in 8 min 12 s
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -277,7 +278,7 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``flat-1.4``, ``ci-clone-10``, the first release run's ``engine-full-15``,
 ``top-full-11`` and ``checks-final-9``, ``spares-1.4``, ``hold-buffers-1.4``
 and the release run's ``engine-full-16``, ``top-full-12``,
-``checks-final-10``, ``handoff-7`` and ``handoff-bad-7``). ``gorai_engine_spares.png`` and
+``checks-final-10``, ``handoff-7`` and ``handoff-bad-7``, and ``ci-clone-11``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
 ``ir_gorai_*.png`` come from ``engine-full-16`` and ``top-full-12``

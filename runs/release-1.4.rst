@@ -207,4 +207,6 @@ What was not run: the top's unit tests and the engine's development bench
 are not part of CI or of ``make signoff``, and were run by hand on the
 final RTL (``tests/engine/run.sh both``, 13 of 13, and
 ``tests/unit_top/run.sh both``, 26 of 26, at commit 744783a, whose RTL the
-release has). The CI of the release commit itself was not run by hand.
+release has). A clean clone of commit 6904696, which adds only records and
+documents to the release commit, passed ``.ci/run`` with an empty home in
+8 min 12 s (run ci-clone-11).
