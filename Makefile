@@ -152,11 +152,11 @@ $(TOP)/3_place.odb: $(TOP)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/sp
 	$(call layout,gorai_fftc,flow/place.tcl)
 	@test -s $@
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(ENGINE_VIEWS)/gorai_engine_FF.lib flow/cts.tcl flow/corners.tcl flow/gorai_fftc_settings.tcl
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(ENGINE_VIEWS)/gorai_engine_FF.lib flow/cts.tcl flow/corners.tcl flow/gorai_fftc_settings.tcl flow/port_hold.tcl
 	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/cts.tcl)
 	@test -s $@
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/grt.tcl
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/grt.tcl flow/port_hold.tcl
 	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/grt.tcl)
 	@test -s $@
 
@@ -164,7 +164,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/route.tcl
 	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/route.tcl)
 	@test -s $@
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/eco.tcl
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/eco.tcl flow/port_hold.tcl $(REPAIR_HOOK)
 	MACRO_LIBS="$(ENGINE_VIEWS)/gorai_engine_SS.lib" FAST_LIBS="$(TOP_FAST_LIBS)" $(call layout,gorai_fftc,flow/eco.tcl)
 	@test -s $@
 

@@ -195,6 +195,13 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leave the hold of the ports padded on the routed wires to that repair
+# (flow/port_hold.tcl)
+if {[info exists routed_hold_ports]} {
+    source flow/port_hold.tcl
+    port_hold_defer $routed_hold_ports
+}
+
 # Repair limits, setup at the slow corner and hold at both, then legalize
 repair_design
 repair_timing -setup -setup_margin $setup_margin

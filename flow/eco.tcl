@@ -74,9 +74,20 @@ if {[info exists clock_sink_reach]} {
     puts "ECO: $added clock buffers for far sinks"
 }
 
+# Repair every end but those of the ports whose hold waits for the routed
+# wires, to the level's routed hold margin where it names one, then pad
+# these ports to the hold margin alone (flow/port_hold.tcl)
+if {[info exists routed_hold_ports]} {
+    source flow/port_hold.tcl
+    port_hold_defer $routed_hold_ports
+}
+set routed_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
+if {[info exists routed_hold_ports]} {
+    port_hold_pad $routed_hold_ports $hold_margin
+}
 
 detailed_placement
 global_route -end_incremental

@@ -110,25 +110,36 @@ foreach inst [$block getInsts] {
     puts "Floorplan: $members clamps of engine $number fenced in front of it"
 }
 
-# Fence the sample input's reset synchronizer at the west end of the spine.
-# It drives s_in_ready through one gate, so it must sit by the west edge, but
-# it shares its reset and tie with the core's synchronizers and was placed
-# with them at the east end in one build, 300 um from its port.
+# Fence the two registers that drive s_in_ready through one gate at the
+# west end of the spine, by its pin: the sample input's reset synchronizer
+# and its ready register. The synchronizer shares its reset and tie with the
+# core's synchronizers and was placed with them at the east end in one
+# build, 300 um from its port. The ready register is drawn east by the beat
+# counter and the control inputs that it reads, and stood 322 um from the
+# pin, so that the path to s_in_ready, which the port budget leaves 376 ps,
+# spent 190 ps on the wire; its own inputs have the whole period.
 set region [odb::dbRegion_create $block sample_reset]
 odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round(($core_bottom + $engine_height + $fence_depth) * $dbu)}] \
     [expr {round(($core_left + $sample_reset_width) * $dbu)}] [expr {round(($core_top - $engine_height - $fence_depth) * $dbu)}]
 set group [odb::dbGroup_create $region sample_reset]
 set members 0
+set ready 0
 foreach cell [$block getInsts] {
     if {[string match u_sample_reset.* [$cell getName]]} {
         $group addInst $cell
         incr members
+    } elseif {[string match {u_sample_input.ready$*} [$cell getName]]} {
+        $group addInst $cell
+        incr ready
     }
 }
 if {$members < 2} {
     error "Floorplan: only $members cells of the sample reset synchronizer"
 }
-puts "Floorplan: $members cells of the sample reset synchronizer fenced at the west edge"
+if {$ready != 1} {
+    error "Floorplan: $ready ready registers of the sample input, not one"
+}
+puts "Floorplan: $members cells of the sample reset synchronizer and the ready register fenced at the west edge"
 
 # Put the ports on their sides: the sample input west and the results east,
 # both within the spine; clocks, resets, ring and rail south; scan north

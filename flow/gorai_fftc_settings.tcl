@@ -109,10 +109,26 @@ set estimate_rules 1
 set setup_margin 20
 set hold_margin 6
 
-# Routing: a quarter of each layer stays for the detailed router
+# The sample input's ports are padded for hold on the routed wires alone
+# (flow/port_hold.tcl)
+set routed_hold_ports {s_in_data* s_in_valid}
+
+# On the routed wires, aim the hold of every end but the sample input's 2 ps
+# past the margin (flow/eco.tcl): sign-off's shift mode times the paths from
+# the station cores into the ring stations up to 1.2 ps worse than the
+# flow's own mode does. Sign-off times the sample input's ends 1.6 ps better
+# than the flow, and they keep the margin.
+set eco_hold_margin 8
+
+# Routing: a quarter of each layer stays for the detailed router. On the
+# routed wires, setup repair aims at the top's target of at least +128.4 ps
+# with some margin, so that the paths that the earlier repairs left between
+# +90 and +135 ps, in the crossbar and at the sample input's ready output,
+# are mended on every build; sign-off times these paths some 15 ps better
+# than the flow's own extraction.
 set layer_adjustment 0.25
 set route_setup_margin 10
-set eco_setup_margin 5
+set eco_setup_margin 135
 
 # Fill: decaps first, in both flavours of the rows
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

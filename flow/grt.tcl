@@ -11,6 +11,10 @@ read_db $out/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[info exists routed_hold_ports]} {
+    source flow/port_hold.tcl
+    port_hold_defer $routed_hold_ports
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists estimate_rules]} {
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
