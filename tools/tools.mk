@@ -9,6 +9,7 @@ SYNTH_REF = $(SYNTH) ref
 # Layout: OpenROAD Tcl on the router, with its own settings in a hook
 LAYOUT = laypnr -exit
 export LAYOUT_HOOK := tools/layout_hook.tcl
+export REPAIR_HOOK := tools/repair_hook.tcl
 
 # Equivalence
 EQUIV = eqcheck --config
