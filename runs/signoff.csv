@@ -19,17 +19,17 @@ gorai_fftc,bench_full_issue_end_ns,39178.1
 gorai_fftc,bench_full_issue_start_ns,38718.1
 gorai_fftc,bench_lanes,2
 gorai_fftc,bench_transform_cycles,1505
-gorai_fftc,cell_area_um2,6705.95
+gorai_fftc,cell_area_um2,6750.28
 gorai_fftc,core_area_um2,114316
 gorai_fftc,die_area_um2,120413
 gorai_fftc,excepted_endpoints,2980
 gorai_fftc,exceptions,11
-gorai_fftc,hold_slack_ns,0.009738
+gorai_fftc,hold_slack_ns,0.008609
 gorai_fftc,max_delays_ns,1.176
 gorai_fftc,period_ns,1.176
-gorai_fftc,power_mw,173.195
-gorai_fftc,setup_slack_ns,0.099806
+gorai_fftc,power_mw,173.247
+gorai_fftc,setup_slack_ns,0.148824
 gorai_fftc,synth_cells,33065
 gorai_fftc,timed_endpoints,66847
 gorai_fftc,transform_lane_cycles,3010
-gorai_fftc,wire_length_um,666348
+gorai_fftc,wire_length_um,665570
