@@ -88,6 +88,10 @@ proc register_clocks {cells} {
     set memories {}
     foreach cell $cells {
         set master [get_property $cell ref_name]
+        # Spare flip-flops have their clock tied and are no sinks of a tree
+        if {[regexp {(^|/)spare_g[0-9]+_} [get_full_name $cell]]} {
+            continue
+        }
         if {[string match fake* $master]} {
             lappend memories {*}[get_pins -of_objects $cell -filter "is_register_clock"]
         } elseif {[string match {*DFF*} $master] || [string match {SDF*} $master]} {
