@@ -24,28 +24,28 @@ against it.
 =============== ============================================= ==========================
 Folder          Contents                                      Run
 =============== ============================================= ==========================
-``gds``         the cluster with the eight engines' layouts   top-full-9, engine-full-9
+``gds``         the cluster with the eight engines' layouts   top-full-13, engine-full-17
                 merged in, and the engine alone. The 32 SRAMs
                 are empty cells.
-``lef``         abstracts of the cluster (outline, signal     top-full-9, engine-full-9
+``lef``         abstracts of the cluster (outline, signal     top-full-13, engine-full-17
                 pins, the M9 supply pins, obstructions) and
                 of the engine
-``lib``         timing models of the cluster and of the       top-full-9, engine-full-9
+``lib``         timing models of the cluster and of the       top-full-13, engine-full-17
                 engine at SS, TT and FF
-``netlist``     routed netlists of both levels, with and      top-full-9, engine-full-9
+``netlist``     routed netlists of both levels, with and      top-full-13, engine-full-17
                 without the physical-only cells (taps, fill
                 and decaps)
-``spef``        parasitics of both levels at SS, TT and FF,   top-full-9, engine-full-9
+``spef``        parasitics of both levels at SS, TT and FF,   top-full-13, engine-full-17
                 the ones timing was signed off with
-``sdc``         one standalone file per level, mode and       top-full-9, engine-full-9
+``sdc``         one standalone file per level, mode and       top-full-13, engine-full-17
                 corner (``func``, ``func_off`` and ``shift``
                 for the cluster, ``func`` and ``shift`` for
                 the engine), since the port budgets count
                 from a register that differs by corner
 ``upf``         the power intent, ``flow/gorai_fftc.upf``     source
-``ir``          static drop maps per rail of both levels,     top-full-9, engine-full-9
+``ir``          static drop maps per rail of both levels,     top-full-13, engine-full-17
                 with the drop figures
-``power_cycle`` log and verdict of the four-state power-cycle checks-final-4
+``power_cycle`` log and verdict of the four-state power-cycle checks-final-11
                 simulation on the hand-off netlists
 =============== ============================================= ==========================
 
@@ -71,7 +71,7 @@ core                      4.32 from every die edge (432.918 × 264.060)
 The south row is mirrored so that every engine's pin edge faces the spine.
 Each engine has its 520 signal pins on that edge (M3 and M5) and its supply
 pins on M6. The channels between engines are 8.57 to 8.71 µm (run
-checks-final-4), against the 12 µm of the specification, section Power domains
+checks-final-11), against the 12 µm of the specification, section Power domains
 and floorplan. The plan gives 8.64 µm, and the engines move a little from it
 so that their pins lie on the top's tracks.
 
@@ -93,19 +93,19 @@ corner):
 ====== ==================================================== ====== ==================
 Side   Ports                                                Layers Span
 ====== ==================================================== ====== ==================
-west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.0 to 145.6
-east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.7 to 136.7
+west   ``s_in_data``, ``s_in_valid``, ``s_in_ready`` (66)   M4, M6 y = 117.0 to 146.2
+east   ``r_out_data``, ``r_out_valid``, ``r_out_ready``     M4, M6 y = 118.4 to 137.3
        (66)
-south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 14.0 to 335.6
+south  ``core_clk``, ``ring_clk``, both resets,             M7     x = 14.0 to 335.5
        ``ring_in_*``, ``ring_out_*``, ``pwr_req``,
        ``pwr_ack`` (138)
-north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 25.9 to 405.8
+north  ``scan_mode``, ``scan_en``, ``scan_in``,             M7     x = 22.5 to 405.8
        ``scan_out`` (78)
 ====== ==================================================== ====== ==================
 
 The west and east pins lie within the spine's height. On the south edge
 ``core_rst_n`` lies at x = 14.0, next to the sample input, and both clocks
-near the middle. These places are from the release 1.4 layout, and the pin
+near the middle. These places are from the release 1.5 layout, and the pin
 placer can move them within their sides in a later layout. The exact shapes are in
 the cluster's abstract in ``lef``. Leave a routing channel along every side
 whose pins you connect.
@@ -120,11 +120,11 @@ the full height of the die.
 ======= ========================================================= ===========================
 Rail    Feeds                                                     Power at the peak
 ======= ========================================================= ===========================
-VDD     the spine: crossbar, stage FIFOs, sample input, result    14.5 mW (top-full-9)
+VDD     the spine: crossbar, stage FIFOs, sample input, result    14.7 mW (top-full-13)
         output, register ring, power sequencer and handshake,
         clock tree, reset synchronizers and every clamp
-VDD_SW  the eight engines with their SRAMs, through M7 and M8     19.9 mW an engine
-        straps over each engine down to its M6 pins               (engine-full-9), 159.1 mW
+VDD_SW  the eight engines with their SRAMs, through M7 and M8     19.8 mW an engine
+        straps over each engine down to its M6 pins               (engine-full-17), 158.6 mW
                                                                   in all
 VSS     both
 ======= ========================================================= ===========================
@@ -152,14 +152,14 @@ your bump grid falls elsewhere on the cluster, run the drop analysis again
 with your points.
 
 ======= ======================= ================== =============== =================
-Rail    Engine (engine-full-16) Top (top-full-12)  Sum at the peak Sum at 1.25 times
+Rail    Engine (engine-full-17) Top (top-full-13)  Sum at the peak Sum at 1.25 times
 ======= ======================= ================== =============== =================
-VDD                             0.68%              0.68%           0.85%
+VDD                             0.67%              0.67%           0.84%
 VDD_SW  0.41%                   0.86%              1.27%           1.59%
-VSS     0.41%                   0.76%              1.17%           1.46%
+VSS     0.41%                   0.66%              1.06%           1.33%
 ======= ======================= ================== =============== =================
 
-These are release 1.4's figures (``check-ir`` in checks-final-10).
+These are release 1.5's figures (``check-ir`` in checks-final-11).
 
 The limit is 3% at 1.25 times the peak, shared as 0.5% for the engine and
 1.9% for the top (Gorai-FFTC plan, Power). It ends at the bumps, so the
@@ -252,7 +252,7 @@ group holds ``scan_out[3:0]``. ``isolation`` is a flop of the power
 sequencer. The functional outputs pass whenever the engines are on, and in
 test mode. The scan outputs pass in test mode alone, because they carry
 nothing in function and a chain may end on a flop that reset does not clear.
-On the release 1.4 netlists (run checks-final-10) the four-state power cycle
+On the release 1.5 netlists (run checks-final-11) the four-state power cycle
 finds no unknown at any of the 2,016 clamp outputs, and ``power_cycle`` in the
 hand-off holds the verdict on the netlists you receive. Every clamp is ``AND2x2_ASAP7_75t_R``, kept from repair,
 and nothing but its clamp reads an engine output, so no always-on cell has an
@@ -262,8 +262,8 @@ because the top drives them from VDD.
 Clocks
 ------
 
-``core_clk`` (1,176 ps) enters at the south edge at x = 224.4 µm and
-``ring_clk`` (10 ns, asynchronous to it) at x = 259.2 µm, both on M7. In
+``core_clk`` (1,176 ps) enters at the south edge at x = 224.7 µm and
+``ring_clk`` (10 ns, asynchronous to it) at x = 256.0 µm, both on M7. In
 ``shift`` you apply ``scan_clk`` (10 ns) to both ports. The top's tree
 reaches each engine's ``core_clk`` pin, on M3 at 68.2 µm from the engine's
 left edge, and is balanced to the engines' port registers. The engine's
@@ -275,24 +275,24 @@ inputs, not the span from its earliest flop to its latest SRAM clock pin.
 Every port budget below is counted from the clock edge as it arrives at the
 cluster's registers, taken at their mean arrival, so you must balance your
 tree to deliver the edge that much earlier at the clock ports. The mean
-comes from the sign-off report of run top-full-9. The range is the early
+comes from the sign-off report of run top-full-13. The range is the early
 arrival at the cluster's own registers in ``func``, with the 5% derates,
-from ``make report-balance`` (run balance-full-9). The engines' flops, in
-flat timing, lie at 317.7 to 351.5 ps at SS and 199.4 to 228.2 ps at FF.
+from ``make report-balance`` (run balance-1.5). The engines' flops, in
+flat timing, lie at 315.2 to 358.1 ps at SS and 194.0 to 226.3 ps at FF.
 
 ====== ================ ================ ================ ================ ================
 Corner ``core_clk``     ``core_clk``     ``ring_clk``     ``ring_clk``     ``scan_clk``
        mean (ps)        range (ps)       mean (ps)        range (ps)       mean (ps)
 ====== ================ ================ ================ ================ ================
-SS     362.5            324.9 to 348.2   377.0            345.9 to 359.5   363.7
-TT     274.4            245.6 to 265.1   281.9            258.7 to 269.6   275.0
-FF     224.4            199.1 to 218.3   226.7            207.9 to 217.5   224.6
+SS     365.0            323.5 to 348.1   391.7            359.7 to 369.8   367.2
+TT     277.6            247.3 to 266.5   296.4            271.9 to 281.3   279.1
+FF     228.2            203.4 to 220.9   241.3            221.4 to 230.4   229.3
 ====== ================ ================ ================ ================ ================
 
-The engines' clock pins see the edge at 167.2 to 172.8 ps at SS, 131.6 to
-136.3 ps at TT and 111.4 to 116.0 ps at FF, early (run balance-full-9). The
-ring tree is delayed at its root to the core tree's mean arrival at FF,
-because in shift one clock drives both and hold binds at FF. The timing
+The engines' clock pins see the edge at 175.3 to 177.1 ps at SS, 136.7 to
+138.2 ps at TT and 114.9 to 116.5 ps at FF, early (run balance-1.5). The
+ring tree is delayed at its root towards the core tree's mean arrival at
+FF, because in shift one clock drives both and hold binds at FF. The timing
 models in ``lib`` give the insertion delay on their clock pins, as the
 engine's model does, so your tool can balance to it. The engine's model is
 written without derates, and the cluster times it with its own 5% derates
@@ -303,33 +303,34 @@ The cluster's model gives as the insertion delay of each clock pin
 latency, without derates, of its own port registers: the 66 flops on
 ``core_clk`` and the 67 on ``ring_clk`` that launch its outputs and capture
 its data inputs, leaving out inputs that reach more than eight registers.
-The timer writes other values there: the earliest flop for the early table,
-and for ``core_clk`` an engine's clock pin for the late one, below the early
-one. ``make handoff`` replaces them, and its check of the views fails a
-clock pin whose early insertion delay lies above its late one. Rising edge,
-early and late, without derates (run handoff-5, release 1.2):
+The timer writes other values there, which do not describe the port
+registers; the last column gives those for ``core_clk``. ``make handoff``
+replaces them, and its check of the views fails a clock pin whose early
+insertion delay lies above its late one. Rising edge, early and late,
+without derates (run handoff-8):
 
 ====== ==================== ==================== ==============================
 Corner ``core_clk`` (ps)    ``ring_clk`` (ps)    As written by the timer,
                                                  ``core_clk`` (ps)
 ====== ==================== ==================== ==============================
-SS     336.7 and 352.4      352.3 and 364.4      331.9 and 176.3
-TT     258.5 and 269.7      267.4 and 276.3      252.0 and 141.0
-FF     214.0 and 222.7      217.7 and 224.4      205.0 and 120.9
+SS     344.0 and 359.8      367.6 and 381.2      177.1 and 376.4
+TT     264.9 and 276.5      280.4 and 290.2      139.2 and 287.7
+FF     220.0 and 229.4      229.8 and 237.4      117.6 and 238.5
 ====== ==================== ==================== ==============================
 
 The engine's model has the same kind of table for each transition on its
-clock pin, with the mean early and late latency of its 435 port registers.
+clock pin, with the mean early and late latency of its 439 port registers.
 Both edges count from the same edge at the engine's clock pin. At the
-smallest clock transition, without derates (release 1.3's engine views):
+smallest clock transition, without derates (release 1.5's engine views,
+which equal release 1.4's):
 
 ====== ======================= =======================
 Corner Rising, early and late  Falling, early and late
        (ps)                    (ps)
 ====== ======================= =======================
-SS     158.7 and 193.1         162.4 and 196.3
-TT     120.6 and 144.9         123.0 and 148.1
-FF     98.9 and 117.8          101.1 and 121.2
+SS     145.8 and 179.6         149.2 and 182.2
+TT     108.6 and 132.1         110.6 and 134.6
+FF     87.6 and 105.6          89.2 and 108.0
 ====== ======================= =======================
 
 Release 1.2's engine views counted the falling edge from the rising one, half
@@ -342,9 +343,9 @@ cell. The cluster's arcs are written without derates like the engine's. Its
 early table is the late one moved by the output's own spread between its
 earliest and latest path at that corner, so both share the dependence on load
 and the transitions. The spread is widest where the earliest and latest
-paths start at different registers. At SS the early arc lies 126 to 223 ps
-ahead on ``r_out_data``, ``r_out_valid`` and ``ring_out_valid``, and 17 to
-36 ps ahead on the other outputs.
+paths start at different registers. At SS the early arc lies 103 to 506 ps
+ahead on ``r_out_data``, ``r_out_valid`` and ``ring_out_valid``, and 20 to
+43 ps ahead on the other outputs (run handoff-8).
 
 Port budgets
 ------------
@@ -422,7 +423,7 @@ top's chains through an AND gate enabled by ``scan_mode`` next to its port
 (``scan_out_clamp_32`` to ``scan_out_clamp_37``, placed by the scan stitch).
 
 The lengths and the inverted outputs below come from the scan check of run
-checks-final-10, on the signed-off netlists of both levels. They can change with each
+checks-final-11, on the signed-off netlists of both levels. They can change with each
 layout, because the chains are stitched by place, but the top's chains stay
 within 2 flops of each other. The longest chain of the cluster, 1,623 flops,
 sets the number of shift cycles of a pattern.
@@ -430,9 +431,7 @@ sets the number of shift cycles of a pattern.
 ======================================= ========================= ===================== ===============
 Ports                                   Chain                     Flops                 ``scan_out``
 ======================================= ========================= ===================== ===============
-``scan_in[4e+k]``, ``scan_out[4e+k]``   engine *e*, chain *k*     1,497 for *k* = 0,    inverted for
-                                                                  1,498 for *k* = 1 to  *k* = 0
-                                                                  3
+``scan_in[4e+k]``, ``scan_out[4e+k]``   engine *e*, chain *k*     1,498                 true
 ``scan_in[32]``, ``scan_out[32]``       top, ``core_clk``         1,622                 true
 ``scan_in[33]``, ``scan_out[33]``       top, ``core_clk``         1,623                 inverted
 ``scan_in[34]``, ``scan_out[34]``       top, ``core_clk``         1,622                 true
@@ -481,10 +480,10 @@ Level      Groups  Spare cells    Share of the       Farthest logic    Rail
 ========== ======= ============== ================== ================= ============================
 engine     25      400            1.64%              20.1 µm           the engine's VDD, which is
                                                                        VDD_SW at the cluster
-top        34      544            1.39%              39.3 µm           always-on VDD
+top        34      544            1.37%              38.2 µm           always-on VDD
 ========== ======= ============== ================== ================= ============================
 
-The cluster holds 3,744 spare cells besides their ties (run checks-final-10).
+The cluster holds 3,744 spare cells besides their ties (run checks-final-11).
 ``runs/gorai_engine_spares.png`` and ``runs/gorai_fftc_spares.png`` show
 where the groups lie. In the engine they form a 5 × 5 grid of 20 µm. In the
 top they run along the spine and the channels, with some at the die edges
@@ -544,7 +543,7 @@ view, and no layout. These results rest on them and are estimates:
 - the engine outline, sized from the SRAMs' abstract areas
 - the one-cycle SRAM access behind the transform period and the 7-cycle
   shared-memory read
-- the power, 14.4 mW of each engine's 19.9 mW (engine-full-9), about 2.4 mW
+- the power, 14.4 mW of each engine's 19.8 mW (engine-full-17), about 2.4 mW
   for the bank and program SRAMs and 4.8 mW for each two-port data memory,
   and with it the drop on VDD_SW and VSS
 - the GDS, in which the SRAMs are empty cells that DRC and LVS have not

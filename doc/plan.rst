@@ -561,19 +561,20 @@ and a bank are 283 wires an engine, and with the chain and the ring about
 tracks a µm, and at 60% use of the tracks those wires need 58 µm, so the spine
 is 60.48 µm (224 rows).
 
-Synthesis gave the top 33,230 cells of its own (run top-place-c172638), almost
-twice the 17,000 of the estimate. Most of the difference is the 9,717 flops of
-the stage FIFOs, request queues and crossbar registers, together with the
-inverters that synthesis adds to flops that have only an inverted output.
+Synthesis gives the top 33,065 cells of its own (run top-full-13), almost
+twice the 17,000 of the estimate. Most of the difference is the flops of the
+stage FIFOs, request queues and crossbar registers, of the top's 9,745
+registers in all, together with the inverters that synthesis adds to flops
+that have only an inverted output.
 
-As placed in release 1.3, the cluster holds 239,563 cells besides the taps,
-fill and spare cells, and the 32 SRAMs: eight engines of 24,899 and the top's
-own 40,371 (run area-final-1.3), against the specification's about 233,000. The
-spare cells add 4,176 more, 450 in each engine and 576 in the top, ties
-included. The engine comes in under its estimate of 27,000
-and the top at 2.4 times its 17,000, for the reasons above and its 3,324
-hold buffers (run hold-buffers-1.3; ``runs/top-hold-recovery.rst`` gives their
-causes). ``LANES`` stays at 2, the count that the
+As routed in release 1.5, the cluster holds 234,270 cells besides the taps,
+fill and spare cells, and the 32 SRAMs: eight engines of 24,322 and the top's
+own 39,694 (``check-area`` in checks-final-11), against the specification's
+about 233,000. The spare cells add 4,176 more, 450 in each engine and 576 in
+the top, ties included. The engine comes in under its estimate of 27,000
+and the top at 2.3 times its 17,000, for the reasons above and its 2,686
+hold buffers (run hold-buffers-1.5; ``runs/top-hold-recovery.rst`` gives
+their causes). ``LANES`` stays at 2, the count that the
 specification plans. The transform mapping spreads 2,048 points over eight
 engines of two lanes, and neither one nor three lanes map (Design review, R4).
 The count follows from that design. No logic is added to approach 233,000,
@@ -836,10 +837,10 @@ SRAMs' pin strips, and stay fixed.
      - 34 (25 tiles and 9 added)
    * - spare cells other than ties
      - 400, 1.64% of 24,322 logic cells
-     - 544, 1.39% of 39,118
+     - 544, 1.37% of 39,621
    * - farthest logic cell from a whole group
      - 20.1 µm
-     - 39.3 µm
+     - 38.2 µm
    * - rail
      - the engine's own, VDD_SW at the cluster
      - always-on VDD
@@ -848,8 +849,8 @@ Tiles of 25 µm gave the engine 16 groups, and 7 more were needed for reach,
 so the regular grid of 20 µm was kept. The engine's 52.5 µm² of spares raise
 its utilization at the floorplan from 52.4% to 52.9%, within the 1-point
 tolerance, and the outline does not change. The figures above are from the
-release 1.4 build, on the routed layouts (``make check-spares`` in run
-checks-final-10).
+release 1.5 build, on the routed layouts (``make check-spares`` in run
+checks-final-11).
 
 Power sequence
 --------------

@@ -220,6 +220,25 @@ checks-final-10      project checks  +0.048   0        +0.009    not run   not r
 handoff-7            hand-off views  not run  not run  not run   not run   not run   45 files, 605 MB
 handoff-bad-7        hand-off views  not run  not run  not run   not run   not run   every bad input failed
 ci-clone-11          CI              not run  not run  not run   not run   not run   PASS in 8 min 12 s
+sample-paths-1.4     report          +0.095   0        +0.010    not run   not run   1.4's top timed again
+hold-pad-1           routed repair   not run  not run  not run   not run   not run   stopped: cone limit
+hold-pad-2           GDS             +0.092   0        +0.006    0         0         ready output +91.9 ps
+hold-pad-3           sign-off part   +0.158   0        +0.007    0         0         4,540 cells resized
+hold-pad-4           sign-off part   +0.131   0        +0.005    0         0         shift hold +4.8 ps
+hold-pad-5           sign-off part   +0.149   0        +0.005    0         0         ports' hold deferred
+hold-pad-6           sign-off part   +0.149   0        +0.005    0         0         second pass dropped
+hold-pad-7           sign-off part   +0.149   0        +0.009    0         0         release 1.5's layout
+hold-pad-8           GDS             +0.136   0        +0.008    0         0         231 port hold buffers
+hold-pad-9           GDS             +0.136   0        +0.008    0         0         DEF equals hold-pad-7
+engine-record-1.5    sign-off record +0.025   0        +0.005    0         0         SIGNOFF PASS, recorded
+top-record-1.5       sign-off record +0.149   0        +0.009    0         not run   12 checks PASS, 2 runs
+balance-1.5          clock arrival   not run  not run  +0.035    not run   not run   spare flops left out
+engine-full-17       sign-off        +0.025   0        +0.005    0         0         SIGNOFF PASS, 1.5
+top-full-13          sign-off        +0.149   0        +0.009    0         0         SIGNOFF PASS, 1.5
+checks-final-11      project checks  +0.048   0        +0.009    not run   not run   every check passed
+hold-buffers-1.5     report          not run  not run  not run   not run   not run   2,686 hold buffers
+handoff-8            hand-off views  not run  not run  not run   not run   not run   45 files, 598 MB
+handoff-bad-8        hand-off views  not run  not run  not run   not run   not run   every bad input failed
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run
@@ -278,14 +297,22 @@ with ``ci-clone-6`` to ``ci-clone-8``) and ``release-1.3.rst`` (runs
 ``flat-1.4``, ``ci-clone-10``, the first release run's ``engine-full-15``,
 ``top-full-11`` and ``checks-final-9``, ``spares-1.4``, ``hold-buffers-1.4``
 and the release run's ``engine-full-16``, ``top-full-12``,
-``checks-final-10``, ``handoff-7`` and ``handoff-bad-7``, and ``ci-clone-11``). ``gorai_engine_spares.png`` and
+``checks-final-10``, ``handoff-7`` and ``handoff-bad-7``, and ``ci-clone-11``), and ``release-1.5.rst`` (runs
+``sample-paths-1.4``, ``hold-pad-1`` to ``hold-pad-9``,
+``engine-record-1.5``, ``top-record-1.5``, ``balance-1.5``, the release
+run's ``engine-full-17``, ``top-full-13``, ``checks-final-11``,
+``hold-buffers-1.5``, ``handoff-8`` and ``handoff-bad-8``, and
+``ci-clone-12``). ``gorai_engine_spares.png`` and
 ``gorai_fftc_spares.png`` show the spare groups of the release 1.3 build
 (``make spare-pictures``). The IR maps
-``ir_gorai_*.png`` come from ``engine-full-16`` and ``top-full-12``
-(``check-ir`` in ``checks-final-10``). The
-pictures ``gorai_engine_place.png``, ``gorai_fftc_place.png``,
-``gorai_engine_final.png`` and ``gorai_fftc_final.png`` show the placed and
-routed layouts of release 1.4 (``make pictures`` on a build of commit
-173ee36 whose DEFs equal the release run's), and ``top_buffers_route7.png`` and
+``ir_gorai_*.png`` come from ``engine-full-17`` and ``top-full-13``
+(``check-ir`` in ``checks-final-11``); the engine's and the top's VDD_SW
+maps equal release 1.4's byte for byte. The
+pictures ``gorai_engine_place.png`` and ``gorai_engine_final.png`` show the
+placed and routed engine of releases 1.4 and 1.5 (``make pictures`` on a
+build of commit 173ee36 whose DEFs equal both release runs'), and
+``gorai_fftc_place.png`` and ``gorai_fftc_final.png`` the top of release 1.5
+(``make pictures`` on the build of hold-pad-7, whose DEFs equal the release
+run's), and ``top_buffers_route7.png`` and
 ``top_buffers_route13.png`` the top's slew buffers before and after the
 crosstalk cures were turned off.
