@@ -239,6 +239,7 @@ checks-final-11      project checks  +0.048   0        +0.009    not run   not r
 hold-buffers-1.5     report          not run  not run  not run   not run   not run   2,686 hold buffers
 handoff-8            hand-off views  not run  not run  not run   not run   not run   45 files, 598 MB
 handoff-bad-8        hand-off views  not run  not run  not run   not run   not run   every bad input failed
+ci-clone-12          CI              not run  not run  not run   not run   not run   PASS in 8 min 6 s
 ==================== =============== ======== ======== ========= ========= ========= ======================
 
 Records: ``cmac-unit-synth.rst``, ``top-place-scan-ports.rst`` (run

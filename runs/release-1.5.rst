@@ -226,3 +226,7 @@ release run, signoff               65 min 16 s            67 min 7 s
 What was not run: the top's unit tests and the engine's development bench
 are outside CI and ``make signoff``; the RTL is release 1.4's, on which they
 passed (``release-1.4.rst``), and they were not run again.
+
+A clean clone of commit 03ad16c, which adds a report fix, records and
+documents to the release commit, passed ``.ci/run`` with an empty home in
+8 min 6 s (run ci-clone-12).
